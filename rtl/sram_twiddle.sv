@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------
+// sram_twiddle.sv   Wrapper of the 256x32 twiddle table SRAM
+// ----------------------------------------------------------------------
+
+module sram_twiddle (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  fakeram7_256x32 u_sram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

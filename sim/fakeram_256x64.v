@@ -1,0 +1,41 @@
+// ----------------------------------------------------------------------
+// fakeram_256x64.v   Behavioural model of the 256x64 bank SRAM
+// ----------------------------------------------------------------------
+
+module fakeram_256x64 (
+  output reg  [63:0] rd_out,
+  input  wire [7:0]  addr_in,
+  input  wire        we_in,
+  input  wire [63:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  reg [63:0] memory [0:255];
+  integer    entry;
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b0) begin
+      rd_out <= 64'bx;
+    end else begin
+      // write
+      if (ce_in === 1'b1 && we_in === 1'b1 && ^addr_in !== 1'bx) begin
+        memory[addr_in] <= wd_in;
+      end else if (we_in !== 1'b0 && ^addr_in !== 1'bx) begin
+        memory[addr_in] <= 64'bx;
+      end else if (we_in !== 1'b0) begin
+        for (entry = 0; entry < 256; entry = entry + 1) begin
+          memory[entry] <= 64'bx;
+        end
+      end
+
+      // read, old contents on a write
+      if (ce_in === 1'b1 && ^addr_in !== 1'bx) begin
+        rd_out <= memory[addr_in];
+      end else begin
+        rd_out <= 64'bx;
+      end
+    end
+  end
+
+endmodule
