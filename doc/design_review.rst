@@ -1,0 +1,419 @@
+===============================
+Elster-PRACH design review
+===============================
+
+1 Review
+========
+
+Before design work began, the plan of Elster-PRACH was given with the requirements to reviewers who
+had no part in it. They worked concrete cases through the plan, recomputed its budgets and reported
+only faults that they could show with a failing case. The plan was changed for every finding (R1 to
+R16). A later reading of the plan against the interface found six more cases (S1 to S6), which were
+fixed in the same way.
+
+A finding is serious where the failing case gives a wrong or lost result, a lost register access, a
+port that never opens again or a missed target. It is minor where only the plan was wrong and the
+block would still have worked.
+
+Coverage is named as follows. A run is a run of the top-level testbench selected by ``+test=NAME``
+(``basic``, ``workload``, ``candidates``, ``ring``, ``backpressure``, ``phases``, ``core_reset``,
+``crossing``, ``slow`` and ``window``). A random-start build of the testbench can start any run
+from a random register state. Unit benches are named after their module (``lane_tb`` and so on),
+the four-state reset check is ``elster_prach_tb_xcheck``, and assertions are named with their module.
+Where nothing covers a row yet, the row says so.
+
+2 Findings of the review
+========================
+
+2.1 R1 Occasion without candidates
+----------------------------------
+
+The candidate link had no way to say that an occasion held no peak, and no rule for a 33rd candidate.
+
+.. table:: R1
+
+   ==========  ========================================================================================
+   Case        An occasion without a peak sent no candidate beat, so no result came and
+               ``samp_tready`` stayed low for good. A 33rd candidate had no defined outcome.
+   Severity    Serious
+   Fix         An ``empty`` bit on the candidate beat, answered by one result beat marked empty. The
+               32nd stored candidate closes the occasion, and later beats up to and including the next
+               ``last`` are dropped and counted in ``DROPPED``.
+   Covered by  Run ``candidates`` (empty occasion, empty beats without ``last``, closing empty beat
+               after stored candidates, 260 dropped beats that saturate ``DROPPED``, 33 and 40
+               candidates each followed by a normal occasion). ``scheduler_tb`` and ``model_tb`` check
+               the same closing rules at unit level.
+   ==========  ========================================================================================
+
+2.2 R2 Ring requests in consecutive slots
+-----------------------------------------
+
+A register access takes several ring cycles to cross to the core, while a table load sends one word
+a slot.
+
+.. table:: R2
+
+   ==========  ========================================================================================
+   Case        A four-phase crossing takes at least 4 ring cycles, so about three of every four words
+               of a table load were lost with no response.
+   Severity    Serious
+   Fix         A request that finds the crossing occupied is answered at once with busy and changes
+               nothing. Every request to the node gets exactly one response.
+   Covered by  Run ``ring`` (16 reads in consecutive slots, each answered once, every immediate answer
+               busy, 2 to 8 of them entering the core). ``ring_node_tb`` (a write in each of twelve
+               consecutive slots).
+   ==========  ========================================================================================
+
+2.3 R3 Result back-pressure
+---------------------------
+
+Results are due every 2 to 5 rounds, and the consumer may hold ``res_tready`` low for longer.
+
+.. table:: R3
+
+   ==========  ========================================================================================
+   Case        With ``res_tready`` low for several rounds, a finished result was overwritten by the
+               next one.
+   Severity    Serious
+   Fix         No round starts while a finished result waits in the result register, so back-pressure
+               stalls the lanes.
+   Covered by  Run ``backpressure`` (``res_tready`` held low in blocks of 5,200 cycles with a longest
+               stall of at least two rounds, then random ready, every result checked).
+               ``scheduler_tb`` and ``fit_tb`` (held result port).
+   ==========  ========================================================================================
+
+2.4 R4 Read path latency
+------------------------
+
+The lockstep schedule allows at most 5 cycles from the bank address to the lane input.
+
+.. table:: R4
+
+   ==========  ========================================================================================
+   Case        A root select of its own after the bank select made the path 5 edges long from the
+               scheduler's address register, with no edge in reserve for wire.
+   Severity    Serious
+   Fix         Root selection is folded into the lane's select (32:1 over 24 bits), which leaves 4
+               edges and one in reserve.
+   Covered by  Assertions ``input_latency`` in ``lane`` and ``read_latency`` in ``bank_pair``, both
+               seen to fail on a broken copy, active in every run. The placed timing
+               of the path: no run yet.
+   ==========  ========================================================================================
+
+2.5 R5 Crossing registers under reset
+-------------------------------------
+
+The crossing's data registers were reset together with its handshake.
+
+.. table:: R5
+
+   ==========  ========================================================================================
+   Case        A core reset between acknowledge and capture returned zeros as a good response. A ring
+               reset cleared a write's address while the core still saw the request.
+   Severity    Serious
+   Fix         The crossing's address, write-data and read-data registers take no reset. The core
+               captures address and data when it first sees the request, and only an access that was
+               not yet acknowledged gets an error response.
+   Covered by  Run ``crossing`` (core, ring and both resets at 24 quarter-ring-cycle offsets across a
+               table write: ok only with the new value written, error only after a core reset, voided
+               only after a ring reset, the entry always old or new). ``ring_node_tb`` (both resets
+               from a random start, swept in clk cycles across a request).
+   ==========  ========================================================================================
+
+2.6 R6 Clock gates during reset
+-------------------------------
+
+Registers behind a clock gate need clock edges to take the synchronous reset.
+
+.. table:: R6
+
+   ==========  ========================================================================================
+   Case        From a random start, a gated result-valid flop kept X through reset, so ``res_tvalid``
+               was unknown after it.
+   Severity    Serious
+   Fix         Every clock gate's enable is forced on while its unit's reset copy is high, and the
+               minimum reset length counts the gate.
+   Covered by  ``elster_prach_tb_xcheck`` (no control output unknown after both resets and after a
+               core reset alone). ``lane_tb`` (reset from an unknown state). The random-start build
+               of the testbench. Gate-level runs from a random start: no run yet.
+   ==========  ========================================================================================
+
+2.7 R7 Register writes to a busy resource
+-----------------------------------------
+
+A lane reads its single-port table in every cycle of a round, and ingest reads the roots throughout.
+
+.. table:: R7
+
+   ==========  ========================================================================================
+   Case        A table write in a round collided with the lane's own read, and a root write during
+               ingest mixed two references in one occasion.
+   Severity    Serious
+   Fix         Table accesses are carried out only outside evaluation and root writes only outside
+               ingest, and are answered with busy otherwise. ``STATUS.phase`` shows the phase.
+   Covered by  Run ``phases`` (``ROOT`` write busy in ingest, table write and read ok in ingest,
+               table access busy in evaluation, ``ROOT`` write ok in evaluation and used by the next
+               occasion). ``ring_node_tb`` (busy and error outcomes). ``lane_tb`` (ring access in
+               mid-round loses against the lane's read).
+   ==========  ========================================================================================
+
+2.8 R8 Ring reset
+-----------------
+
+The plan did not say what a ring reset does to words in flight or when a node takes its first word.
+
+.. table:: R8
+
+   ==========  ========================================================================================
+   Case        A ring reset lost the words in flight with no rule for their accesses, and the first
+               slot after release was undefined.
+   Severity    Serious
+   Fix         One ``ring_rst_n`` resets every node and the ring master, and it voids every access in
+               flight. The node handles words from the seventh rising ``ring_clk`` edge after release.
+   Covered by  Run ``crossing`` (ring reset in mid-transfer, a request in the sixth slot after release
+               discarded and one in the seventh answered). ``ring_node_tb`` (polls in every slot
+               through the reset and after it).
+   ==========  ========================================================================================
+
+2.9 R9 Core reset in mid-occasion
+---------------------------------
+
+A core reset loses the banks and the stored candidates while the front end and the detector carry on.
+
+.. table:: R9
+
+   ==========  ========================================================================================
+   Case        A core reset alone put the sample and candidate streams out of step, and occasions with
+               too few or too many sample beats had no defined outcome.
+   Severity    Serious
+   Fix         ``rst_n`` is released together with the resets of the front end and the detector, which
+               the integration notes require. ``samp_tlast`` ends the occasion, missing words read zero,
+               excess beats are dropped, and ``STATUS.short`` or ``STATUS.long`` is set.
+   Covered by  Run ``core_reset`` (a core reset during ingest, during candidates sent ahead of the
+               samples and during evaluation, each followed by a candidate taken on the eighth clk edge
+               after release, then a short and a long occasion). ``ingest_tb`` (short and long streams, a beat offered
+               in the first cycle after reset).
+   ==========  ========================================================================================
+
+2.10 R10 Dump bits for the second change
+----------------------------------------
+
+Nothing read the dump bits outside the 12-bit window, so synthesis would remove them.
+
+.. table:: R10
+
+   ==========  ========================================================================================
+   Case        Rounding and saturation after netlist freeze needed up to 56 new flops to bring the
+               removed bits back, far beyond the change's limit.
+   Severity    Serious
+   Fix         Dumps reach one truncation point at full width. A sticky overflow flag and a snapshot
+               register readable over the ring keep every bit in the netlist.
+   Covered by  Run ``window`` (a small window sets ``STATUS.overflow``, a large one does not, and the
+               snapshot of a zoom lane and of a split-band upper half read back exactly).
+               ``combine_tb``. The change's own gate and flop count: no run yet.
+   ==========  ========================================================================================
+
+2.11 R11 Cell estimate and lane count
+-------------------------------------
+
+The lane count is chosen after trial synthesis as the one whose cell count comes nearest 50,000.
+
+.. table:: R11
+
+   ==========  ========================================================================================
+   Case        The unit estimates summed to 40,000 cells at four lanes, so the rule would have picked
+               six lanes while the floorplan was worked for four.
+   Severity    Serious
+   Fix         Estimates revised for ASAP7 to about 48,000 cells at four lanes, and the outline is
+               derived from the netlist after ``LANES`` is set.
+   Covered by  The cell count of the first full synthesis, recorded with the ``LANES`` decision: no
+               run yet.
+   ==========  ========================================================================================
+
+2.12 R12 SRAM power counted twice
+---------------------------------
+
+The kit's SRAM views already carry 2.69 mW for each SRAM clocked at 1 GHz.
+
+.. table:: R12
+
+   ==========  ========================================================================================
+   Case        Adding the specified 3 mW and 2 mW to the power in the views counted the SRAMs twice in
+               the drop analysis.
+   Severity    Serious
+   Fix         The locked limits add 0.31 mW to each bank and nothing to each table.
+   Covered by  The power and drop analysis, with each macro's power read back from its report: no run
+               yet.
+   ==========  ========================================================================================
+
+2.13 R13 Notch pins on a rectangular die
+----------------------------------------
+
+The candidate pins must sit on the notch's inner edges, next to the detector.
+
+.. table:: R13
+
+   ==========  ========================================================================================
+   Case        A rectangular die with a blocked notch has no die edge inside the notch for the pins,
+               and its abstract would not let the SoC place the detector there.
+   Severity    Serious
+   Fix         The die is a six-point polygon, tried in every step first. A stand-in must still hand
+               over an L-shaped abstract with the candidate pins on the notch's edges.
+   Covered by  A trial of the polygon die through every step to GDS and abstract, and the CI check of
+               pin sides. Neither is recorded yet.
+   ==========  ========================================================================================
+
+2.14 R14 End of occasion under the first change
+-----------------------------------------------
+
+The first change reorders issue, so the closing candidate need not be the last one served.
+
+.. table:: R14
+
+   ==========  ========================================================================================
+   Case        An occasion tied to the result of the candidate carrying ``last`` would end early once
+               priority candidates were issued first.
+   Severity    Minor
+   Fix         The end of the occasion does not depend on issue order. It now follows the rule of S1.
+   Covered by  Run ``slow`` in the base design. The same run on the first change's variant: no test
+               yet.
+   ==========  ========================================================================================
+
+2.15 R15 Balance of the ring_clk chain
+--------------------------------------
+
+The ring domain holds far fewer flops than the core.
+
+.. table:: R15
+
+   ==========  ========================================================================================
+   Case        The chain on ``ring_clk`` cannot be balanced with the 16 chains on ``clk``.
+   Severity    Minor
+   Fix         Only the 16 chains on ``clk`` are balanced, within one flop.
+   Covered by  The scan flush simulation and the CI scan check: no test yet.
+   ==========  ========================================================================================
+
+2.16 R16 Throughput at five lanes
+---------------------------------
+
+The throughput table gave one round too many for five lanes.
+
+.. table:: R16
+
+   ==========  ========================================================================================
+   Case        ceil(575 / 5) + 1 is 116 rounds, where the table gave 117.
+   Severity    Minor
+   Fix         116 rounds and 257,984 cycles.
+   Covered by  ``scheduler_tb`` (round count for 32 candidates against the table). Run ``workload``
+               (``FIGURE occasion_cycles`` at the built lane count).
+   ==========  ========================================================================================
+
+3 Findings of the later reading
+===============================
+
+3.1 S1 Sample port reopened mid-occasion
+----------------------------------------
+
+The plan ended an occasion when the count of results matched the count of accepted candidates.
+
+.. table:: S1
+
+   ==========  ========================================================================================
+   Case        With candidates arriving slowly, the counts matched between candidates and the port
+               reopened, so the next occasion overwrote banks that later candidates still needed.
+   Severity    Serious
+   Fix         The occasion ends only when the result beat with ``res_tlast`` is accepted, and that
+               beat is sent only after the closing candidate beat (interface, section 6).
+   Covered by  Run ``slow`` (candidates 15,000 to 20,000 cycles apart, with the next occasion's samples
+               waiting). ``scheduler_tb`` (slow candidates during evaluation). ``ingest_tb`` (no beat
+               taken between ``samp_tlast`` and the next opening).
+   ==========  ========================================================================================
+
+3.2 S2 Samples before configuration
+-----------------------------------
+
+The sample port opened as soon as reset ended.
+
+.. table:: S2
+
+   ==========  ========================================================================================
+   Case        After reset, samples were taken before the roots and tables were loaded, and the
+               occasion was evaluated with stale or zero roots.
+   Severity    Serious
+   Fix         ``CONTROL.enable``, cleared by a core reset, holds the sample port closed. A core reset
+               also clears ``ROOT``.
+   Covered by  Run ``phases`` (no sample taken before ``CONTROL.enable``, the port closed after an
+               occasion while enable is clear, ``ROOT``, ``CONTROL`` and ``WINDOW`` zero after a core
+               reset, tables kept). ``ingest_tb`` (closed until enabled).
+   ==========  ========================================================================================
+
+3.3 S3 Reset assertion into the register tree
+---------------------------------------------
+
+The reset synchronizer clears its flops asynchronously, and its output fed the synchronous tree.
+
+.. table:: S3
+
+   ==========  ========================================================================================
+   Case        An assertion of ``rst_n`` close to a clk edge reached the tree's first register
+               unsynchronized, and that register could go metastable.
+   Severity    Serious
+   Fix         ``reset_root`` adds two plain flops and the root flop after ``reset_sync``, so assertion
+               is synchronized too (specification, section 4.2).
+   Covered by  ``bank_pair_tb`` (the root rises on the third edge after an assertion in mid-cycle and
+               falls on the fifth edge after release, and scan mode takes the reset from the pin). Run ``core_reset`` (first transfer on the eighth edge after release).
+   ==========  ========================================================================================
+
+3.4 S4 Size and sign of a coarse bin
+------------------------------------
+
+The candidate's bin was the only unit in the interface without a definition.
+
+.. table:: S4
+
+   ==========  ========================================================================================
+   Case        Without a bin size and sign, the detector and the block could disagree on the phase
+               step, and a bin of 139 to 255 had no meaning.
+   Severity    Serious
+   Fix         A coarse bin is 1/139 of a turn per subcarrier. The bin field is 8 bits, 0 to 138, and
+               a larger value is taken modulo 139. Bin b shows as a ramp of minus b/139 turns per
+               subcarrier (interface, section 3, and specification, section 2.3).
+   Covered by  ``model_tb`` (advance and slope against known path delays). Every top-level run draws
+               a tenth of its random bins from 139 to 255. ``fit_tb`` (bins where the advance wraps).
+   ==========  ========================================================================================
+
+3.5 S5 Candidates of the next occasion
+--------------------------------------
+
+The detector can send the next occasion's candidates while the current one is evaluated.
+
+.. table:: S5
+
+   ==========  ========================================================================================
+   Case        Candidates of the next occasion were stored with those of the current one, and jobs
+               could start before ingest had written the banks.
+   Severity    Serious
+   Fix         ``cand_ready`` is low from the closing candidate beat until the occasion ends, and no
+               job starts before the last bank write (interface, sections 3 and 6).
+   Covered by  Run ``slow`` (the next occasion's first candidate taken only after the occasion ends,
+               candidates sent ahead of their samples). Run ``core_reset`` (candidates ahead of the
+               samples). ``scheduler_tb`` (a ``last`` that comes after the occasion ended).
+   ==========  ========================================================================================
+
+3.6 S6 Responses behind back-to-back requests
+---------------------------------------------
+
+A waiting response left the node only in a free slot.
+
+.. table:: S6
+
+   ==========  ========================================================================================
+   Case        A master that kept every slot full of requests to the node never received the waiting
+               response, and every later request was answered busy.
+   Severity    Serious
+   Fix         A waiting response leaves in the slot of the next request addressed to the node while
+               that request enters the crossing. Busy is answered only while the crossing is occupied
+               (interface, section 5.2).
+   Covered by  Run ``ring`` (a write among 40 polls in consecutive slots, answered ok before the polls
+               stop). ``ring_node_tb`` (a write followed by polls in every slot).
+   ==========  ========================================================================================

@@ -1,0 +1,146 @@
+==================================
+Elster-PRACH integration notes
+==================================
+
+1 Block
+=======
+
+Elster-PRACH refines the timing of PRACH preamble detections for one 100 MHz carrier, and the SoC
+carries one block for each of its four carriers. The block takes frequency-domain samples from the
+front end on its west edge and peak candidates from the coarse detector, and it returns one result
+beat per candidate on its south edge. Its registers are reached over the register ring.
+
+The outline is an L. Its bounding box is W wide and H = W/2 tall, less a north-east notch of 0.45 W
+by 0.5 H in which the coarse detector is placed. W and H are derived in the Elster-PRACH
+specification, section 6.1, and the hand-off abstract carries the final figures. The candidate pins
+lie on the notch's inner edges. The block is handed over as GDS, LEF, Liberty, netlist, SPEF and
+SDC.
+
+2 Clocks and resets
+===================
+
+The block has two clocks and no divided or generated clock.
+
+.. table:: Clocks
+
+   ==========  ===========  ===========  ==============================================
+   Clock       Functional   Scan shift   Relation
+   ==========  ===========  ===========  ==============================================
+   clk         1.0 GHz      100 MHz      Core clock
+   ring_clk    100 MHz      100 MHz      Register ring, asynchronous to clk
+   ==========  ===========  ===========  ==============================================
+
+Each clock has an active-low reset, asserted asynchronously and released inside the block on its
+own clock. The minimum lengths below are those of the Elster-PRACH interface, section 7, which also
+gives the first edge at which each domain works after release.
+
+.. table:: Resets
+
+   ============  ==================================  ==============================================
+   Reset         Minimum length                      Clears
+   ============  ==================================  ==============================================
+   rst_n         4 ring_clk cycles (40 ns)           Core, registers except the twiddle tables
+   ring_rst_n    8 ring_clk cycles (80 ns)           Ring node, every access in flight
+   ============  ==================================  ==============================================
+
+Both clocks must run while either reset is low. An assertion of ``rst_n`` reaches the core only
+after the third ``clk`` edge, and the ring side of the crossing sees the core reset through a
+synchronizer on ``ring_clk``, so the core reset's minimum is counted in ``ring_clk`` cycles. One
+``ring_rst_n`` must reset every node on the ring and the ring master together.
+
+``rst_n`` must be released together with the resets of the front end and the coarse detector. A core
+reset drops the banks' samples and the stored candidates and leaves the block waiting for the first
+beat of a new occasion. A front end or detector that carried on through the reset would send the
+rest of the cut occasion, which the block would take as the start of the next one, and samples and
+candidates would then belong to different occasions.
+
+3 Configuration
+===============
+
+After a core reset the sample port is closed and ``CONTROL``, ``ROOT`` and ``WINDOW`` read zero. The
+tables keep their contents across a core reset and are loaded once after power-up. Software
+configures the block in the order below. The last step, ``CONTROL.enable``, lets the sample port
+open for the next occasion.
+
+.. table:: Configuration order
+
+   ====  ==============  ===========  ==============================================================
+   Step  Register        Address      Condition
+   ====  ==============  ===========  ==============================================================
+   1     TABLE           0x100-0x1FF  Outside evaluation, written to every lane's table
+   2     ROOT            0x002        Not in ingest
+   3     WINDOW          0x003        Between occasions, because it applies to every later dump
+   4     CONTROL.enable  0x001        Last
+   ====  ==============  ===========  ==============================================================
+
+An access that its condition forbids is answered with busy and changes nothing. ``STATUS.phase``
+shows the phase. A ``ROOT`` write during evaluation is allowed and takes effect for the next
+occasion. Clearing ``CONTROL.enable`` closes the sample port after the current occasion.
+
+4 Register ring master
+======================
+
+The ring is a slotted daisy chain with one register a hop and no back-pressure, and the block holds
+one node. The master must keep to the rules below.
+
+- A request is served by the node at which its hop field reaches 0, so the master sets the hop to
+  the number of nodes that the word passes before this block's node.
+- Every request to the node gets exactly one response (ok, busy or error) carrying the request's
+  address. Responses can come out of request order, because a busy answered in the request's own
+  slot overtakes the response of an access still in the crossing. A master that keeps at most one
+  unanswered request per address matches every response exactly.
+- A busy response changes nothing, and the master sends the request again. A busy from the node
+  itself means that the crossing was occupied, and a retry a few ring cycles later can succeed. A
+  busy from the core means that the phase forbids the access, and the retry waits for
+  ``STATUS.phase`` to change.
+- An error answers an address outside the map, an unknown request kind, or an access cut short by a
+  core reset before the core acknowledged it.
+- A ring reset voids every access in flight. An access that had already reached the core may have
+  been carried out, so the master reads back or repeats it. Words that reach the node too soon
+  after release are discarded (Elster-PRACH interface, section 7).
+
+5 Ports
+=======
+
+The ports are grouped below by edge and clock. A budget is the part of the clock period that the SoC
+may use outside the block, counted from the mean clock arrival at the block's registers.
+``samp_tready``, ``cand_ready`` and ``res_tvalid`` come from registers beside their pins and are low
+while the logic behind them is in reset.
+
+.. table:: Port sides and budgets
+
+   =====================================  ===================  =========  =============================
+   Ports                                  Edge                 Clock      Budget, in and out
+   =====================================  ===================  =========  =============================
+   samp_*                                 West                 clk        400 ps
+   cand_*                                 Notch inner edges    clk        350 ps
+   res_*                                  South                clk        550 ps
+   ring_in_*, ring_out_*                  South                ring_clk   4.5 ns
+   scan_en, scan_mode, scan_in, scan_out  South                clk        40% of the period in either
+                                                                          mode (ring_clk for chain 16)
+   =====================================  ===================  =========  =============================
+
+The clock and reset pins (``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``) are on the south edge
+as well. The positions along each edge are given in the Elster-PRACH specification, section 6.4.
+
+6 Power
+=======
+
+The block's supply pins (VDD, VSS) are its M9 straps. The SoC's grid must feed every M9 strap at
+least every 50 um along its length, because the block's drop analysis takes its feed points there.
+The block keeps its static IR drop within 3% per rail. That limit is the block's own share, and the
+drop in the SoC's grid adds to it, so the SoC's grid must keep within what its total budget leaves
+after the block's 3%.
+
+The drop analysis takes 3 mW for each of the 16 banks and 2.69 mW for each lane's table, the
+latter from the kit's SRAM views. Both are estimates, because the SRAMs have no measured power data.
+The logic's power is not measured yet.
+
+7 Test
+======
+
+The block has 16 scan chains on ``clk`` (``scan_in[15:0]``, ``scan_out[15:0]``) and one on
+``ring_clk`` (``scan_in[16]``, ``scan_out[16]``). In scan shift both clocks run at 100 MHz with
+``scan_en`` and ``scan_mode`` at 1. ``scan_mode`` bypasses the reset synchronizers, so in test the
+reset pins drive the resets directly. In functional use ``scan_en`` and ``scan_mode`` must be held
+at 0.

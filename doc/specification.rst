@@ -1,0 +1,524 @@
+===============================
+Elster-PRACH specification
+===============================
+
+1 Design
+========
+
+Elster-PRACH refines the timing of PRACH preamble detections for one 100 MHz carrier of a 5G NR
+base station. It stores one occasion of short-preamble subcarriers (16 beam streams of 139
+subcarriers) multiplied by the conjugate Zadoff-Chu references of two roots. For each of up to 32
+coarse candidates from the detector it evaluates a zoom transform around the candidate's bin and
+returns a timing advance in sixteenths of a coarse bin. The ports, beats and registers are given in
+the Elster-PRACH interface document. This document gives the arithmetic, the schedule and the
+structure that the RTL and the reference model share.
+
+The block is one level, ``elster_prach``, closed flat at 1.0 GHz at the slow corner (SS, 0.63 V,
+100 C). Its parameter ``LANES`` sets the number of chirp-z lanes.
+
+2 Arithmetic
+============
+
+All values are two's complement unless called unsigned. ``>>>`` is an arithmetic shift right, which
+rounds towards minus infinity. round(x) is the nearest integer, halves away from zero.
+
+2.1 Ingest products
+-------------------
+
+For root r with root value u_r (register ``ROOT``) and subcarrier k, the reference index is
+
+    n_r(k) = (u_r * k * (k + 1) / 2) mod 139
+
+and the reference is read from a constant table of 139 entries,
+
+    c(n) = round(32767 * cos(2 pi n / 139)),  s(n) = round(32767 * sin(2 pi n / 139)).
+
+With the sample x = (xi, xq) of 16 bits each, the product with the conjugate reference is
+
+    pi = (xi * c - xq * s) >>> 20,   pq = (xi * s + xq * c) >>> 20.
+
+The full sums fit 32 bits and the results fit 12 bits with no saturation, because
+abs(x) * 32767 <= 2^15 * sqrt(2) * 32767 < 1.52e9, which is 1,448 after the shift.
+
+2.2 Bank words
+--------------
+
+Stream s writes bank s. The word at address k holds subcarrier k of both roots.
+
+.. table:: Bank word
+
+   ======  ================
+   Bits    Field
+   ======  ================
+   11:0    pi of root 0
+   23:12   pq of root 0
+   35:24   pi of root 1
+   47:36   pq of root 1
+   63:48   zero
+   ======  ================
+
+Words 139 to 255 are never written or read.
+
+2.3 Jobs and phase steps
+------------------------
+
+A candidate of bin b (taken modulo 139, so b' = b - 139 for b of 139 and more) gives 17 zoom jobs at
+offsets m = -8 to 8 and one split-band job at the offset m* of greatest power. A job of offset m
+evaluates the frequency index
+
+    j = (8 * b' + m) mod 1112,
+
+which is j / 1112 turns of phase per subcarrier. Its 24-bit phase step is
+
+    step = round(j * 2^24 / 1112) = floor((j * 2^22 + 139) / 278),
+
+which never ties, because 139 is odd. The phase of subcarrier k is phi(k) = (k * step) mod 2^24,
+built up by a 24-bit accumulator from phi(0) = 0.
+
+A coarse bin is 1/139 of a turn of phase per subcarrier. Bin b shows in the products as a ramp of
+minus b/139 turns per subcarrier (interface, section 3), which the twiddle of the job at m = 0,
+j = 8 * b', turns back to zero.
+
+2.4 Twiddle table
+-----------------
+
+Each lane's table holds 256 entries. Entry i holds the cosine C (bits 15:0) and sine S (bits 31:16),
+16 bits each, of the angle (i + 0.5) * pi / 1024, the centre of the i-th of 256 equal steps of the
+first octant. Software loads the tables over the ring; the expected contents are
+C = round(32767 * cos((i + 0.5) * pi / 1024)) and S = round(32767 * sin((i + 0.5) * pi / 1024)), but
+the block uses whatever was written. The twiddle of phase phi takes the octant o = phi[23:21] and the
+index i = phi[20:13], reads entry a = i for even o and a = 255 - i for odd o, and folds it:
+
+.. table:: Octant fold
+
+   =====  ======  ======
+   o      w_re    w_im
+   =====  ======  ======
+   0      C       S
+   1      S       C
+   2      -S      C
+   3      -C      S
+   4      -C      -S
+   5      -S      -C
+   6      S       -C
+   7      C       -S
+   =====  ======  ======
+
+2.5 Lane sums
+-------------
+
+A lane multiplies the product p = (pi, pq) of its job's root with the twiddle w = (w_re, w_im) and
+accumulates in two 36-bit registers:
+
+    acc_re += pi * w_re - pq * w_im,   acc_im += pi * w_im + pq * w_re.
+
+A zoom job dumps the sum over k = 0 to 138 in each slot. A split-band job dumps the lower half
+(k = 0 to 69) and then the upper half (k = 70 to 138); the phase accumulator runs on across the
+halves. No sum can overflow, because abs(p) * abs(w) < 2^11.5 * 2^15 and 139 of them stay below 2^34.
+
+2.6 Combine
+-----------
+
+The combine takes every dump d (36 bits, real and imaginary alike) through one 12-bit window:
+
+    t = (d >>> w)[11:0],
+
+with w from the register ``WINDOW``. ``STATUS.overflow`` is set by any dump whose shifted value
+does not fit 12 bits, that is where (d >>> (w + 11)) is neither 0 nor -1.
+
+For a zoom job the power summed over the 16 streams is P = sum(t_re^2 + t_im^2), unsigned, at most
+2^27. For a split-band job, with L the lower and U the upper half of one stream, the cross product
+summed over the streams is
+
+    X_re = sum(U_re * L_re + U_im * L_im),   X_im = sum(U_im * L_re - U_re * L_im),
+
+29 bits each.
+
+2.7 Fit
+-------
+
+The peak m* is the offset of greatest P over m = -8 to 8, the lowest offset on a tie. With
+P_l = P(m* - 1), P_0 = P(m*), P_r = P(m* + 1) and D = 2 * P_0 - P_l - P_r, the parabolic
+correction f in sixteenths of a bin is
+
+- +1 where D > 0 and 2 * (P_r - P_l) >= D,
+- -1 where D > 0 and 2 * (P_l - P_r) >= D,
+- 0 otherwise, and always at m* = -8 or m* = 8.
+
+The timing advance is
+
+    advance = (16 * b' + 2 * m* + f) mod 2224.
+
+The split-band slope is the angle of X in 1/4,096 of a turn, found by the CORDIC below on 31-bit
+registers x, y and a 17-bit angle z in 1/65,536 of a turn:
+
+1. If X_re < 0, then x = -X_re, y = -X_im and z = 32768; otherwise x = X_re, y = X_im and z = 0.
+2. For i = 0 to 13: if y >= 0, then (x, y, z) = (x + (y >>> i), y - (x >>> i), z + T[i]); otherwise
+   (x, y, z) = (x - (y >>> i), y + (x >>> i), z - T[i]).
+3. slope = ((z + 8) >>> 4)[11:0].
+
+T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, which is
+round(65536 * atan(2^-i) / (2 pi)).
+
+With lower and upper halves centred 69.5 subcarriers apart, a slope of a corresponds to a residual
+delay of -a / 128 sixteenths of a bin, so a consumer can refine the advance.
+
+3 Schedule
+==========
+
+A job is one zoom point, or the split-band point, of one candidate, evaluated on every stream. A
+lane spends one slot of 139 cycles on each stream and one round of 16 slots (2,224 cycles) on a job.
+All lanes start their jobs together, and in slot t lane j reads stream (t + j) mod 16, so no bank is
+read by two lanes in one cycle. The bank address k is one broadcast value, and each lane's bank
+select is constant for a slot.
+
+The scheduler issues candidates in arrival order. Jobs are ordered as the 17 zoom jobs of a
+candidate, offsets -8 to 8, followed by its split-band job. A round takes the next LANES ready jobs
+in that order, lane 0 first, so a split-band job that waits for its peak lets the zoom jobs of the
+next candidate go ahead. A round starts when
+
+- the phase is evaluation,
+- no result beat waits in the result register,
+- at least one job is ready, and
+- the round is full, or no split-band job is due (a candidate whose zoom jobs have all been issued
+  and whose peak is not yet known).
+
+Rounds otherwise follow each other without a gap. Each accumulator loads its first product in the
+cycle of the previous dump.
+
+32 candidates make 576 jobs. The first 575 fill ceil(575 / LANES) rounds, and the last split-band
+job needs one round of its own.
+
+.. table:: Throughput against the limit of 450,000 cycles
+
+   =====  ======  =======  =====
+   LANES  Rounds  Cycles   Share
+   =====  ======  =======  =====
+   3      193     429,232  95%
+   4      145     322,480  72%
+   5      116     257,984  57%
+   6      97      215,728  48%
+   =====  ======  =======  =====
+
+4 Units
+=======
+
+.. table:: Units
+
+   ==============  ==========================================================================
+   Module          Function
+   ==============  ==========================================================================
+   ingest          Port register, stream counts, reference tables, products, bank writes,
+                   zero fill
+   bank_pair       Two banks, their shared address register and two read registers
+   scheduler       Candidate store, occasion phase, job order, round timing, bank address,
+                   phase steps
+   lane            32:1 bank and root select, phase accumulator, octant fold, twiddle table,
+                   complex multiply and accumulate, dumps
+   combine         Window, overflow flag, snapshot, one multiplier, sums over streams
+   fit             Peak search, parabolic correction, CORDIC, result register
+   ring_node       Ring hop, crossing to the core clock, register file
+   sram_bank       Wrapper of the 256x64 bank SRAM
+   sram_twiddle    Wrapper of the 256x32 table SRAM
+   clock_gate      Wrapper of the integrated clock gate
+   sync_bit        Two-flop synchronizer
+   reset_sync      Reset synchronizer, asynchronous assertion
+   reset_root      Two plain stages and the root of the reset tree
+   ==============  ==========================================================================
+
+4.1 Read pipeline
+-----------------
+
+Counted in rising edges of clk from the scheduler's address register (edge 0), the word at bank
+address k reaches the lanes as follows.
+
+.. table:: Read pipeline
+
+   =====  ============================================  ====================================
+   Edge   Register that captures                        Path into it
+   =====  ============================================  ====================================
+   1      Pair address register                         Broadcast to the eight pairs
+   2      SRAM address latch                            SRAM setup
+   3      Bank read register                            SRAM clock to output
+   4      Lane input register                           Wire and 32:1 select over 24 bits
+   =====  ============================================  ====================================
+
+The scheduler's tick signals (valid, k = 0, k = 69, k = 138, first tick of a round, slot) are
+registered together with the address, at edge 0. A lane delays them to meet its data. Its twiddle
+for subcarrier k is in its fold register at edge 4 too, so the multiplier takes p(k) and w(k) in the
+same cycle.
+
+4.2 Resets
+----------
+
+Each domain's reset passes through a ``reset_sync`` (two flops, asserted asynchronously, released on
+the second edge), then a ``reset_root`` (two plain flops and the root flop, so assertion is
+synchronized too), and then one register in each unit. Every core register therefore enters and
+leaves reset in the same cycle. Only the ``reset_sync`` flops use an asynchronous reset, and
+``scan_mode`` bypasses them. Each clock gate's enable is forced on while its unit's reset copy is
+high. Each ready or valid output is the AND of its register and the inverse of its unit's reset copy.
+
+Both clocks must run while either reset is low. An assertion of ``rst_n`` reaches the root flop
+after the third rising ``clk`` edge and the unit copies after the fourth, so a reset without clock
+edges clears only the synchronizer. The same holds for ``ring_rst_n`` and ``ring_clk``, and the ring
+side of the crossing learns of a core reset only through its synchronizer on ``ring_clk``.
+
+4.3 Lanes, tables and banks
+---------------------------
+
+A lane's ``dump_valid`` is high for one cycle, on the eighth rising edge after the tick that closes
+the sum (k = 69 in a split-band job, or k = 138). The dump and its fields then hold until the next
+dump.
+
+The lane's own table read wins the table SRAM. A ring read or write of the table in a cycle in
+which the lane reads it is dropped. The ring accesses the tables only outside evaluation, so this
+is a guard and never happens in normal operation.
+
+The octant fold works on 17 bits, so that a table entry of -32768 negates to +32768 exactly. The
+lane's products are therefore 12 by 17 bits.
+
+A bank write takes the pair's shared address register, and a read requested in the same cycle is
+dropped. Writes end with ingest and reads start after the last bank write, so the two never meet
+in normal operation.
+
+5 Clocks
+========
+
+.. table:: Clocks
+
+   =========  =======  ===============================================
+   Clock      Period   Domain
+   =========  =======  ===============================================
+   clk        1.0 ns   Everything but the ring side of the ring node
+   ring_clk   10.0 ns  Ring hop and the ring side of the crossing
+   =========  =======  ===============================================
+
+The two clocks are asynchronous. The crossing carries one register access at a time with a
+four-phase request and acknowledge, each through a two-flop ``sync_bit``, plus the core's reset
+state into the ring domain. The address, data and read-data registers of the crossing take no
+reset. The core captures address and data when it first sees the request, and after a core reset
+it waits to see the request low before it takes a new one.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The die is an L. Its bounding box is W wide and H = W/2 tall, and a north-east notch of 0.45 W by
+0.5 H holds the coarse detector. The L's area is (1 - 0.45 * 0.5) * W * H = 1.55 H^2. The starting
+utilization of 46% counts the synthesized cells and the macros over the L's core, so
+
+    H = sqrt((A_cells + A_macros) / (0.46 * 1.55)),   W = 2 H.
+
+A bank (fakeram_256x64) is 16.72 by 42 um and a table (fakeram7_256x32) is 8.36 by 42 um in the kit,
+so the macros take
+
+    A_macros = 16 * 702.24 + LANES * 351.12 um2.
+
+The planned figures below are for four lanes and the plan's cell estimate. They are estimates until
+the first full synthesis sets ``LANES``, after which the floorplan step derives the outline from the
+synthesized netlist.
+
+.. table:: Planned outline
+
+   ===========  ================================================
+   Quantity     Planned value
+   ===========  ================================================
+   A_cells      8,000 um2, about 48,000 cells
+   A_macros     12,640 um2, 16 banks and 4 tables
+   H            170 um
+   W            340 um
+   Notch        153 by 85 um
+   L area       44,870 um2
+   ===========  ================================================
+
+The layout sets the core 2.16 um inside every die edge, the notch's edges included, and rounds H up
+to a multiple of two rows (0.54 um). The core is then 1.55 H^2 - 6 m H + 4 m^2 for the margin m,
+which raises H to about 174 um at the planned areas. The bank rows set a floor as well. Three pairs,
+each 2 * 16.72 + 16 = 49.4 um wide, must fit in 0.44 W (section 6.2), which needs H of at least
+169 um.
+
+The die is drawn as a six-point polygon, so that the notch's inner edges are die edges that carry
+the candidate pins and the hand-off abstract is an L. A step that refuses the polygon is listed as
+pending with the failure seen. Its stand-in is the bounding box with blockages on every layer over
+the notch, and it must still hand over an L-shaped abstract with the candidate pins on the notch's
+edges.
+
+6.2 Regions
+-----------
+
+Data flows from west to east. The banks stand in rows along the north and south edges, the lanes
+between them, and the back end in the east arm. The regions are given below as fractions of W and H
+from the south-west corner.
+
+.. table:: Regions
+
+   ====================  ===============  ==========================================================
+   x                     y                Holds
+   ====================  ===============  ==========================================================
+   0 to 0.12             0.25 to 0.75     Ingest, beside the sample pins
+   0.06 to 0.5           0.75 to 1        Three bank pairs along the north edge
+   0.06 to 0.5           0 to 0.25        Three bank pairs along the south edge
+   0.58 to 0.88          0 to 0.25        Two bank pairs on the south edge of the east arm
+   0.12 to 0.55          0.25 to 0.75     Lanes with their tables as a compact group, scheduler at
+                                          the inside corner
+   0.55 to 0.88          0.25 to 0.5      Combine and fit
+   0.5 to 0.58           0 to 0.25        Result pins, clock and reset pins, result path
+   0.88 to 1             0 to 0.5         Ring node and ring pins
+   ====================  ===============  ==========================================================
+
+Each lane's phase and complex accumulators are one-cycle loops, so a lane is placed as a compact
+group and its loops stay inside it.
+
+6.3 Macros
+----------
+
+A bank pair is two upright banks, one mirrored (MY) beside one in R0, whose pins face a 16 um
+channel between them. The channel holds the pair's address register, both read registers and the
+hold buffers of the SRAM inputs. Pairs stand back to back, so a row of three pairs is about 150 um
+wide and 42 um tall. Banks are never rotated, because their pins are on M4, which runs horizontally.
+Each lane's table stands at the lane's west side with its pins towards the lane. Where rows run
+between two macros they are at least 14 um wide, because narrower rows beside a macro get no taps.
+Macros are placed by script from the data flow, on the placement grid. Their masters, sizes and
+orientations are listed below.
+
+.. table:: Macros
+
+   ===============  ==============  ======  ===========  ======================================
+   Master           Size (um)       Count   Orientation  Place
+   ===============  ==============  ======  ===========  ======================================
+   fakeram_256x64   16.72 by 42     16      MY and R0    Rows of pairs, north and south edges
+   fakeram7_256x32  8.36 by 42      LANES   MY           West side of its lane
+   ===============  ==============  ======  ===========  ======================================
+
+6.4 Pins and clock
+------------------
+
+The pins lie on the die edges below. Positions along an edge are fractions of W, or of H on the
+west edge.
+
+.. table:: Pins
+
+   ==============================================  ==================  ==================================
+   Ports                                           Edge                Position
+   ==============================================  ==================  ==================================
+   samp_*                                          West                0.25 to 0.75
+   cand_*                                          Notch inner edges   Within 24 um of the inside corner
+   res_*, clk, rst_n                               South               0.5 to 0.58
+   ring_in_*, ring_out_*, ring_clk, ring_rst_n     South               0.88 to 1
+   scan_in[16], scan_out[16]                       South               0.88 to 1
+   Other scan_*                                    South               0 to 0.06
+   ==============================================  ==================  ==================================
+
+The clock enters on the south edge, in the gap between the bank rows below the lanes. One tree
+serves the registers and the SRAM clock pins, with the SRAMs hung on the register tree rather than
+on a tree of their own. Clock gates sit at the lanes, the combine and fit, and the ingest.
+
+7 Power grid
+============
+
+The block's supply pins are its M9 straps. Signals use M1 to M7, and M8 and M9 carry power only.
+The grid has the layers below, from the rails to the pins.
+
+.. table:: Grid layers
+
+   ======  ==============================  =========  ========================================
+   Layer   Shape                           Pitch      Covers
+   ======  ==============================  =========  ========================================
+   M1, M2  Rails along the rows            0.54 um    Cell rows
+   M5, M6  Straps                          5.4 um     Whole core, macros included
+   M7      Straps                          20 um      Whole core
+   M8      Straps                          20 um      Whole core
+   M9      Straps, the supply pins         20 um      Whole core
+   ======  ==============================  =========  ========================================
+
+The M5 straps cross the SRAMs' M4 supply pins and connect to them.
+
+For the drop analysis each rail is fed at the points where the SoC's grid meets it, taken to be
+every 50 um along each M9 strap. The static drop must stay within 3% per rail at the typical
+corner, 21 mV of 0.70 V. That limit is the block's own share, and the SoC's grid adds its drop to
+it.
+
+The SRAMs have no measured power data, so their figures below are estimates. The kit's views give
+2.69 mW for each SRAM clocked at 1 GHz. The locked sign-off limits add 0.31 mW to each bank to reach the
+specified 3 mW, and nothing to each table, whose 2.69 mW is above the specified 2 mW.
+
+.. table:: SRAM power in the drop analysis
+
+   ===============  ======  ==========  ===============================
+   Macro            Count   Each        Total at four lanes
+   ===============  ======  ==========  ===============================
+   Bank             16      3.00 mW     48.00 mW
+   Table            LANES   2.69 mW     10.76 mW
+   ===============  ======  ==========  ===============================
+
+The logic's power comes from the activity of the workload run and is not measured yet. The strap
+pitches above are therefore a starting point, to be confirmed by the drop analysis.
+
+8 Test
+======
+
+Scan chains are inserted after synthesis. The flops are swapped to their scan versions (SDFH) after
+the floorplan and stitched by location after a first global placement. The chains are as follows.
+
+.. table:: Scan chains
+
+   ======  =========  ================================  ================================
+   Chain   Clock      Ports                             Balance
+   ======  =========  ================================  ================================
+   0-15    clk        scan_in[15:0], scan_out[15:0]     Within one flop of each other
+   16      ring_clk   scan_in[16], scan_out[16]         Not balanced with the others
+   ======  =========  ================================  ================================
+
+The following rules hold for every chain.
+
+- No chain ends on a synchronizer's first stage, to keep the port's wire off that flop.
+- The ``reset_sync`` flops have an asynchronous clear and stay out of the chains. ``scan_mode``
+  bypasses them, so that in test the resets come straight from their pins.
+- Every clock gate's test enable is ``scan_en``, so every gated flop shifts.
+- In shift mode both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` held at 1, and only
+  shift paths and ports are timed. In functional use both are held at 0.
+
+A scan flush simulation runs every chain.
+
+9 Late changes
+==============
+
+Two functional changes follow netlist freeze, and both revisions ship. Each stays under 150 gates
+and a few flops and adds or moves at most 300 instances. Macros, pins, clock tree and power grid
+stay frozen, and new flops go on existing clock leaves and scan chains. Each change is proved
+equivalent to its changed RTL. They are applied in the order below, as the variants ``eco1`` and
+``eco2`` of the level, on the frozen routed database.
+
+.. table:: Late changes
+
+   =======  ====================================================  =========================================
+   Variant  Change                                                Pending
+   =======  ====================================================  =========================================
+   eco1     Candidates carrying the priority flag are issued      The customer's approval of the rule
+            first
+   eco2     Combine rounds to nearest and saturates in place      The algorithm owner's fixed-point sign-off
+            of the 12-bit truncation
+   =======  ====================================================  =========================================
+
+9.1 Priority issue
+------------------
+
+The candidate store keeps each candidate's priority flag, which the result beat returns. The next
+candidate to start is found by a find-first over an eligible vector, which in the base design holds
+the stored candidates not yet started. The chosen index is registered. The first change alters only
+the eligible vector, in front of that register. Result beats still leave in issue order, which is
+then no longer arrival order, and the index field names each beat's candidate. The occasion ends
+on the result beat with ``res_tlast`` (interface, section 6), whatever the issue order.
+
+9.2 Rounding and saturation
+---------------------------
+
+Lanes send their dumps to the combine at their full 36 bits. The combine passes every dump through
+one truncation point and then one multiplier, with a register between them. At the truncation point
+``STATUS.overflow`` records any dump that does not fit the window, and the snapshot register keeps
+the full-width dump of the lane and stream named by ``SNAP_SEL``. Every dump bit therefore stays in
+the netlist up to the truncation point. The second change is one cone of rounding and saturation
+that ends at the truncation register, with no multiplier and no new flop inside it, which keeps its
+equivalence proof clear of multiplier cones.
