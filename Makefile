@@ -1,0 +1,104 @@
+# ----------------------------------------------------------------------
+# Makefile   Build, checks and hand-off of Elster-PRACH
+# ----------------------------------------------------------------------
+
+SHELL       := bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+TOP     := elster_prach
+BUILD   := build
+THREADS ?= 4
+
+.DEFAULT_GOAL := all
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# empty keeps the default of the RTL, which is what sign-off reads
+LANES ?=
+
+SDC_FUNC       := constraints/$(TOP).sdc
+SDC_FILES      := $(wildcard constraints/*.sdc)
+SDC_HELPER_DIR := /opt/signoff
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# ----------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# Slow corner, with LVT first and SLVT where timing needs it. The RVT
+# buffers are read only to model the port drivers.
+CELL_LIBS  := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*)) \
+              $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*)) \
+              $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_2*)
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+
+TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS  := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_256x32.lef
+WIRE_RC    := $(PLATFORM_DIR)/setRC.tcl
+
+# ----------------------------------------------------------------------
+# Tools and layout
+# ----------------------------------------------------------------------
+
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+EQ_DIR        := $(BUILD)/eq
+
+include tools/tools.mk
+-include tools/sim.mk
+
+-include flow/flow.mk
+
+# Hooks for the layout include: what continuous integration lays out, which
+# netlist and database it proves and checks early, and what sign-off rebuilds.
+CI_LAYOUT    ?= place
+CI_CHECKS    ?= check-floorplan
+CI_SIGNOFF   ?= lock,design,bench
+EQ_NETLIST   ?= $(SYNTH_NETLIST)
+EARLY_INPUT  ?= $(SYNTH_NETLIST)
+SIGNOFF_DEPS ?= final
+
+# ----------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------
+
+.PHONY: all lint synth eqcheck early signoff ci ci-signoff clean
+
+all: synth
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(TOP) \
+	  $(wildcard sim/*.v) $(RTL_FILES)
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) design.json tools/synth.tcl tools/tools.mk
+	$(run_synthesis)
+
+eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+	$(run_equivalence)
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+signoff: $(SIGNOFF_DEPS)
+	signoff run $(SIGNOFF_CONFIG)
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF)
+
+ci: ci-signoff $(CI_LAYOUT) eqcheck early $(CI_CHECKS)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/eq
