@@ -460,9 +460,19 @@ module combine #(
   // Checks
   // ------------------------------------------------------------------
 
+  // The checks start after the first reset, because a random start state
+  // need not meet them.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A lane must not dump again before its previous dump is summed and sent.
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (!rst_q && checks_armed) begin
       assert ((dump_valid & (entry_valid | pending)) == '0);
     end
   end

@@ -441,11 +441,21 @@ module fit (
 
   // At most one candidate waits for its split-band result, and the CORDIC
   // is free when that result comes.
+  // The checks start after the first reset, because a random start state
+  // need not meet them.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst_q && split_valid) begin
+    if (rst_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q && checks_armed && split_valid) begin
       assert (pending_valid && state == CORDIC_IDLE);
     end
-    if (!rst_q && peak_due) begin
+    if (!rst_q && checks_armed && peak_due) begin
       assert (!pending_valid);
     end
   end
