@@ -1,0 +1,167 @@
+# ----------------------------------------------------------------------
+# settings.tcl   Layout settings by stage
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------
+
+set flow_threads 4
+set flow_site    asap7sc7p5t
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# L outline: H = a W, less a north-east notch of nw W by nh H
+set floorplan_utilization  0.46
+set floorplan_aspect       0.5
+set floorplan_notch_width  0.45
+set floorplan_notch_height 0.5
+
+# Eight rows, so that the core's corners lie on the row grid (0.27 um) and
+# on the M4 tracks (0.048 um) that the SRAM pins need.
+set floorplan_margin 2.16
+
+# H is rounded up to two rows, which puts the notch on a row edge. That
+# adds at most 0.7% to the core, or 0.3 points of utilization.
+set floorplan_height_step           0.54
+set floorplan_utilization_tolerance 0.005
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+set macro_bank_master  fakeram_256x64
+set macro_table_master fakeram7_256x32
+
+# pair index, then bank index as the name's last number
+set macro_pair_pattern {g_pair\[(\d+)\].*\D(\d+)\D*$}
+set macro_lane_pattern {g_lane\[(\d+)\]}
+
+set macro_pair_channel 16.2
+
+# edge, span (fractions of W), pairs from west to east
+set macro_bank_rows {
+  {north {0.06 0.50} {0 1 2}}
+  {south {0.06 0.50} {3 4 5}}
+  {south {0.58 0.88} {6 7}}
+}
+
+# x from, x to, y from, y to (fractions of W and H)
+set macro_lane_box {0.12 0.55 0.25 0.75}
+
+# Rows keep this far from every macro, which leaves 14 um of rows in a
+# pair's channel, the least that still gets taps.
+set macro_halo 1.08
+
+# ----------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------
+
+set tap_master   TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set pdn_power     VDD
+set pdn_ground    VSS
+set pdn_pin_layer M9
+
+# Strap pitches for 3% drop (21 mV of 0.7 V) on each rail. The banks draw
+# 3 mW on 702 um2, 6.1 uA/um2 at 0.7 V, twice the block's mean (16 banks,
+# 4 tables at 2.69 mW and an estimated 35 mW of logic over 45,900 um2).
+# Each layer is a uniformly loaded strap of pitch p fed every L by the
+# layer above, which drops J p r L^2 / 8, and M9 is fed every 50 um along
+# each strap by the SoC's grid. At the banks' density:
+#
+#   layer   width  p     L     r (ohm/um)  drop (mV)
+#   M1, M2  0.018  0.54   5.4  27.9         0.3
+#   M5      0.120  5.4    5.4   3.86        0.5
+#   M6      0.288  5.4   20     1.32        2.2
+#   M7      0.544  20    20     0.74        4.5
+#   M8      1.600  20    20     0.21        1.3
+#   M9      1.600  20    50     0.25        9.5
+#                                          18.3
+#
+# layer, width, spacing, pitch, offset (um)
+set pdn_straps {
+  {M5 0.120 0.072  5.4 0.300}
+  {M6 0.288 0.096  5.4 0.513}
+  {M7 0.544 0.448 20.0 2.000}
+  {M8 1.600 1.600 20.0 2.000}
+  {M9 1.600 1.600 20.0 5.000}
+}
+
+# pdngen packs these cuts closer than the kit's rules allow
+set pdn_cut_pitch {
+  {M6 M7 0.078}
+  {M8 M9 0.114}
+}
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set pin_length           0.084
+set pin_width            0.024
+set pin_track            0.048
+set pin_track_offset     0.012
+
+# ports, edge, span (fractions of the edge's bounding box)
+set pin_groups {
+  {{samp_*}            left   0.25 0.75}
+  {{res_* clk rst_n}   bottom 0.50 0.58}
+  {{ring_*}            bottom 0.88 1.00}
+  {{scan_*}            bottom 0.00 1.00}
+  {{cand_*}            notch  0.00 0.00}
+}
+
+# candidates beside the notch's inside corner
+set pin_notch_span  24.0
+set pin_notch_pitch 0.96
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+
+set route_signal_layers {M2 M7}
+set route_clock_layers  {M4 M7}
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_core_clock  clk
+set scan_core_chains 16
+set scan_ring_clock  ring_clk
+set scan_ring_chain  16
+set scan_enable_port scan_en
+
+# largest fanout in the scan_en buffer tree
+set scan_enable_fanout 100
+
+# plain flop and its scan twin, both with QN alone
+set scan_swap {
+  DFFHQNx1_ASAP7_75t_L   SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L   SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L   SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL  SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL  SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL  SDFHx3_ASAP7_75t_SL
+}
+
+# reset synchronizer flops, which scan_mode bypasses
+set scan_excluded_masters {DFFASRHQN*}
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+# Cells take about a quarter of the free core. In a trial at 0.6 the
+# scheduler's deepest path missed by 97 ps, and at 0.5 it met.
+set place_density 0.50
