@@ -22,6 +22,10 @@ from a random register state. Unit benches are named after their module (``lane_
 the four-state reset check is ``elster_prach_tb_xcheck``, and assertions are named with their module.
 Where nothing covers a row yet, the row says so.
 
+Sign-off's coverage and mutant checks judge the top-level testbench as a whole. At the last run both
+passed, with 99.3% of lines and 99.0% of branches covered, 27 of 30 mutants caught, and 15 of 20
+mutants of control logic caught.
+
 2 Findings of the review
 ========================
 
@@ -191,8 +195,8 @@ A core reset loses the banks and the stored candidates while the front end and t
                excess beats are dropped, and ``STATUS.short`` or ``STATUS.long`` is set.
    Covered by  Run ``core_reset`` (a core reset during ingest, during candidates sent ahead of the
                samples and during evaluation, each followed by a candidate taken on the eighth clk edge
-               after release, then a short and a long occasion). ``ingest_tb`` (short and long streams, a beat offered
-               in the first cycle after reset).
+               after release, then a short and a long occasion). ``ingest_tb`` (short and long
+               streams, a beat offered in the first cycle after reset).
    ==========  ========================================================================================
 
 2.10 R10 Dump bits for the second change
@@ -226,8 +230,9 @@ The lane count is chosen after trial synthesis as the one whose cell count comes
    Severity    Serious
    Fix         Estimates revised for ASAP7 to about 48,000 cells at four lanes, and the outline is
                derived from the netlist after ``LANES`` is set.
-   Covered by  The cell count of the first full synthesis, recorded with the ``LANES`` decision: no
-               run yet.
+   Covered by  Trial synthesis at ``LANES`` of 3, 4, 5 and 6 gave 34,090, 38,768, 43,371 and 48,108
+               cells with the SRAMs, so ``LANES`` is 6 and the block holds 22 SRAMs (specification,
+               section 4.1). The outline follows from the netlist at the floorplan step.
    ==========  ========================================================================================
 
 2.12 R12 SRAM power counted twice
@@ -305,7 +310,8 @@ The throughput table gave one round too many for five lanes.
    Severity    Minor
    Fix         116 rounds and 257,984 cycles.
    Covered by  ``scheduler_tb`` (round count for 32 candidates against the table). Run ``workload``
-               (``FIGURE occasion_cycles`` at the built lane count).
+               (``FIGURE occasion_cycles`` at the built lane count, 215,946 cycles at six lanes
+               against 215,728 in the table).
    ==========  ========================================================================================
 
 3 Findings of the later reading
@@ -359,9 +365,10 @@ The reset synchronizer clears its flops asynchronously, and its output fed the s
                unsynchronized, and that register could go metastable.
    Severity    Serious
    Fix         ``reset_root`` adds two plain flops and the root flop after ``reset_sync``, so assertion
-               is synchronized too (specification, section 4.2).
+               is synchronized too (specification, section 4.8).
    Covered by  ``bank_pair_tb`` (the root rises on the third edge after an assertion in mid-cycle and
-               falls on the fifth edge after release, and scan mode takes the reset from the pin). Run ``core_reset`` (first transfer on the eighth edge after release).
+               falls on the fifth edge after release, and scan mode takes the reset from the pin). Run
+               ``core_reset`` (first transfer on the eighth edge after release).
    ==========  ========================================================================================
 
 3.4 S4 Size and sign of a coarse bin

@@ -8,7 +8,8 @@ Elster-PRACH integration notes
 Elster-PRACH refines the timing of PRACH preamble detections for one 100 MHz carrier, and the SoC
 carries one block for each of its four carriers. The block takes frequency-domain samples from the
 front end on its west edge and peak candidates from the coarse detector, and it returns one result
-beat per candidate on its south edge. Its registers are reached over the register ring.
+beat per candidate on its south edge. Its registers are reached over the register ring. It holds
+six chirp-z lanes and 22 SRAMs (16 sample banks and one twiddle table for each lane).
 
 The outline is an L. Its bounding box is W wide and H = W/2 tall, less a north-east notch of 0.45 W
 by 0.5 H in which the coarse detector is placed. W and H are derived in the Elster-PRACH
@@ -69,13 +70,15 @@ open for the next occasion.
    ====  ==============  ===========  ==============================================================
    1     TABLE           0x100-0x1FF  Outside evaluation, written to every lane's table
    2     ROOT            0x002        Not in ingest
-   3     WINDOW          0x003        Between occasions, because it applies to every later dump
+   3     WINDOW          0x003        Between occasions
    4     CONTROL.enable  0x001        Last
    ====  ==============  ===========  ==============================================================
 
-An access that its condition forbids is answered with busy and changes nothing. ``STATUS.phase``
-shows the phase. A ``ROOT`` write during evaluation is allowed and takes effect for the next
-occasion. Clearing ``CONTROL.enable`` closes the sample port after the current occasion.
+A ``TABLE`` or ``ROOT`` access that its condition forbids is answered with busy and changes
+nothing, and ``STATUS.phase`` shows the phase. A ``WINDOW`` write is never refused and applies to
+the dumps after it (Elster-PRACH interface, section 5.4). A ``ROOT`` write during evaluation is
+allowed and takes effect for the next occasion. Clearing ``CONTROL.enable`` closes the sample port
+after the current occasion.
 
 4 Register ring master
 ======================
@@ -87,14 +90,15 @@ one node. The master must keep to the rules below.
   the number of nodes that the word passes before this block's node.
 - Every request to the node gets exactly one response (ok, busy or error) carrying the request's
   address. Responses can come out of request order, because a busy answered in the request's own
-  slot overtakes the response of an access still in the crossing. A master that keeps at most one
-  unanswered request per address matches every response exactly.
-- A busy response changes nothing, and the master sends the request again. A busy from the node
-  itself means that the crossing was occupied, and a retry a few ring cycles later can succeed. A
-  busy from the core means that the phase forbids the access, and the retry waits for
-  ``STATUS.phase`` to change.
-- An error answers an address outside the map, an unknown request kind, or an access cut short by a
-  core reset before the core acknowledged it.
+  slot overtakes the response of an access still in the crossing. The master therefore keeps at
+  most one unanswered request for the node.
+- A busy response changes nothing, and the master sends the request again. A busy in the request's
+  own slot comes from the node and means that the crossing was occupied. A transfer occupies it
+  for about six ring cycles, so a retry after that can succeed. A busy from the core means that the
+  phase forbids the access, and the retry waits for ``STATUS.phase`` to change.
+- An error answers an address outside the map, an unknown request kind, a request that reaches the
+  node while the core is in reset, or an access cut short by a core reset. A table write answered
+  with error may have been made, so the master repeats it.
 - A ring reset voids every access in flight. An access that had already reached the core may have
   been carried out, so the master reads back or repeats it. Words that reach the node too soon
   after release are discarded (Elster-PRACH interface, section 7).
@@ -132,7 +136,7 @@ The block keeps its static IR drop within 3% per rail. That limit is the block's
 drop in the SoC's grid adds to it, so the SoC's grid must keep within what its total budget leaves
 after the block's 3%.
 
-The drop analysis takes 3 mW for each of the 16 banks and 2.69 mW for each lane's table, the
+The drop analysis takes 3 mW for each of the 16 banks and 2.69 mW for each of the six tables, the
 latter from the kit's SRAM views. Both are estimates, because the SRAMs have no measured power data.
 The logic's power is not measured yet.
 

@@ -41,7 +41,7 @@ Budgets count from the mean clock arrival at the registers.
    ================  =====  ========  =========  ================================================
 
 A transfer happens on a rising edge of ``clk`` where valid and ready are both high. ``samp_tready``,
-``cand_ready`` and ``res_tvalid`` are low while the logic behind them is in reset.
+``cand_ready`` and ``res_tvalid`` are low while the logic behind them is in reset (section 7).
 
 2 Sample port
 =============
@@ -52,8 +52,11 @@ the occasion.
 
 The port is closed (``samp_tready`` low) after reset until software sets ``CONTROL.enable``. Once the
 first beat of an occasion is accepted, the port stays open until the beat with ``samp_tlast`` is
-accepted, whatever ``CONTROL.enable`` does. It then stays closed until the occasion ends (section 6)
-and opens again only if ``CONTROL.enable`` is set.
+accepted, whatever ``CONTROL.enable`` does. ``samp_tready`` falls on the edge that accepts that beat
+and stays low until the occasion ends (section 6), and the port opens again only if
+``CONTROL.enable`` is set.
+
+The table below gives the outcome of a stream with the wrong number of beats.
 
 .. table:: Sample port outcomes
 
@@ -68,7 +71,8 @@ and opens again only if ``CONTROL.enable`` is set.
 3 Candidate port
 ================
 
-The coarse detector sends candidates over a valid and ready link. One beat carries one candidate.
+The coarse detector sends candidates over a valid and ready link. One beat carries one candidate,
+in the fields below.
 
 .. table:: Candidate beat
 
@@ -88,6 +92,8 @@ products as a phase ramp of minus b/139 turns per subcarrier.
 
 The store holds 32 candidates. Candidates are accepted at any phase of the occasion, also during
 ingest and before the first sample, but jobs start only after the last bank write of the occasion.
+The occasion is closed by its beat with last, or by its 32nd stored candidate, whichever comes
+first. The outcome of each kind of beat is given below.
 
 .. table:: Candidate port outcomes
 
@@ -95,24 +101,34 @@ ingest and before the first sample, but jobs start only after the last bank writ
    Case                                                        Outcome
    ==========================================================  ===============================================
    Beat with last, empty clear                                 Stored, closes the occasion
-   Beat with last and empty set, no candidate stored yet        Closes the occasion, one empty result beat
-   Beat with last and empty set after stored candidates         Closes the occasion, no result of its own
-   Beat with empty set and last clear                           Dropped and counted in ``DROPPED``
-   32nd stored candidate                                        Closes the occasion even without last
+   Beat with last and empty set, no candidate stored yet       Closes the occasion, one empty result beat
+   Beat with last and empty set after stored candidates        Closes the occasion, no result of its own,
+                                                               not counted in ``DROPPED``
+   Beat with empty set and last clear                          Dropped and counted in ``DROPPED``
+   32nd stored candidate without last                          Closes the occasion, ``cand_ready`` stays high
    Beats after the 32nd, up to and including the next last     Accepted, dropped and counted in ``DROPPED``
-   Any beat after the closing beat                             Not accepted: ``cand_ready`` stays low until
-                                                               the occasion ends
+   Any beat after an accepted beat with last                   Not accepted, because ``cand_ready`` falls on
+                                                               the edge that accepts the beat with last and
+                                                               stays low until the occasion ends
    ==========================================================  ===============================================
+
+Beats after the 32nd stored candidate are dropped up to the next beat with last even when the
+occasion has already ended. In that case ``cand_ready`` falls for one or two cycles after the beat
+with last and then rises again.
 
 4 Result port
 =============
 
 The block returns one result beat for each stored candidate, and one empty beat for an occasion
-that closed with no stored candidate. Beats leave in the order in which their candidates were
-issued, which is arrival order. ``res_tlast`` marks the last beat of the occasion. A beat waits in
-its register until it is accepted, and no round of jobs starts while it waits, so back-pressure
-stalls the lanes. The beat that would complete the occasion is held back until the closing
-candidate beat has been accepted, so that it can carry ``res_tlast``.
+that closed with no stored candidate. No beat leaves before the occasion's last bank write. Beats
+leave in the order in which their candidates were issued, which is arrival order. ``res_tlast``
+marks the last beat of the occasion. A beat waits in its register until it is accepted, and no round
+of jobs starts while it waits, so back-pressure stalls the lanes.
+
+The beat that would complete the occasion is held back until the occasion is closed, so that it can
+carry ``res_tlast``. If another candidate is stored while it waits, it leaves without ``res_tlast``.
+
+The fields of a result beat are listed below.
 
 .. table:: Result beat
 
@@ -121,7 +137,8 @@ candidate beat has been accepted, so that it can carry ``res_tlast``.
    =======  ============  =============================================================
    11:0     advance       Timing advance in sixteenths of a coarse bin, 0 to 2,223
    23:12    slope         Split-band phase slope, signed, in 1/4,096 of a turn
-   28:24    index         Arrival index of the candidate in its occasion, 0 to 31
+   28:24    index         Arrival index of the candidate among the occasion's stored
+                          candidates, 0 to 31 (dropped beats are not counted)
    29       root          Root of the candidate
    30       priority      Priority flag of the candidate
    31       empty         The occasion had no candidate (every other field is zero)
@@ -141,7 +158,7 @@ The specification gives the arithmetic of every field.
 --------------
 
 The ring is a slotted daisy chain with one register a hop and no back-pressure. A word moves one
-hop on each rising edge of ``ring_clk``. The block holds one node.
+hop on each rising edge of ``ring_clk``. The block holds one node. A ring word has the fields below.
 
 .. table:: Ring word
 
@@ -154,91 +171,120 @@ hop on each rising edge of ``ring_clk``. The block holds one node.
    31:0    data     Write data, or read data in a response
    ======  =======  ==================================================================
 
-Kinds 2 and 3 are requests that the node does not know; kind 7 is a response that it forwards.
+Kinds 0 to 3 are requests and kinds 4 to 7 responses. Kinds 2 and 3 addressed to the node enter the
+crossing like reads and writes, and the core answers them with error. Kind 7 is forwarded like any
+other response.
 
 5.2 Node behaviour
 ------------------
 
 In every ring_clk cycle the node takes the word on ``ring_in`` and drives one word on ``ring_out``
-in the next cycle.
+in the next cycle. A request with hop 0 is addressed to the node. "Core in reset" below means that
+the ring side sees the core reset through its synchronizer (section 7).
 
 .. table:: Node outcomes
 
-   =========================================================  =================================================
-   Word arriving                                              Word leaving in its slot
-   =========================================================  =================================================
-   Request, hop above 0                                       The same word, hop less one
-   Response (any hop)                                         The same word, hop less one, modulo 16
-   Request, hop 0, crossing idle, no response waiting         Free slot; the access enters the crossing
-   Request, hop 0, crossing idle, a response waiting          The waiting response; the access enters
-                                                              the crossing
-   Request, hop 0, crossing occupied                          Busy response to this request; nothing changes
-   Free slot, a response waiting                              The waiting response
-   Free slot, nothing waiting                                 Free slot
-   =========================================================  =================================================
+   =============================  ======================================  ==============================
+   Word arriving                  Node state                              Word leaving in its slot
+   =============================  ======================================  ==============================
+   Request, hop above 0           Any                                     The same word, hop less one
+   Response, any hop              Any                                     The same word, hop less one,
+                                                                          modulo 16
+   Request, hop 0                 Crossing occupied                       Busy response, nothing changes
+   Request, hop 0                 Crossing idle, core not in reset, no    Free slot, and the access
+                                  response waiting                        enters the crossing
+   Request, hop 0                 Crossing idle, core not in reset, a     The waiting response, and the
+                                  response waiting                        access enters the crossing
+   Request, hop 0                 Crossing idle, core in reset, no        Error response
+                                  response waiting
+   Request, hop 0                 Crossing idle, core in reset, a         The waiting response, and this
+                                  response waiting                        request's error waits in its
+                                                                          place
+   Free slot                      A response waiting                      The waiting response
+   Free slot                      Nothing waiting                         Free slot
+   =============================  ======================================  ==============================
 
-A response carries hop 0, the request's address, and the read data (read), the written data (ok
-write) or zero (busy, error). Each request addressed to the node gets exactly one response.
-Responses need not leave in request order, because a busy answered in the request's own slot
-overtakes the response of an earlier access that is still in the crossing or waiting. The
-crossing is occupied from the slot that starts an access until its four-phase handshake has
-returned to idle. A response then waits until the next free slot or the next request addressed to
-the node, whichever comes first, so a master that keeps every slot full still receives it.
+A response carries hop 0, the request's address, and the read data (read), the written data (write
+answered ok) or zero (busy, error). Each request addressed to the node gets exactly one response.
+
+The crossing is occupied from the slot in which an access enters it until the ring side sees the
+acknowledge low again. The access's response starts waiting as soon as the ring side sees the
+acknowledge high, so a transfer occupies the crossing for about 6 ring slots. A waiting response
+leaves in the next free slot, or in the slot of the next request addressed to the node once the
+crossing is idle, so a master that keeps every slot full still receives it.
+
+Responses need not leave in request order. A busy answered in a request's own slot leaves before the
+response of an earlier access that is still in the crossing or waiting.
 
 5.3 Core-side outcomes
 ----------------------
 
+An access that enters the crossing is answered as below.
+
 .. table:: Access outcomes in the core
 
-   ==========================================================  ===============================================
-   Access                                                      Response
-   ==========================================================  ===============================================
-   Read or write of a register in the map                      ok
-   Write of ``ROOT`` during ingest (``STATUS.phase`` = 1)      busy, nothing written
-   Read or write of ``TABLE`` during evaluation (phase 2)      busy, nothing written
-   Address outside the map, unknown request kind               error
-   Access cut short by a core reset before its acknowledge     error
-   ==========================================================  ===============================================
+   ==============================================================  ===========================================
+   Access                                                          Response
+   ==============================================================  ===========================================
+   Read or write of a register in the map                          ok
+   Write of a read-only register (``ID``, ``SNAP_RE_LO`` to        ok, nothing written
+   ``SNAP_IM_HI``)
+   Write of ``ROOT`` during ingest (``STATUS.phase`` = 1)          busy, nothing written
+   Read or write of ``TABLE`` during evaluation (phase 2)          busy, nothing written
+   Read of ``TABLE`` outside evaluation, ``TABLE_SEL`` of          ok, data 0
+   ``LANES`` or more
+   Address outside the map, request kind 2 or 3                    error
+   Access cut short by a core reset before the ring side sees      error
+   its acknowledge
+   ==============================================================  ===========================================
 
-A ring reset voids every access in flight. An access whose request had already reached the core is
-carried out there, but its response is lost. A core reset returns both endpoints of the crossing
-to idle.
+An acknowledge that the ring side sees together with the core reset completes the access normally.
+A core reset returns both endpoints of the crossing to idle. A ring reset voids every access in
+flight. An access whose request had already reached the core is carried out there, but its response
+is lost. A ``TABLE`` write answered ok has written the new value. One answered with error, or voided
+by a ring reset, leaves either the old or the new value.
 
 5.4 Register map
 ----------------
 
-Addresses are word addresses. Every register is 32 bits; unlisted bits read zero and ignore writes.
-Every register but the tables is cleared by a core reset. The tables keep their contents.
+Addresses are word addresses. Every register is 32 bits, and unlisted bits read zero and ignore
+writes. Every register but the tables is cleared by a core reset, and the tables keep their
+contents. The registers are listed below.
 
 .. table:: Registers
 
    ===========  ===========  ======  ===================================================================
    Address      Name         Access  Fields
    ===========  ===========  ======  ===================================================================
-   0x000        ID           RO      31:24 0x45, 23:16 0x50, 15:8 version 1, 7:0 lane count
+   0x000        ID           RO      31:24 0x45, 23:16 0x50, 15:8 version 1, 7:0 lane count (6)
    0x001        CONTROL      RW      0 enable: the sample port may open for the next occasion
    0x002        ROOT         RW      7:0 root u0 of root 0, 15:8 root u1 of root 1
    0x003        WINDOW       RW      4:0 shift w of the combine's 12-bit window
    0x004        SNAP_SEL     RW      3:0 stream, 6:4 lane of the snapshot
    0x005        TABLE_SEL    RW      2:0 lane whose table a TABLE read returns
    0x008        STATUS       RO/W1C  1:0 phase (0 idle, 1 ingest, 2 evaluation), 4 short, 5 long,
-                                     6 overflow; writing 1 to bits 4 to 6 clears them
-   0x009        DROPPED      RO/WC   7:0 dropped candidate beats, saturating at 255; any write clears
+                                     6 overflow, where writing 1 to bits 4 to 6 clears them
+   0x009        DROPPED      RO/WC   7:0 dropped candidate beats, saturating at 255, any write clears
    0x00A        SNAP_RE_LO   RO      Bits 31:0 of the snapshot's real part
    0x00B        SNAP_RE_HI   RO      3:0 bits 35:32 of the snapshot's real part
    0x00C        SNAP_IM_LO   RO      Bits 31:0 of the snapshot's imaginary part
    0x00D        SNAP_IM_HI   RO      3:0 bits 35:32 of the snapshot's imaginary part
-   0x100-0x1FF  TABLE        RW      15:0 cosine C, 31:16 sine S of entry address - 0x100; a write goes
-                                     to every lane's table, a read comes from lane TABLE_SEL
+   0x100-0x1FF  TABLE        RW      15:0 cosine C, 31:16 sine S of entry address - 0x100. A write
+                                     goes to every lane's table, a read comes from lane TABLE_SEL
    ===========  ===========  ======  ===================================================================
+
+``WINDOW`` applies to every dump after the write, so it should be written between occasions. A
+status event in the same cycle as the write that clears its bit leaves the bit set. A dropped beat
+in the same cycle as a write of ``DROPPED`` leaves the count at 1.
 
 The snapshot holds the full-width dump of the most recent slot in which the lane and stream named
 by ``SNAP_SEL`` dumped. A split-band job's two dumps in that slot both load it, the upper half last.
+A lane of ``LANES`` or more in ``SNAP_SEL`` never loads the snapshot.
 
 6 Occasion
 ==========
 
-The core moves through three phases, shown in ``STATUS.phase``.
+The core moves through the three phases below, shown in ``STATUS.phase``.
 
 .. table:: Phases
 
@@ -251,28 +297,46 @@ The core moves through three phases, shown in ``STATUS.phase``.
    =====  ===========  ===============================================================================
 
 The occasion ends when the result beat with ``res_tlast`` is accepted. That beat is sent only after
-the closing candidate beat has been accepted and every stored candidate has its result, so an
-occasion whose candidates come slowly keeps its banks. A candidate beat accepted after the closing
-beat belongs to the next occasion, and ``cand_ready`` is held low from the closing beat until the
-occasion ends.
+the occasion is closed (section 3) and every stored candidate has its result, so an occasion whose
+candidates come slowly keeps its banks. A candidate beat accepted after the beat with last belongs to
+the next occasion. Counted from the edge that accepts the beat with ``res_tlast``, the first
+candidate beat can be accepted on the second rising ``clk`` edge, and the first sample beat on the
+fourth if ``CONTROL.enable`` is set.
 
 7 Resets
 ========
+
+The minimum length and the effect of each reset are given below.
 
 .. table:: Reset lengths and effects
 
    ============  =======================  ===================================================================
    Reset         Minimum length           Effect
    ============  =======================  ===================================================================
-   rst_n         4 ring_clk cycles        Core registers cleared, ``CONTROL``, ``ROOT`` and ``STATUS`` included;
-                                          stored candidates and results lost; tables kept; an access in the
-                                          crossing that was not yet acknowledged gets an error response
+   rst_n         4 ring_clk cycles        Core registers cleared, ``CONTROL``, ``ROOT`` and ``STATUS``
+                                          included. Stored candidates and results lost, tables kept. An
+                                          access whose acknowledge the ring side has not seen gets an
+                                          error response.
    ring_rst_n    8 ring_clk cycles        Ring node cleared, responses waiting and accesses in flight voided
    ============  =======================  ===================================================================
 
-Both resets are asserted asynchronously and released synchronously. A core register leaves reset on
-the sixth rising ``clk`` edge after ``rst_n`` rises and acts normally from the seventh, so the first
-transfer on ``cand_`` can take place on the eighth edge. The ring node discards the words it samples
-before the seventh rising ``ring_clk`` edge after ``ring_rst_n`` rises and handles every word from that
-edge on. rst_n must be released together with the resets of the front end and the coarse detector,
+Both resets are asserted asynchronously and released synchronously. Below, edges are counted from
+the change of the reset pin, the first rising edge after it being the first, and an output is low
+from an edge when that edge samples it low.
+
+After ``rst_n`` falls, ``samp_tready``, ``cand_ready`` and ``res_tvalid`` are low from the sixth
+rising ``clk`` edge. After ``rst_n`` rises, a core register leaves reset on the sixth rising ``clk``
+edge and acts normally from the seventh, so the first transfer on ``cand_`` can take place on the
+eighth edge. The ring side sees the core reset through a synchronizer on ``ring_clk``. A request
+that the node samples on the fourth or a later rising ``ring_clk`` edge after ``rst_n`` rises no
+longer finds the core in reset and can enter the crossing. An access to the node between the fall
+of ``rst_n`` and that edge can be answered ok, busy or error (section 5.3).
+
+After ``ring_rst_n`` falls, the node still handles the words it samples up to the fourth rising
+``ring_clk`` edge, and ``ring_out_valid`` is low from the fifth. The word that the node sends on for
+the one sampled on the fourth edge is therefore lost. After ``ring_rst_n`` rises, the node
+discards the words it samples before the seventh rising ``ring_clk`` edge and handles every word
+from that edge on.
+
+``rst_n`` must be released together with the resets of the front end and the coarse detector,
 because a core reset drops the stored candidates and the banks' contents.

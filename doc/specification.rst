@@ -14,7 +14,7 @@ the Elster-PRACH interface document. This document gives the arithmetic, the sch
 structure that the RTL and the reference model share.
 
 The block is one level, ``elster_prach``, closed flat at 1.0 GHz at the slow corner (SS, 0.63 V,
-100 C). Its parameter ``LANES`` sets the number of chirp-z lanes.
+100 C). Its parameter ``LANES`` sets the number of chirp-z lanes and is 6 (section 4.1).
 
 2 Arithmetic
 ============
@@ -84,10 +84,10 @@ j = 8 * b', turns back to zero.
 
 Each lane's table holds 256 entries. Entry i holds the cosine C (bits 15:0) and sine S (bits 31:16),
 16 bits each, of the angle (i + 0.5) * pi / 1024, the centre of the i-th of 256 equal steps of the
-first octant. Software loads the tables over the ring; the expected contents are
+first octant. Software loads the tables over the ring. The expected contents are
 C = round(32767 * cos((i + 0.5) * pi / 1024)) and S = round(32767 * sin((i + 0.5) * pi / 1024)), but
 the block uses whatever was written. The twiddle of phase phi takes the octant o = phi[23:21] and the
-index i = phi[20:13], reads entry a = i for even o and a = 255 - i for odd o, and folds it:
+index i = phi[20:13], reads entry a = i for even o and a = 255 - i for odd o, and folds it as below.
 
 .. table:: Octant fold
 
@@ -104,6 +104,9 @@ index i = phi[20:13], reads entry a = i for even o and a = 255 - i for odd o, an
    7      C       -S
    =====  ======  ======
 
+The negation is exact, so an entry of -32768 folds to +32768. The lane's fold is therefore 17 bits
+wide and its products 12 by 17 bits, and the reference model negates in full precision too.
+
 2.5 Lane sums
 -------------
 
@@ -113,7 +116,7 @@ accumulates in two 36-bit registers:
     acc_re += pi * w_re - pq * w_im,   acc_im += pi * w_im + pq * w_re.
 
 A zoom job dumps the sum over k = 0 to 138 in each slot. A split-band job dumps the lower half
-(k = 0 to 69) and then the upper half (k = 70 to 138); the phase accumulator runs on across the
+(k = 0 to 69) and then the upper half (k = 70 to 138), and the phase accumulator runs on across the
 halves. No sum can overflow, because abs(p) * abs(w) < 2^11.5 * 2^15 and 139 of them stay below 2^34.
 
 2.6 Combine
@@ -123,8 +126,9 @@ The combine takes every dump d (36 bits, real and imaginary alike) through one 1
 
     t = (d >>> w)[11:0],
 
-with w from the register ``WINDOW``. ``STATUS.overflow`` is set by any dump whose shifted value
-does not fit 12 bits, that is where (d >>> (w + 11)) is neither 0 nor -1.
+with w from the register ``WINDOW``. A half is out of range where its shifted value does not fit
+12 bits, that is where (d >>> (w + 11)) is neither 0 nor -1. A dump with either half out of range
+sets ``STATUS.overflow``, and split-band dumps count like all others.
 
 For a zoom job the power summed over the 16 streams is P = sum(t_re^2 + t_im^2), unsigned, at most
 2^27. For a split-band job, with L the lower and U the upper half of one stream, the cross product
@@ -150,11 +154,11 @@ The timing advance is
     advance = (16 * b' + 2 * m* + f) mod 2224.
 
 The split-band slope is the angle of X in 1/4,096 of a turn, found by the CORDIC below on 31-bit
-registers x, y and a 17-bit angle z in 1/65,536 of a turn:
+registers x, y and a 17-bit angle z in 1/65,536 of a turn.
 
-1. If X_re < 0, then x = -X_re, y = -X_im and z = 32768; otherwise x = X_re, y = X_im and z = 0.
-2. For i = 0 to 13: if y >= 0, then (x, y, z) = (x + (y >>> i), y - (x >>> i), z + T[i]); otherwise
-   (x, y, z) = (x - (y >>> i), y + (x >>> i), z - T[i]).
+1. If X_re < 0, then x = -X_re, y = -X_im and z = 32768. Otherwise x = X_re, y = X_im and z = 0.
+2. For i = 0 to 13, if y >= 0, then (x, y, z) = (x + (y >>> i), y - (x >>> i), z + T[i]).
+   Otherwise (x, y, z) = (x - (y >>> i), y + (x >>> i), z - T[i]).
 3. slope = ((z + 8) >>> 4)[11:0].
 
 T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, which is
@@ -175,7 +179,9 @@ select is constant for a slot.
 The scheduler issues candidates in arrival order. Jobs are ordered as the 17 zoom jobs of a
 candidate, offsets -8 to 8, followed by its split-band job. A round takes the next LANES ready jobs
 in that order, lane 0 first, so a split-band job that waits for its peak lets the zoom jobs of the
-next candidate go ahead. A round starts when
+next candidate go ahead. Ready split-band jobs go out first, in the order of their candidates'
+store index. In the base design at most one of them is pending at a time. A lane with no job in a
+round gets zero step, tag, root and split. A round starts when
 
 - the phase is evaluation,
 - no result beat waits in the result register,
@@ -183,11 +189,16 @@ next candidate go ahead. A round starts when
 - the round is full, or no split-band job is due (a candidate whose zoom jobs have all been issued
   and whose peak is not yet known).
 
-Rounds otherwise follow each other without a gap. Each accumulator loads its first product in the
-cycle of the previous dump.
+A round starts on the edge at which the scheduler's address register takes k = 0 of its first slot
+(edge 0 of section 4.3). A candidate is stored on the edge after the one that accepts its beat, and a
+candidate stored on edge S can join a round that starts on edge S + 2 or later. The next round is
+laid out one lane per cycle while the current one runs, and a new candidate, a peak or a round start
+lays it out again. Rounds otherwise follow each other without a gap. Each accumulator loads its
+first product in the cycle of the previous dump.
 
 32 candidates make 576 jobs. The first 575 fill ceil(575 / LANES) rounds, and the last split-band
-job needs one round of its own.
+job needs one round of its own. The table below gives the resulting occasion length for each
+accepted lane count.
 
 .. table:: Throughput against the limit of 450,000 cycles
 
@@ -200,8 +211,13 @@ job needs one round of its own.
    6      97      215,728  48%
    =====  ======  =======  =====
 
+The workload run of the testbench measures 215,946 cycles at six lanes. The 218 cycles above the
+table are the last split-band job's wait for its peak and the latency of the pipelines.
+
 4 Units
 =======
+
+The block is built from the modules below.
 
 .. table:: Units
 
@@ -226,7 +242,43 @@ job needs one round of its own.
    reset_root      Two plain stages and the root of the reset tree
    ==============  ==========================================================================
 
-4.1 Read pipeline
+4.1 Lane count
+--------------
+
+The lane count is the one whose synthesized cell count comes nearest 50,000. Trial synthesis at the
+slow corner gave the counts below, the SRAMs included.
+
+.. table:: Trial synthesis
+
+   =====  =======  =====
+   LANES  Cells    SRAMs
+   =====  =======  =====
+   3      34,090   19
+   4      38,768   20
+   5      43,371   21
+   6      48,108   22
+   =====  =======  =====
+
+``LANES`` is therefore 6, and the block holds 22 SRAMs. The design assumes at most eight lanes,
+because the lane fields of ``SNAP_SEL`` and ``TABLE_SEL`` are three bits wide.
+
+4.2 Ingest
+----------
+
+A sample beat goes from the port register through the stream count, the reference index, the
+reference table and the products to the bank write. A beat accepted on edge E drives the bank-write
+outputs (``bank_we``, ``bank_waddr``, ``bank_wdata``) from edge E + 8. Each stream count is read and
+advanced in the same cycle, so beats of one stream on consecutive edges need no forwarding.
+
+The register of ``samp_tready`` takes ``samp_tvalid`` and ``samp_tlast`` straight from the pins, so
+that the port closes on the edge that accepts the TLAST beat. The ``started`` pulse is high in the
+cycle after the edge that accepts the occasion's first beat.
+
+After the TLAST beat the pipeline drains, and the zero fill then writes addresses 0 to 138, one a
+cycle, into every bank whose stream is short of that address. The ``done`` pulse and the short-stream
+error come with the last fill write (address 138), and ``STATUS.phase`` becomes 2 on the next edge.
+
+4.3 Read pipeline
 -----------------
 
 Counted in rising edges of clk from the scheduler's address register (edge 0), the word at bank
@@ -248,7 +300,67 @@ registered together with the address, at edge 0. A lane delays them to meet its 
 for subcarrier k is in its fold register at edge 4 too, so the multiplier takes p(k) and w(k) in the
 same cycle.
 
-4.2 Resets
+A bank write takes the pair's shared address register, and a read requested in the same cycle is
+dropped. Writes end with ingest and reads start after the last bank write, so the two never meet
+in normal operation.
+
+4.4 Scheduler
+-------------
+
+The scheduler registers each candidate beat and applies the closing and drop rules of the interface
+(section 3) on the next edge. The register of ``cand_ready`` takes ``cand_valid`` and the beat's last
+bit straight from the pins, so that the port closes on the edge that accepts the beat with last.
+The closing state goes to the fit (``closing_seen``) only in phase 2, so an empty occasion cannot end
+during ingest. The count of stored candidates (``accepted_count``) goes to the fit as well.
+
+4.5 Lanes and tables
+--------------------
+
+A lane takes its job inputs (valid, root, split, step and tag) only at the tick that carries
+``tick_round_first``, and that tick's ``job_valid`` decides whether the lane works in the round. The
+scheduler may change the inputs while the previous job drains.
+
+A lane's ``dump_valid`` is high for one cycle, on the eighth rising edge after the tick that closes
+the sum (k = 69 in a split-band job, or k = 138). The dump and its fields then hold until the next
+dump.
+
+The lane's own table read wins the table SRAM. A ring read or write of the table in a cycle in
+which the lane reads it is dropped. With ``tbl_re`` and ``tbl_we`` in the same cycle the write is
+made and the read returns the old word. The ring accesses the tables only outside evaluation, so the
+lane's reads never meet them in normal operation.
+
+4.6 Combine
+-----------
+
+The combine keeps one dump buffer entry per lane and serves the lowest waiting lane, in two steps
+for a zoom dump or a lower half and four for an upper half. The halves pass through the window
+register and then the one multiplier, whose products add into the lane's sums. A lower half is only
+stored, for the cross products of its upper half. A dump carries no job kind, so a dump that is not
+a lower half counts as an upper half if the same lane sent a lower half earlier in the slot.
+
+``overflow`` pulses once for each dump that has either half out of range. The snapshot register
+loads one cycle after the combine takes the dump of the lane and stream named by ``SNAP_SEL``, and a
+core reset clears it.
+
+A job result leaves the combine at most 4 * LANES + 6 cycles after its last dump.
+
+4.7 Fit
+-------
+
+The fit searches the peak as the zoom results of a candidate arrive, m = -8 first. ``peak_valid`` is
+high two cycles after the result of m = 8 and gives m* to the scheduler. A split-band result runs
+through the 14 CORDIC steps, and its result beat is ready 17 cycles after that result.
+
+The beat that would complete the count of stored candidates waits in the CORDIC registers until
+``closing_seen`` is high or ``accepted_count`` grows (interface, section 4). The empty beat is
+loaded when ``closing_seen`` is high, ``accepted_count`` is 0 and no beat has been loaded in the
+occasion.
+
+``occasion_end`` is a registered pulse, high in the cycle after the edge that accepts the beat with
+``res_tlast``. In that cycle ``closing_seen`` still belongs to the ended occasion, so the fit ignores
+it until it has seen it low, to avoid a second empty beat.
+
+4.8 Resets
 ----------
 
 Each domain's reset passes through a ``reset_sync`` (two flops, asserted asynchronously, released on
@@ -263,26 +375,10 @@ after the third rising ``clk`` edge and the unit copies after the fourth, so a r
 edges clears only the synchronizer. The same holds for ``ring_rst_n`` and ``ring_clk``, and the ring
 side of the crossing learns of a core reset only through its synchronizer on ``ring_clk``.
 
-4.3 Lanes, tables and banks
----------------------------
-
-A lane's ``dump_valid`` is high for one cycle, on the eighth rising edge after the tick that closes
-the sum (k = 69 in a split-band job, or k = 138). The dump and its fields then hold until the next
-dump.
-
-The lane's own table read wins the table SRAM. A ring read or write of the table in a cycle in
-which the lane reads it is dropped. The ring accesses the tables only outside evaluation, so this
-is a guard and never happens in normal operation.
-
-The octant fold works on 17 bits, so that a table entry of -32768 negates to +32768 exactly. The
-lane's products are therefore 12 by 17 bits.
-
-A bank write takes the pair's shared address register, and a read requested in the same cycle is
-dropped. Writes end with ingest and reads start after the last bank write, so the two never meet
-in normal operation.
-
 5 Clocks
 ========
+
+The block has the two clocks below.
 
 .. table:: Clocks
 
@@ -299,6 +395,32 @@ state into the ring domain. The address, data and read-data registers of the cro
 reset. The core captures address and data when it first sees the request, and after a core reset
 it waits to see the request low before it takes a new one.
 
+5.1 Constraints
+---------------
+
+Both modes use 30 ps of setup and 10 ps of hold uncertainty on both clocks. The port budgets are
+those of the Elster-PRACH integration notes, section 5. The scan ports of chains 0 to 15 are timed
+on ``clk`` and those of chain 16 on ``ring_clk``. The exceptions and derates below hold in both
+modes, and no clock groups are set, so the crossing stays timed.
+
+.. table:: Exceptions and derates
+
+   ====================  ==============================  ============================================
+   Path or cells         Constraint                      Reason
+   ====================  ==============================  ============================================
+   rst_n to reset_sync   Maximum delay 1,000 ps, no      One core period keeps the reset net short.
+                         hold check                      Asynchronous assertion has no hold need.
+   ring_rst_n to         Maximum delay 1,000 ps, no      As for rst_n
+   reset_sync            hold check
+   ring_clk to clk       Maximum delay 1,000 ps, no      A held word settles at least one clk period
+                         hold check                      before the far side's synchronizer sees the
+                                                         request. The clocks have no phase relation.
+   clk to ring_clk       Maximum delay 1,000 ps, no      As for ring_clk to clk
+                         hold check
+   SRAM cells            10% derate of cell delay        Their views are typical only
+   Other cells, nets     5% derate                       On-chip variation
+   ====================  ==============================  ============================================
+
 6 Floorplan
 ===========
 
@@ -306,38 +428,24 @@ it waits to see the request low before it takes a new one.
 -----------
 
 The die is an L. Its bounding box is W wide and H = W/2 tall, and a north-east notch of 0.45 W by
-0.5 H holds the coarse detector. The L's area is (1 - 0.45 * 0.5) * W * H = 1.55 H^2. The starting
-utilization of 46% counts the synthesized cells and the macros over the L's core, so
+0.5 H holds the coarse detector. The L's area is (1 - 0.45 * 0.5) * W * H = 1.55 H^2. A bank
+(fakeram_256x64) is 16.72 by 42 um and a table (fakeram7_256x32) is 8.36 by 42 um in the kit, so at
+six lanes the macros take
 
-    H = sqrt((A_cells + A_macros) / (0.46 * 1.55)),   W = 2 H.
+    A_macros = 16 * 702.24 + 6 * 351.12 = 13,342.6 um2.
 
-A bank (fakeram_256x64) is 16.72 by 42 um and a table (fakeram7_256x32) is 8.36 by 42 um in the kit,
-so the macros take
+The layout sets the core 2.16 um inside every die edge, the notch's edges included. With that
+margin m the core is 1.55 H^2 - 6 m H + 4 m^2, and the starting utilization of 46% counts the cells
+and the macros over it. H is therefore the larger root of
 
-    A_macros = 16 * 702.24 + LANES * 351.12 um2.
+    1.55 H^2 - 6 m H + 4 m^2 = (A_cells + 13,342.6) / 0.46,
 
-The planned figures below are for four lanes and the plan's cell estimate. They are estimates until
-the first full synthesis sets ``LANES``, after which the floorplan step derives the outline from the
-synthesized netlist.
+rounded up to a multiple of two rows (0.54 um), and W = 2 H. A_cells is the cell area of the netlist
+that the floorplan step reads, so H, W and the notch of 0.45 W by 0.5 H are set there and recorded
+with the layout run.
 
-.. table:: Planned outline
-
-   ===========  ================================================
-   Quantity     Planned value
-   ===========  ================================================
-   A_cells      8,000 um2, about 48,000 cells
-   A_macros     12,640 um2, 16 banks and 4 tables
-   H            170 um
-   W            340 um
-   Notch        153 by 85 um
-   L area       44,870 um2
-   ===========  ================================================
-
-The layout sets the core 2.16 um inside every die edge, the notch's edges included, and rounds H up
-to a multiple of two rows (0.54 um). The core is then 1.55 H^2 - 6 m H + 4 m^2 for the margin m,
-which raises H to about 174 um at the planned areas. The bank rows set a floor as well. Three pairs,
-each 2 * 16.72 + 16 = 49.4 um wide, must fit in 0.44 W (section 6.2), which needs H of at least
-169 um.
+The bank rows set a floor as well. Three pairs, each 2 * 16.72 + 16 = 49.4 um wide, must fit in
+0.44 W (section 6.2), which needs H of at least 169 um.
 
 The die is drawn as a six-point polygon, so that the notch's inner edges are die edges that carry
 the candidate pins and the hand-off abstract is an L. A step that refuses the polygon is listed as
@@ -389,7 +497,7 @@ orientations are listed below.
    Master           Size (um)       Count   Orientation  Place
    ===============  ==============  ======  ===========  ======================================
    fakeram_256x64   16.72 by 42     16      MY and R0    Rows of pairs, north and south edges
-   fakeram7_256x32  8.36 by 42      LANES   MY           West side of its lane
+   fakeram7_256x32  8.36 by 42      6       MY           West side of its lane
    ===============  ==============  ======  ===========  ======================================
 
 6.4 Pins and clock
@@ -441,17 +549,17 @@ corner, 21 mV of 0.70 V. That limit is the block's own share, and the SoC's grid
 it.
 
 The SRAMs have no measured power data, so their figures below are estimates. The kit's views give
-2.69 mW for each SRAM clocked at 1 GHz. The locked sign-off limits add 0.31 mW to each bank to reach the
-specified 3 mW, and nothing to each table, whose 2.69 mW is above the specified 2 mW.
+2.69 mW for each SRAM clocked at 1 GHz. The locked sign-off limits add 0.31 mW to each bank to reach
+the specified 3 mW, and nothing to each table, whose 2.69 mW is above the specified 2 mW.
 
 .. table:: SRAM power in the drop analysis
 
-   ===============  ======  ==========  ===============================
-   Macro            Count   Each        Total at four lanes
-   ===============  ======  ==========  ===============================
+   ===============  ======  ==========  ==========
+   Macro            Count   Each        Total
+   ===============  ======  ==========  ==========
    Bank             16      3.00 mW     48.00 mW
-   Table            LANES   2.69 mW     10.76 mW
-   ===============  ======  ==========  ===============================
+   Table            6       2.69 mW     16.14 mW
+   ===============  ======  ==========  ==========
 
 The logic's power comes from the activity of the workload run and is not measured yet. The strap
 pitches above are therefore a starting point, to be confirmed by the drop analysis.
