@@ -55,6 +55,27 @@ SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 EQ_DIR        := $(BUILD)/eq
 
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stage depends on stamps rather than on its inputs, so it reruns when
+# their content changes and not when only their dates do. A stamp is
+# rewritten only when the checksum of its files differs.
+STAMP_DIR := $(BUILD)/stamps
+
+define content_stamp
+$(STAMP_DIR)/$(1).sum: $(2) FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sum=$$$$(sha256sum $(2) | sha256sum); \
+	 if [ "$$$$sum" != "$$$$(cat $$@ 2>/dev/null)" ]; then echo "$$$$sum" > $$@; fi
+endef
+
+stamp = $(STAMP_DIR)/$(1).sum
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 -include tools/sim.mk
 
@@ -64,7 +85,7 @@ include tools/tools.mk
 # netlist and database it proves and checks early, and what sign-off rebuilds.
 CI_LAYOUT    ?= place
 CI_CHECKS    ?= check-floorplan
-CI_SIGNOFF   ?= lock,design,bench
+CI_SIGNOFF   ?= lock,design,bench,mutants
 EQ_NETLIST   ?= $(SYNTH_NETLIST)
 EARLY_INPUT  ?= $(SYNTH_NETLIST)
 SIGNOFF_DEPS ?= final
@@ -83,7 +104,9 @@ lint:
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) design.json tools/synth.tcl tools/tools.mk
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILES) design.json tools/synth.tcl tools/tools.mk))
+
+$(SYNTH_NETLIST): $(call stamp,synth)
 	$(run_synthesis)
 
 eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)

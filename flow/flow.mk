@@ -4,6 +4,9 @@
 
 PNR_DIR := $(BUILD)/pnr
 
+EQ_NETLIST  := $(PNR_DIR)/10_place_detail.v
+EARLY_INPUT := $(PNR_DIR)/10_place_detail.def
+
 # The open OpenROAD reads the layouts as DEF, for the picture and the
 # floorplan check.
 OPENROAD_DEF ?= openroad
@@ -20,12 +23,14 @@ export SDC_FILE := $(SDC_FUNC)
 
 # stage, script, input
 define layout_stage
-$(PNR_DIR)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_SCRIPTS)
+$$(eval $$(call content_stamp,$(1),flow/$(2).tcl $(FLOW_SCRIPTS)))
+$(PNR_DIR)/$(1).odb: $$(call stamp,$(1)) $(3)
 	mkdir -p $(PNR_DIR)/logs
 	$(OPENROAD_EXE) -exit flow/$(2).tcl 2>&1 | tee $(PNR_DIR)/logs/$(1).log
 endef
 
-$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_NETLIST) $(SDC_FILES)))
+$(eval $(call content_stamp,netlist,$(SYNTH_NETLIST) $(SDC_FILES)))
+$(eval $(call layout_stage,1_floorplan,floorplan,$(call stamp,netlist)))
 $(eval $(call layout_stage,2_scan_swap,scan_swap,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_macros,macros,$(PNR_DIR)/2_scan_swap.odb))
 $(eval $(call layout_stage,4_taps,taps,$(PNR_DIR)/3_macros.odb))
