@@ -444,8 +444,10 @@ rounded up to a multiple of two rows (0.54 um), and W = 2 H. A_cells is the cell
 that the floorplan step reads, so H, W and the notch of 0.45 W by 0.5 H are set there and recorded
 with the layout run.
 
-The bank rows set a floor as well. Three pairs, each 2 * 16.72 + 16 = 49.4 um wide, must fit in
-0.44 W (section 6.2), which needs H of at least 169 um.
+The bank rows set a floor as well. A pair with its channel and halos is 49.6 um wide, and a row of
+three pairs must fit between the core's west edge and 0.5 W, which needs H of at least 152.2 um. A
+row wider than its span in section 6.2 keeps its east end at 0.5 W and extends west. The six-lane
+netlist gives H = 174.42 um and W = 348.84 um by area, so the area and not the rows sets the outline.
 
 The die is drawn as a six-point polygon, so that the notch's inner edges are die edges that carry
 the candidate pins and the hand-off abstract is an L. A step that refuses the polygon is listed as

@@ -23,8 +23,8 @@ link_design $::env(TOP)
 #           = 1.55 H^2 - 6 m H + 4 m^2
 #
 # The netlist's cells and macros fill 46% of it, so H is the larger root
-# of core(H) = (cells + macros) / 0.46. With 8,000 um2 of cells, 12,640
-# um2 of macros and m = 2.16 um, H = 174.4 um and W = 348.8 um.
+# of core(H) = (cells + macros) / 0.46. The six-lane netlist (13,343 um2
+# of macros) gives H = 174.0 um, taken as 174.42 um on the row grid.
 #
 # The bank rows set a floor. A pair is two banks and its channel, 49.6 um,
 # and a row of three pairs must fit between the core's west edge and
