@@ -80,11 +80,12 @@ include tools/tools.mk
 -include tools/sim.mk
 
 -include flow/flow.mk
+include scripts/checks.mk
 
 # Hooks for the layout include: what continuous integration lays out, which
 # netlist and database it proves and checks early, and what sign-off rebuilds.
 CI_LAYOUT    ?= place
-CI_CHECKS    ?= check-floorplan
+CI_CHECKS    ?= check-floorplan scan-flush slvt-share
 CI_SIGNOFF   ?= lock,design,bench,mutants
 EQ_NETLIST   ?= $(SYNTH_NETLIST)
 EARLY_INPUT  ?= $(SYNTH_NETLIST)
