@@ -117,6 +117,7 @@ module elster_prach_tb;
   logic [16:0] scan_out;
   logic [36:0] sample_beat;
   logic        core_active = 1'b0;
+  logic        scan_mode = 1'b0;
   logic        core_window;
   int          ring_edges_after_core = 0;
 
@@ -146,7 +147,7 @@ module elster_prach_tb;
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_in        (17'd0),
     .scan_out       (scan_out)
   );
@@ -158,7 +159,8 @@ module elster_prach_tb;
     .in_data    (ring_in_data),
     .out_valid  (ring_out_valid),
     .out_data   (ring_out_data),
-    .core_window (core_window)
+    .core_window (core_window),
+    .scan_mode   (scan_mode)
   );
 
   tb_stream_source #(
@@ -239,9 +241,15 @@ module elster_prach_tb;
   bit     core_quiet = 1'b0;
   logic   rst_n_last = 1'b0;
 
-  // The eighth edge after rst_n rises is the first that may carry a transfer.
+  // The eighth edge after rst_n rises is the first that may carry a
+  // transfer. scan_mode bypasses the two synchronizer flops, which makes
+  // it the sixth.
+  int     first_transfer_edge;
+
+  assign first_transfer_edge = scan_mode ? 6 : 8;
+
   always @(negedge clk) begin
-    core_active = rst_n && rise_edges >= 7;
+    core_active = rst_n && rise_edges >= first_transfer_edge - 1;
   end
 
   // The ring side learns of a core reset through a synchronizer, so its
@@ -337,8 +345,8 @@ module elster_prach_tb;
       rise_edges++;
     end
     rst_n_last = rst_n;
-    core_quiet = reset_seen && ((!rst_n && fall_edges >= 6) || (rst_n && rise_edges <= 7));
-    core_live = reset_seen && rst_n && rise_edges >= 8;
+    core_quiet = reset_seen && ((!rst_n && fall_edges >= 6) || (rst_n && rise_edges < first_transfer_edge));
+    core_live = reset_seen && rst_n && rise_edges >= first_transfer_edge;
 
     // no port open while its logic is in reset
     if (core_quiet) begin
@@ -346,6 +354,9 @@ module elster_prach_tb;
         fail($sformatf("port open in reset: samp_tready %b cand_ready %b res_tvalid %b",
                        samp_tready, cand_ready, res_tvalid));
       end
+    end
+    if (reset_seen && rst_n && rise_edges == first_transfer_edge && cand_ready !== 1'b1) begin
+      fail($sformatf("cand_ready low on edge %0d after the reset", rise_edges));
     end
 
     if (!core_live) begin
@@ -694,6 +705,114 @@ module elster_prach_tb;
   // Workload
   // ------------------------------------------------------------------
 
+  // Round of each candidate's split-band job, when every candidate is
+  // stored before the first round and results are taken at once. A round
+  // that is not full waits for a due peak, and waits counts those delays up
+  // to each split-band round. Returns the number of rounds.
+  function automatic int plan_rounds(input int count, input int lane_count, ref int split_round[CANDIDATES],
+                                     ref int waits[CANDIDATES]);
+    int zoom_left[CANDIDATES];
+    int zoom_end[CANDIDATES];
+    bit split_done[CANDIDATES];
+    int round;
+    int delays;
+    int ready;
+    int taken;
+    int known_before;
+    bit due;
+
+    for (int c = 0; c < count; c++) begin
+      zoom_left[c] = ZOOM;
+      zoom_end[c] = -1;
+      split_done[c] = 1'b0;
+    end
+
+    round = 0;
+    delays = 0;
+    while (!split_done[count - 1]) begin
+      ready = 0;
+      due = 1'b0;
+      for (int c = 0; c < count; c++) begin
+        ready += zoom_left[c];
+        if (zoom_left[c] == 0 && !split_done[c]) begin
+          if (zoom_end[c] < round - 1) begin
+            ready++;
+          end else begin
+            due = 1'b1;
+          end
+        end
+      end
+
+      // peaks of the round just ended are known only after a wait
+      known_before = round - 1;
+      if (due && ready < lane_count) begin
+        known_before = round;
+        delays++;
+      end
+
+      taken = 0;
+      for (int c = 0; c < count && taken < lane_count; c++) begin
+        if (zoom_left[c] > 0) begin
+          while (zoom_left[c] > 0 && taken < lane_count) begin
+            zoom_left[c]--;
+            taken++;
+          end
+          if (zoom_left[c] == 0) begin
+            zoom_end[c] = round;
+          end
+        end else if (!split_done[c] && zoom_end[c] < known_before) begin
+          split_done[c] = 1'b1;
+          split_round[c] = round;
+          waits[c] = delays;
+          taken++;
+        end
+      end
+      round++;
+    end
+    return round;
+  endfunction
+
+  // Results leave a fixed time after their split-band round ends, so their
+  // spacing is whole rounds plus any waits for a peak. A wait is a few
+  // cycles, and an extra round would add ROUND_CYCLES.
+  localparam int ROUND_CYCLES = STREAMS * SUBCARRIERS;
+  localparam int PEAK_WAIT_LIMIT = 300;
+
+  task automatic check_round_timing(input int count, input longint occasion_cycles);
+    int     split_round[CANDIDATES];
+    int     waits[CANDIDATES];
+    int     rounds;
+    int     formula;
+    int     later_rounds;
+    int     later_waits;
+    longint shift;
+    longint allowed;
+
+    rounds = plan_rounds(count, lanes, split_round, waits);
+    formula = (JOBS * count - 1 + lanes - 1) / lanes + 1;
+    if (rounds != formula) begin
+      fail($sformatf("bench schedule gives %0d rounds, the throughput rule %0d", rounds, formula));
+    end
+    if (u_results.beat_edge.size() != count) begin
+      fail($sformatf("%0d result beats timed, expected %0d", u_results.beat_edge.size(), count));
+      return;
+    end
+    for (int c = 1; c < count; c++) begin
+      later_rounds = split_round[c] - split_round[0];
+      later_waits = waits[c] - waits[0];
+      shift = u_results.beat_edge[c] - u_results.beat_edge[0] - longint'(ROUND_CYCLES * later_rounds);
+      allowed = longint'(PEAK_WAIT_LIMIT * later_waits);
+      if (shift < 0 || shift > allowed) begin
+        fail($sformatf("result %0d leaves %0d cycles off its round %0d (waits %0d)", c, shift, split_round[c],
+                       later_waits));
+      end
+    end
+    if (occasion_cycles / longint'(ROUND_CYCLES) != longint'(rounds)) begin
+      fail($sformatf("occasion of %0d cycles, not %0d whole rounds", occasion_cycles, rounds));
+    end
+    $display("schedule: %0d rounds, last split-band job in round %0d", rounds, split_round[count - 1]);
+  endtask
+
   task automatic test_workload();
     occasion occ;
     longint  first;
@@ -715,6 +834,7 @@ module elster_prach_tb;
     first = u_candidates.accepted_edge[0];
     last = u_results.beat_edge[u_results.beat_edge.size() - 1];
     $display("FIGURE occasion_cycles %0d", last - first);
+    check_round_timing(CANDIDATES, last - first);
     check_status("workload");
   endtask
 
@@ -723,10 +843,12 @@ module elster_prach_tb;
   // ------------------------------------------------------------------
 
   task automatic test_basic();
-    occasion first;
-    occasion second;
-    int      root0;
-    int      root1;
+    occasion           first;
+    occasion           second;
+    occasion           third;
+    preamble_generator generator;
+    int                root0;
+    int                root1;
 
     root0 = random_root();
     root1 = random_root();
@@ -748,6 +870,26 @@ module elster_prach_tb;
       fail($sformatf("%0d sample beats taken", u_samples.accepted));
     end
     check_status("basic");
+
+    // Advances that wrap: bin 0 with its peak half a bin below, and bin 138
+    // with its peak on the top zoom point. Two roots keep the paths apart.
+    third = new();
+    third.root[0] = root0;
+    third.root[1] = root0 % 138 + 1;
+    generator = new(random_next(), 20);
+    generator.add_path(third.root[0], ADVANCES - 8, 5000);
+    generator.add_path(third.root[1], 0, 5000);
+    generator.fill(third);
+    third.add_candidate(candidate_beat(0, 0, 1'b0, 1'b0, 1'b0));
+    third.add_candidate(candidate_beat(138, 1, 1'b1, 1'b1, 1'b0));
+    third.window = third.suggest_window();
+    third.compute();
+    if (third.advance[0] < ADVANCES - 16 || third.advance[1] > 1) begin
+      fail($sformatf("model gives advances %0d and %0d, which do not wrap", third.advance[0], third.advance[1]));
+    end
+    configure(third);
+    run_occasion(third, 1, 0, "wrapped advances");
+    check_status("wrapped advances");
   endtask
 
   // ------------------------------------------------------------------
@@ -893,21 +1035,28 @@ module elster_prach_tb;
       u_ring.expect_read(REG_SNAP_RE_LO + 12'(index), 32'd0, "snapshot after a write");
     end
 
-    // tables: one full read-back, a sample of every other lane, one entry per lane
-    load_table();
-    lane = random_range(0, lanes - 1);
-    u_ring.write(REG_TABLE_SEL, 32'(lane));
+    // tables: random contents, read back in full from every lane
     for (int index = 0; index < 256; index++) begin
-      u_ring.expect_read(REG_TABLE + 12'(index), table_value[index], $sformatf("TABLE %0d of lane %0d", index, lane));
+      table_value[index] = random_next();
+      u_ring.write(REG_TABLE + 12'(index), table_value[index]);
     end
-    for (int other = 0; other < lanes; other++) begin
-      u_ring.write(REG_TABLE_SEL, 32'(other));
-      for (int index = 0; index < 6; index++) begin
-        entry = random_range(0, 255);
-        u_ring.expect_read(REG_TABLE + 12'(entry), table_value[entry],
-                           $sformatf("TABLE %0d of lane %0d", entry, other));
+    for (lane = 0; lane < lanes; lane++) begin
+      u_ring.write(REG_TABLE_SEL, 32'(lane));
+      for (int index = 0; index < 256; index++) begin
+        u_ring.expect_read(REG_TABLE + 12'(index), table_value[index], $sformatf("TABLE %0d of lane %0d", index, lane));
       end
     end
+
+    // a TABLE_SEL past the last lane reads zero
+    for (int select = lanes; select < 8; select++) begin
+      u_ring.write(REG_TABLE_SEL, 32'(select));
+      for (int index = 0; index < 4; index++) begin
+        entry = random_range(0, 255);
+        u_ring.expect_read(REG_TABLE + 12'(entry), 32'd0, $sformatf("TABLE %0d with TABLE_SEL %0d", entry, select));
+      end
+    end
+
+    // one write reaches every lane
     entry = random_range(0, 255);
     value = random_next();
     u_ring.write(REG_TABLE + 12'(entry), value);
@@ -1136,7 +1285,7 @@ module elster_prach_tb;
   // ------------------------------------------------------------------
 
   // Candidate offered from the release: the eighth clk edge takes it.
-  task automatic reset_then_access(input int stage, input logic [11:0] first_beat);
+  task automatic reset_then_access(input int stage, input logic [11:0] first_beat, input bit hold_results);
     int          state;
     longint      taken;
     longint      release_edge;
@@ -1145,6 +1294,14 @@ module elster_prach_tb;
 
     rst_n = 1'b0;
     forget_core_state();
+
+    // Keep res_tready low through the reset, so that a beat the reset
+    // failed to clear is still offered afterwards and shows as an extra one.
+    // The delay must not drop below the stall already counted, or the sink
+    // takes the beat at the reset edge.
+    if (hold_results) begin
+      u_results.set_mode(READY_DELAY, 0, 1000000);
+    end
     #(RING_PERIOD * CORE_RESET_CYCLES + real'(random_range(0, 99)) / 10.0);
     release_core();
     release_edge = clk_edges;
@@ -1165,6 +1322,7 @@ module elster_prach_tb;
     end
     u_ring.expect_read(REG_STATUS, 32'd0, "STATUS after a core reset");
     u_ring.expect_read(REG_DROPPED, 32'd0, "DROPPED after a core reset");
+    u_results.set_mode(READY_ALWAYS, 100, 0);
   endtask
 
   task automatic test_core_reset();
@@ -1179,15 +1337,24 @@ module elster_prach_tb;
     root0 = random_root();
     root1 = random_root();
 
-    for (int stage = 0; stage < 3; stage++) begin
+    // stage 0 in ingest, 1 with candidates before the samples, 2 in
+    // evaluation, 3 while a result beat waits to be accepted
+    for (int stage = 0; stage < 4; stage++) begin
       victim = make_occasion(root0, root1, 2, 3, -1);
       configure(victim);
       expect_occasion(victim);
 
-      // stage 0 in ingest, 1 with candidates before the samples, 2 in evaluation
       if (stage == 1) begin
         queue_candidates(victim, 0, 30, 60);
         wait_clk(70);
+      end else if (stage == 3) begin
+        u_results.set_mode(READY_DELAY, 0, 1000000);
+        queue_samples(victim, 1, 5);
+        queue_candidates(victim, 0, 0, 5);
+        while (!(res_tvalid && !res_tready)) begin
+          @(posedge clk);
+        end
+        wait_clk(random_range(1, 300));
       end else begin
         queue_samples(victim, 1, 5);
         if (stage == 0) begin
@@ -1202,7 +1369,7 @@ module elster_prach_tb;
       end
 
       next = make_occasion(root0, root1, 1, 2, victim.window);
-      reset_then_access(stage, next.candidate_beat[0]);
+      reset_then_access(stage, next.candidate_beat[0], stage == 3);
       configure(next);
       expect_occasion(next);
       queue_samples(next, 0, 0);
@@ -1226,18 +1393,141 @@ module elster_prach_tb;
     run_occasion(next, 1, 0, "short occasion");
     check_status("short occasion");
 
+    // every stream long, one by eleven beats, so each count must stop at 139
     next = make_occasion(root0, root1, 2, 1, -1);
     stream = random_range(0, STREAMS - 1);
-    for (int extra = 0; extra < 11; extra++) begin
-      next.add_sample(stream, random_next());
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int extra = (s == stream) ? 11 : random_range(1, 3); extra > 0; extra--) begin
+        next.add_sample(s, random_next());
+      end
     end
     next.compute();
-    if (!next.long_error) begin
+    if (!next.long_error || next.short_error) begin
       fail("model misses the long occasion");
     end
     configure(next);
-    run_occasion(next, 0, 0, "long occasion");
+    run_occasion(next, 1, 0, "long occasion");
     check_status("long occasion");
+
+    ring_during_core_reset();
+    test_scan_resets();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Ring traffic while the core is held in reset
+  // ------------------------------------------------------------------
+
+  // Words for other nodes pass unchanged, and each request addressed to the
+  // node is answered with error in its own slot.
+  task automatic ring_during_core_reset();
+    int          ids[$];
+    int          id;
+    logic [50:0] word;
+
+    u_ring.wait_idle();
+    rst_n = 1'b0;
+    forget_core_state();
+    wait_ring(CORE_RESET_CYCLES);
+
+    for (int index = 0; index < 32; index++) begin
+      case (index % 4)
+        0: begin
+          u_ring.issue((index % 8 == 0) ? KIND_READ : KIND_WRITE, REG_TABLE + 12'(index), random_next(), id);
+          ids.push_back(id);
+        end
+        1: begin
+          word = {3'(random_range(0, 3)), 4'(random_range(1, 15)), 12'(random_next()), random_next()};
+          u_ring.issue_word(word, id);
+        end
+        2: begin
+          word = {3'(random_range(4, 7)), 4'(random_range(0, 15)), 12'(random_next()), random_next()};
+          u_ring.issue_word(word, id);
+        end
+        default: begin
+          u_ring.issue_free_slot();
+        end
+      endcase
+    end
+    u_ring.wait_idle();
+
+    foreach (ids[index]) begin
+      id = ids[index];
+      if (u_ring.request_state[id] != ANSWERED || u_ring.response_kind[id] != KIND_ERROR
+          || !u_ring.response_immediate[id]) begin
+        fail($sformatf("request %0d in a core reset: state %0d kind %0d immediate %0d", index,
+                       u_ring.request_state[id], u_ring.response_kind[id], u_ring.response_immediate[id]));
+      end
+    end
+
+    release_core();
+    wait_core_ready();
+    u_ring.expect_read(REG_STATUS, 32'd0, "STATUS after ring traffic in a core reset");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets in scan mode
+  // ------------------------------------------------------------------
+
+  // scan_mode bypasses both reset synchronizers, so each reset follows its
+  // pin and is released two edges earlier than in functional use.
+  task automatic test_scan_resets();
+    int          id;
+    int          early;
+    int          state;
+    logic [2:0]  rkind;
+    logic [31:0] value;
+
+    u_ring.wait_idle();
+    @(negedge clk);
+    scan_mode = 1'b1;
+
+    // both resets high: the node serves and forwards
+    u_ring.expect_read(REG_ID, {24'h4550_01, 8'(lanes)}, "ID in scan mode");
+    u_ring.write(REG_WINDOW, 32'd13);
+    u_ring.expect_read(REG_WINDOW, 32'd13, "WINDOW in scan mode");
+    for (int index = 0; index < 8; index++) begin
+      u_ring.issue_word({3'(random_range(0, 7)), 4'(random_range(1, 15)), 12'(random_next()), random_next()}, id);
+    end
+    u_ring.wait_idle();
+
+    // core reset from the pin: ports shut, the node refuses
+    rst_n = 1'b0;
+    forget_core_state();
+    wait_ring(CORE_RESET_CYCLES);
+    if (cand_ready !== 1'b0 || samp_tready !== 1'b0 || res_tvalid !== 1'b0) begin
+      fail("port open during a core reset in scan mode");
+    end
+    u_ring.access(KIND_READ, REG_CONTROL, 32'd0, state, rkind, value);
+    if (state != ANSWERED || rkind != KIND_ERROR) begin
+      fail($sformatf("read during a core reset in scan mode: state %0d kind %0d data %h", state, rkind, value));
+    end
+
+    // the port checks expect cand_ready first on the sixth edge
+    release_core();
+    wait_core_ready();
+    u_ring.expect_read(REG_WINDOW, 32'd0, "WINDOW after a core reset in scan mode");
+
+    // ring reset from the pin: words are handled from the fifth edge
+    ring_rst_n = 1'b0;
+    #(RING_PERIOD * RING_RESET_CYCLES);
+    release_ring();
+    u_ring.issue_at(4, {KIND_READ, 4'd0, REG_ID, 32'd0}, early);
+    u_ring.issue_at(5, {KIND_READ, 4'd0, REG_ID, 32'd0}, id);
+    u_ring.wait_finished(early);
+    u_ring.wait_finished(id);
+    if (u_ring.request_state[early] != DISCARDED) begin
+      fail($sformatf("request in the fourth slot after a scan-mode ring reset not discarded (state %0d)",
+                     u_ring.request_state[early]));
+    end
+    if (u_ring.request_state[id] != ANSWERED || u_ring.response_kind[id] != KIND_OK
+        || u_ring.response_data[id] != {24'h4550_01, 8'(lanes)}) begin
+      fail($sformatf("request in the fifth slot after a scan-mode ring reset: state %0d",
+                     u_ring.request_state[id]));
+    end
+
+    @(negedge clk);
+    scan_mode = 1'b0;
+    u_ring.expect_read(REG_ID, {24'h4550_01, 8'(lanes)}, "ID after scan mode");
   endtask
 
   // ------------------------------------------------------------------

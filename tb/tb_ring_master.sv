@@ -9,7 +9,8 @@ module tb_ring_master (
   output logic [50:0] in_data,
   input  logic        out_valid,
   input  logic [50:0] out_data,
-  input  logic        core_window
+  input  logic        core_window,
+  input  logic        scan_mode
 );
 
   timeunit 1ns;
@@ -33,8 +34,10 @@ module tb_ring_master (
   localparam int DISCARDED = 5;
   localparam int FORWARDED = 6;
 
-  // the node discards what it samples before this edge after its reset
+  // The node discards what it samples before this edge after its reset.
+  // scan_mode takes the two synchronizer flops out of the release.
   localparam int FIRST_HANDLED_EDGE = 7;
+  localparam int FIRST_HANDLED_SCAN = 5;
   // outputs are free from this edge of a ring reset on
   localparam int QUIET_AFTER_FALL = 7;
   localparam int ANSWER_LIMIT = 400;
@@ -267,7 +270,7 @@ module tb_ring_master (
       node_valid = drive_valid;
       node_word = drive_word;
       node_id = drive_id;
-      node_discard = edges_since_rise < FIRST_HANDLED_EDGE;
+      node_discard = edges_since_rise < (scan_mode ? FIRST_HANDLED_SCAN : FIRST_HANDLED_EDGE);
       if (node_valid && node_id >= 0) begin
         request_state[node_id] = node_discard ? DISCARDED : SAMPLED;
         request_edge[node_id] = edge_count;
