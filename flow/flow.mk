@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# flow.mk   Layout stages from the netlist to the placed design
+# flow.mk   Layout stages from the netlist to the streamed layout
 # ----------------------------------------------------------------------
 
 PNR_DIR := $(BUILD)/pnr
@@ -14,6 +14,13 @@ OPENROAD_DEF ?= openroad
 FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl
 
 export TOP PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS WIRE_RC PNR_DIR
+
+# Fast corner of the same flavours, for hold. The SRAMs have one view.
+export FAST_CELL_LIBS := $(subst _SS_,_FF_,$(CELL_LIBS))
+
+# options that the router's tree builder needs beyond OpenROAD's, if any
+export CTS_ARGS
+
 export NETLIST  := $(SYNTH_NETLIST)
 export SDC_FILE := $(SDC_FUNC)
 
@@ -41,15 +48,61 @@ $(eval $(call layout_stage,8_scan_stitch,scan_stitch,$(PNR_DIR)/7_place_initial.
 $(eval $(call layout_stage,9_place_global,place_global,$(PNR_DIR)/8_scan_stitch.odb))
 $(eval $(call layout_stage,10_place_detail,place_detail,$(PNR_DIR)/9_place_global.odb))
 
+$(eval $(call layout_stage,11_cts,cts,$(PNR_DIR)/10_place_detail.odb))
+$(eval $(call layout_stage,12_route_global,route_global,$(PNR_DIR)/11_cts.odb))
+$(eval $(call layout_stage,13_route_detail,route_detail,$(PNR_DIR)/12_route_global.odb))
+$(eval $(call layout_stage,14_final,finish,$(PNR_DIR)/13_route_detail.odb))
+
 $(PNR_DIR)/place.png: $(PNR_DIR)/10_place_detail.odb flow/draw.tcl
 	LAYOUT_DEF=$(PNR_DIR)/10_place_detail.def LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_DEF) -exit flow/draw.tcl 2>&1 | tee $(PNR_DIR)/logs/draw.log
 
 # ----------------------------------------------------------------------
+# Stream
+# ----------------------------------------------------------------------
+
+# The kit has no layout for the SRAMs, which keep their LEF pins and are
+# black boxes to the layout checks.
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(eval $(call content_stamp,gds,flow/gds.py))
+$(PNR_DIR)/$(TOP).gds: $(PNR_DIR)/14_final.odb $(call stamp,gds)
+	LAYOUT_DEF=$(PNR_DIR)/14_final.def LAYOUT_GDS=$@ LAYOUT_TECH=$(LAYOUT_TECH) \
+	  LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" CELL_GDS="$(CELL_GDS)" \
+	  python3 flow/gds.py 2>&1 | tee $(PNR_DIR)/logs/gds.log
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+VIEW_DIR    := $(PNR_DIR)/views
+VIEW_FILES  := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef $(VIEW_DIR)/$(TOP).sdc \
+               $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_fast.lib
+
+$(eval $(call content_stamp,views,flow/views.tcl $(FLOW_SCRIPTS)))
+
+# One session a corner, so that each model holds its own corner's delays.
+$(VIEW_DIR)/$(TOP)_%.lib: $(PNR_DIR)/14_final.odb $(call stamp,views)
+	mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(OPENROAD_EXE) -exit flow/views.tcl 2>&1 | tee $(PNR_DIR)/logs/views_$*.log
+
+# The slow session extracts and writes the other views too.
+$(VIEW_DIR)/$(TOP)_fast.lib: $(VIEW_DIR)/$(TOP)_slow.lib
+
+$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef: $(VIEW_DIR)/$(TOP)_slow.lib
+	test -s $@
+
+# the constraints as the final stage read them, driving cells included
+$(VIEW_DIR)/$(TOP).sdc: $(PNR_DIR)/14_final.odb
+	mkdir -p $(VIEW_DIR)
+	cp $(PNR_DIR)/14_final.sdc $@
+
+# ----------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------
 
-.PHONY: floorplan place check-floorplan
+.PHONY: floorplan place check-floorplan cts route final views gds
 
 floorplan: $(PNR_DIR)/6_pins.odb
 
@@ -58,8 +111,12 @@ place: $(PNR_DIR)/10_place_detail.odb $(PNR_DIR)/place.png
 check-floorplan: $(PNR_DIR)/10_place_detail.odb scripts/check_floorplan.tcl
 	$(OPENROAD_DEF) -exit scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/logs/check_floorplan.log
 
-# The stages after placement are not written yet, and without a recipe
-# make would report them as done.
-cts route final views:
-	@echo "$@: the layout flow ends at placement so far" >&2
-	@exit 1
+cts: $(PNR_DIR)/11_cts.odb
+
+route: $(PNR_DIR)/13_route_detail.odb
+
+final: $(PNR_DIR)/14_final.odb $(PNR_DIR)/$(TOP).gds
+
+views: $(VIEW_FILES)
+
+gds: $(PNR_DIR)/$(TOP).gds

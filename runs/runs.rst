@@ -1,0 +1,39 @@
+=========================
+Elster-PRACH layout runs
+=========================
+
+1 Runs
+======
+
+Each run that decided something has a record beside this file. Setup is read at the slow corner and
+hold at the fast one, on the stage's own parasitics: placement estimates, global routes, or
+extraction once the design is routed. A sign-off run gives sign-off's own figures. Area is the
+standard-cell area without taps, fill and SRAMs.
+
+.. table:: Runs
+
+   ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
+   Run  Record                      Stage reached      WNS (ps)   TNS      Hold      Overflow    DRC       Area (um2)
+   ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
+   0    synthesis_lanes             synthesis          -202.0     n/a      n/a       not run     not run   20,278.2
+   1    01_placement                10_place_detail    +21.4      0        -11.4     not run     not run   8,196.8
+   2    02_route_without_reserve    13_route_detail    +4.3       0        +5.8      0           6,343     8,657.4
+   3    03_route_with_reserve       14_final           +24.0      0        +5.5      0 (1)       33 (2)    8,725.7
+   4    04_signoff_full             sign-off of 3      +29.7      0        +4.5      not run     0         8,725.7
+   5    05_port_and_sram_buffers    14_final           +13.5      0        +7.0      0 (1)       33 (2)    8,699.4
+   6    06_region_trial             14_final (trial)   +31.9      0        +5.3      0 (1)       33 (2)    8,672.7
+   7    07_signoff_full_run5        sign-off of 5      +22.4      0        +6.8      not run     0         8,699.4
+   ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
+
+Notes to the table:
+
+(1) No gcell edge is over its real track count. The global route holds back half of M2 and a
+quarter of M3 to M7, and about 2,300 tracks on some 2,000 edges are over that reduced capacity.
+
+(2) 28 markers lie between the candidate pins and the notch's edges, and 5 between the M4
+obstructions of banks that stand back to back. Sign-off's routing and DRC checks pass both.
+
+Run 0 gives the synthesis estimate for six lanes, with ideal clocks and wire loads, and its area
+includes the SRAMs. Run 1 has ideal clocks, so its hold figure is not a result. Run 2 stopped in
+detailed routing, and its timing is that of the global route. Run 6 ran on a scratch copy of the
+flow and is not in the build folder.
