@@ -13,6 +13,10 @@ EQUIV_EXE := eqcheck
 # the layout flow runs OpenROAD scripts on this executable
 OPENROAD_EXE := $(shell command -v $(PNR_EXE))
 
+# The tree builder trades skew for slack unless it is bounded, and the
+# ports' budgets need the registers within 30 ps of the mean.
+CTS_ARGS ?= -max_skew 30
+
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
