@@ -137,6 +137,20 @@ proc unit_region {name x0 y0 x1 y1} {
 }
 
 set halo [dbu $macro_halo]
+
+# The lane regions end a halo clear of the bank rows, so that no lane
+# region overlaps a pair's channel.
+set lane_y0 [dbu [expr {$box_y0 * $height}]]
+set lane_y1 [dbu [expr {$box_y1 * $height}]]
+foreach key [array names banks] {
+  set box [$banks($key) getBBox]
+  if {[$box yMax] < [dbu [expr {$height / 2.0}]]} {
+    set lane_y0 [expr {max($lane_y0, [$box yMax] + $halo)}]
+  } else {
+    set lane_y1 [expr {min($lane_y1, [$box yMin] - $halo)}]
+  }
+}
+
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set table [$tables($lane) getBBox]
   if {$lane + 1 < $lanes} {
@@ -144,8 +158,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   } else {
     set x1 [dbu [expr {$box_x1 * $width}]]
   }
-  set groups(lane_$lane) [unit_region lane_$lane [expr {[$table xMax] + $halo}] \
-    [dbu [expr {$box_y0 * $height}]] $x1 [dbu [expr {$box_y1 * $height}]]]
+  set groups(lane_$lane) [unit_region lane_$lane [expr {[$table xMax] + $halo}] $lane_y0 $x1 $lane_y1]
 }
 foreach key [array names banks *,0] {
   set pair [lindex [split $key ,] 0]
