@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# draw.tcl   Picture of the placed layout
+# draw.tcl   Picture of a layout stage
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]

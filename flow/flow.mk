@@ -53,6 +53,10 @@ $(eval $(call layout_stage,12_route_global,route_global,$(PNR_DIR)/11_cts.odb))
 $(eval $(call layout_stage,13_route_detail,route_detail,$(PNR_DIR)/12_route_global.odb))
 $(eval $(call layout_stage,14_final,finish,$(PNR_DIR)/13_route_detail.odb))
 
+$(PNR_DIR)/final.png: $(PNR_DIR)/14_final.odb flow/draw.tcl
+	LAYOUT_DEF=$(PNR_DIR)/14_final.def LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_DEF) -exit flow/draw.tcl 2>&1 | tee $(PNR_DIR)/logs/draw_final.log
+
 $(PNR_DIR)/place.png: $(PNR_DIR)/10_place_detail.odb flow/draw.tcl
 	LAYOUT_DEF=$(PNR_DIR)/10_place_detail.def LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_DEF) -exit flow/draw.tcl 2>&1 | tee $(PNR_DIR)/logs/draw.log
@@ -115,7 +119,7 @@ cts: $(PNR_DIR)/11_cts.odb
 
 route: $(PNR_DIR)/13_route_detail.odb
 
-final: $(PNR_DIR)/14_final.odb $(PNR_DIR)/$(TOP).gds
+final: $(PNR_DIR)/14_final.odb $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/final.png
 
 views: $(VIEW_FILES)
 

@@ -23,6 +23,7 @@ standard-cell area without taps, fill and SRAMs.
    5    05_port_and_sram_buffers    14_final           +13.5      0        +7.0      0 (1)       33 (2)    8,699.4
    6    06_region_trial             14_final (trial)   +31.9      0        +5.3      0 (1)       33 (2)    8,672.7
    7    07_signoff_full_run5        sign-off of 5      +22.4      0        +6.8      not run     0         8,699.4
+   8    08_signoff_pass             sign-off, PASS     +40.0      0        +5.2      0 (1)       0 (3)     8,672.7
    ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
 
 Notes to the table:
@@ -32,6 +33,8 @@ quarter of M3 to M7, and about 2,300 tracks on some 2,000 edges are over that re
 
 (2) 28 markers lie between the candidate pins and the notch's edges, and 5 between the M4
 obstructions of banks that stand back to back. Sign-off's routing and DRC checks pass both.
+
+(3) Sign-off's router check; the layout flow's own check saw the 33 markers of note (2).
 
 Run 0 gives the synthesis estimate for six lanes, with ideal clocks and wire loads, and its area
 includes the SRAMs. Run 1 has ideal clocks, so its hold figure is not a result. Run 2 stopped in

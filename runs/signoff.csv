@@ -1,15 +1,15 @@
 name,figure,value
 elster_prach-base,bench_occasion_cycles,215946
-elster_prach-base,cell_area_um2,8699.43
+elster_prach-base,cell_area_um2,8672.65
 elster_prach-base,core_area_um2,58602.9
 elster_prach-base,die_area_um2,60844.7
 elster_prach-base,excepted_endpoints,356
 elster_prach-base,exceptions,10
-elster_prach-base,hold_slack_ns,0.00677
+elster_prach-base,hold_slack_ns,0.005197
 elster_prach-base,max_delays_ns,1
 elster_prach-base,period_ns,1
-elster_prach-base,power_mw,95.0171
-elster_prach-base,setup_slack_ns,0.022424
+elster_prach-base,power_mw,95.229
+elster_prach-base,setup_slack_ns,0.039978
 elster_prach-base,synth_cells,48086
 elster_prach-base,timed_endpoints,41310
-elster_prach-base,wire_length_um,678017
+elster_prach-base,wire_length_um,681080
