@@ -89,7 +89,7 @@ CI_CHECKS    ?= check-floorplan scan-flush slvt-share
 CI_SIGNOFF   ?= lock,design,bench,mutants
 EQ_NETLIST   ?= $(SYNTH_NETLIST)
 EARLY_INPUT  ?= $(SYNTH_NETLIST)
-SIGNOFF_DEPS ?= final
+SIGNOFF_DEPS ?= final gds views check-floorplan scan-flush slvt-share xcheck
 
 # ----------------------------------------------------------------------
 # Targets
