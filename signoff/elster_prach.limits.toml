@@ -96,3 +96,12 @@ load_ff = 4
 [[goal]]
 figure = "bench_occasion_cycles"
 max    = 450000
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# bounding box of the L at 46% starting utilization, 348.84 by 174.42 um
+[[goal]]
+figure = "die_area_um2"
+max    = 60845
