@@ -86,7 +86,7 @@ include scripts/checks.mk
 # netlist and database it proves and checks early, and what sign-off rebuilds.
 CI_LAYOUT    ?= place
 CI_CHECKS    ?= check-floorplan scan-flush slvt-share
-CI_SIGNOFF   ?= lock,design,bench,mutants
+CI_SIGNOFF   ?= lock,design,bench,mutants,coverage
 EQ_NETLIST   ?= $(SYNTH_NETLIST)
 EARLY_INPUT  ?= $(SYNTH_NETLIST)
 SIGNOFF_DEPS ?= final gds views check-floorplan scan-flush slvt-share xcheck
@@ -95,7 +95,7 @@ SIGNOFF_DEPS ?= final gds views check-floorplan scan-flush slvt-share xcheck
 # Targets
 # ----------------------------------------------------------------------
 
-.PHONY: all lint synth eqcheck early signoff ci ci-signoff clean
+.PHONY: all lint synth equivalence early signoff ci ci-signoff clean
 
 all: synth
 
@@ -110,19 +110,23 @@ $(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILES) design.json tools/sy
 $(SYNTH_NETLIST): $(call stamp,synth)
 	$(run_synthesis)
 
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	$(run_equivalence)
 
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
+# SIGNOFF_FLAGS takes --record or --release
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_FLAGS ?=
+
 signoff: $(SIGNOFF_DEPS)
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF)
 
-ci: ci-signoff $(CI_LAYOUT) eqcheck early $(CI_CHECKS)
+ci: ci-signoff $(CI_LAYOUT) equivalence early $(CI_CHECKS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/eq

@@ -85,11 +85,11 @@ The test command, which continuous integration runs through `.ci/run`, is
 
     make ci
 
-It runs sign-off's lock, design, bench and mutant checks, synthesis, the layout flow through
+It runs sign-off's lock, design, bench, mutant and coverage checks, synthesis, the layout flow through
 detailed placement, the floorplan check, the equivalence proof of the placed netlist, the early
 sign-off on the placed DEF, the scan flush of every chain and the SLVT share check. `make final gds
 views` continues through the clock tree, routing, fill, the GDS and the hand-off views (LEF, Liberty
 per corner, netlist, SPEF, SDC), and `make signoff` runs the whole sign-off on the result. Other
-targets are `make synth`, `make place`, `make eqcheck`, `make early`, `make bench` and `make xcheck`.
+targets are `make synth`, `make place`, `make equivalence`, `make early`, `make bench` and `make xcheck`.
 
 Make `build/` a link to a folder under `/var/cache` before the first build.
