@@ -80,6 +80,8 @@ include tools/tools.mk
 -include tools/sim.mk
 
 -include flow/flow.mk
+-include tools/eco.mk
+-include flow/eco.mk
 include scripts/checks.mk
 
 # Hooks for the layout include: what continuous integration lays out, which

@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------
+# eco.mk   Late changes on the frozen routed database
+# ----------------------------------------------------------------------
+
+# Each change is a variant with its own folder under the build folder. Its
+# sources are a copy of the checkout with the variant's patches applied, in
+# name order, on top of the previous variant's copy. The layout change
+# starts from the previous revision's final database.
+
+ECO_VARIANTS := eco1 eco2
+
+eco_dir      = $(BUILD)/$(1)
+eco_previous = $(if $(filter eco1,$(1)),base,eco1)
+
+# Base revision: the frozen flow's own results
+base_SRC_DIR := .
+base_ODB     := $(PNR_DIR)/14_final.odb
+base_NETLIST := $(PNR_DIR)/14_final.v
+
+# Committed files of the checkout, by content
+CHECKOUT_FILES := $(shell git ls-files 2>/dev/null | grep -v '^eco/')
+
+$(eval $(call content_stamp,checkout,$(CHECKOUT_FILES)))
+
+# variant
+define eco_variant
+$(1)_SRC_DIR := $(call eco_dir,$(1))/src
+$(1)_ODB     := $(call eco_dir,$(1))/pnr/eco.odb
+$(1)_NETLIST := $(call eco_dir,$(1))/pnr/eco.v
+$(1)_PATCHES := $$(sort $$(wildcard eco/$(1)/*.patch))
+$(1)_RTL     := $$(addprefix $(call eco_dir,$(1))/src/,$$(RTL_FILES))
+
+$$(eval $$(call content_stamp,$(1)_patches,$$($(1)_PATCHES) /dev/null))
+
+# patched sources
+$(call eco_dir,$(1))/src/.applied: $$(call stamp,checkout) $$(call stamp,$(1)_patches) \
+    $(if $(filter eco1,$(1)),,$(call eco_dir,$(call eco_previous,$(1)))/src/.applied)
+	rm -rf $(call eco_dir,$(1))/src
+	mkdir -p $(call eco_dir,$(1))/src
+	$(if $(filter eco1,$(1)), \
+	  git ls-files -z | grep -zv '^eco/' | xargs -0 cp --parents -t $(call eco_dir,$(1))/src, \
+	  cp -r $(call eco_dir,$(call eco_previous,$(1)))/src/. $(call eco_dir,$(1))/src && rm $(call eco_dir,$(1))/src/.applied)
+	set -e; for patch in $$($(1)_PATCHES); do \
+	  patch -d $(call eco_dir,$(1))/src -p1 --no-backup-if-mismatch -F0 < $$$$patch; \
+	done
+	touch $$@
+
+# sign-off's design description, with paths into the copy
+$(call eco_dir,$(1))/design.json: $(call eco_dir,$(1))/src/.applied scripts/eco_design.py
+	python3 scripts/eco_design.py $(call eco_dir,$(1))/src/design.json $(call eco_dir,$(1))/src > $$@
+
+# synthesis of the patched RTL, which equivalence and sign-off compare with
+$(call eco_dir,$(1))/synth/$(TOP).v: $(call eco_dir,$(1))/src/.applied $(call stamp,synth)
+	$$(run_synthesis)
+
+$(call eco_dir,$(1))/synth/$(TOP).v: RTL_FILES = $$($(1)_RTL)
+$(call eco_dir,$(1))/synth/$(TOP).v: SYNTH_DIR = $(call eco_dir,$(1))/synth
+
+# the change's cone, mapped alone
+$(call eco_dir,$(1))/cone/cone.v: eco/$(1)/cone.sv eco/$(1)/cone.sdc tools/synth_cone.tcl
+	$$(call run_cone_synthesis,$(1)_cone,eco/$(1)/cone.sv,eco/$(1)/cone.sdc,$$@)
+
+# database edits that insert the cone
+$(call eco_dir,$(1))/pnr/edits.tcl: $(call eco_dir,$(1))/cone/cone.v $$($(call eco_previous,$(1))_ODB) scripts/eco_patch.py
+	mkdir -p $(call eco_dir,$(1))/pnr/logs
+	python3 scripts/eco_patch.py --change $(1) --netlist $$($(call eco_previous,$(1))_NETLIST) \
+	  --liberty $$(CELL_LIBS) --cone $$< --edits $$@ --out $(call eco_dir,$(1))/pnr/attach.json \
+	  2>&1 | tee $(call eco_dir,$(1))/pnr/logs/edits.log
+
+$(call eco_dir,$(1))/pnr/eco.odb: $(call eco_dir,$(1))/pnr/edits.tcl flow/eco.tcl $(FLOW_SCRIPTS)
+	ECO_CHANGE=$(1) ECO_START=$$($(call eco_previous,$(1))_ODB) ECO_EDITS=$$< PNR_DIR=$(call eco_dir,$(1))/pnr \
+	  $(OPENROAD_EXE) -exit flow/eco.tcl 2>&1 | tee $(call eco_dir,$(1))/pnr/logs/eco.log
+
+$(call eco_dir,$(1))/pnr/$(TOP).gds: $(call eco_dir,$(1))/pnr/eco.odb $(call stamp,gds)
+	LAYOUT_DEF=$(call eco_dir,$(1))/pnr/eco.def LAYOUT_GDS=$$@ LAYOUT_TECH=$(LAYOUT_TECH) \
+	  LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" CELL_GDS="$(CELL_GDS)" \
+	  python3 flow/gds.py 2>&1 | tee $(call eco_dir,$(1))/pnr/logs/gds.log
+
+$(call eco_dir,$(1))/pnr/final.png: $(call eco_dir,$(1))/pnr/eco.odb flow/draw.tcl
+	LAYOUT_DEF=$(call eco_dir,$(1))/pnr/eco.def LAYOUT_IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_DEF) -exit flow/draw.tcl 2>&1 | tee $(call eco_dir,$(1))/pnr/logs/draw.log
+
+# equivalence of the changed layout with the patched RTL
+.PHONY: $(1)-equivalence
+$(1)-equivalence: $(call eco_dir,$(1))/pnr/eco.odb $(call eco_dir,$(1))/synth/$(TOP).v
+	$$(run_equivalence)
+
+$(1)-equivalence: EQ_NETLIST = $(call eco_dir,$(1))/pnr/eco.v
+$(1)-equivalence: EQ_DIR = $(call eco_dir,$(1))/eq
+$(1)-equivalence: RTL_FILES = $$($(1)_RTL)
+$(1)-equivalence: SYNTH_DIR = $(call eco_dir,$(1))/synth
+
+.PHONY: $(1) $(1)-sources $(1)-layout
+$(1)-sources: $(call eco_dir,$(1))/design.json
+$(1)-layout: $(call eco_dir,$(1))/pnr/eco.odb $(call eco_dir,$(1))/pnr/$(TOP).gds $(call eco_dir,$(1))/pnr/final.png
+$(1): $(1)-sources $(call eco_dir,$(1))/synth/$(TOP).v $(1)-layout
+endef
+
+$(foreach variant,$(ECO_VARIANTS),$(eval $(call eco_variant,$(variant))))
