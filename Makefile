@@ -86,18 +86,19 @@ include scripts/checks.mk
 
 # Hooks for the layout include: what continuous integration lays out, which
 # netlist and database it proves and checks early, and what sign-off rebuilds.
-CI_LAYOUT    ?= place
-CI_CHECKS    ?= check-floorplan scan-flush slvt-share
-CI_SIGNOFF   ?= lock,design,bench,mutants,coverage
-EQ_NETLIST   ?= $(SYNTH_NETLIST)
-EARLY_INPUT  ?= $(SYNTH_NETLIST)
-SIGNOFF_DEPS ?= final gds views check-floorplan scan-flush slvt-share xcheck
+CI_LAYOUT      ?= place
+CI_CHECKS      ?= check-floorplan scan-flush slvt-share
+CI_SIGNOFF     ?= lock,design,bench,mutants,coverage
+CI_ECO_SIGNOFF ?= design,bench
+EQ_NETLIST     ?= $(SYNTH_NETLIST)
+EARLY_INPUT    ?= $(SYNTH_NETLIST)
+SIGNOFF_DEPS   ?= final gds views check-floorplan scan-flush slvt-share xcheck
 
 # ----------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------
 
-.PHONY: all lint synth equivalence early signoff ci ci-signoff clean
+.PHONY: all lint synth equivalence early signoff signoff-base ci ci-signoff clean
 
 all: synth
 
@@ -118,17 +119,29 @@ equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-# SIGNOFF_FLAGS takes --record or --release
-SIGNOFF_JOBS  ?= 4
-SIGNOFF_FLAGS ?=
+# Every revision is rebuilt and signed off in turn: the base, then each
+# late change on the previous one's database. SIGNOFF_FLAGS takes
+# --record or --release.
+SIGNOFF_JOBS      ?= 4
+SIGNOFF_FLAGS     ?=
+SIGNOFF_REVISIONS ?= base eco1 eco2
 
-signoff: $(SIGNOFF_DEPS)
+signoff: $(addprefix signoff-,$(SIGNOFF_REVISIONS))
+
+signoff-base: $(SIGNOFF_DEPS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-eco%: eco% eco%-checks
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF)
 
-ci: ci-signoff $(CI_LAYOUT) equivalence early $(CI_CHECKS)
+# each late change's bench runs on its patched RTL
+ci-eco%: eco%-sources
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco$* --only $(CI_ECO_SIGNOFF)
+
+ci: ci-signoff $(addprefix ci-,$(ECO_VARIANTS)) $(CI_LAYOUT) equivalence early $(CI_CHECKS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/eq

@@ -9,6 +9,8 @@
 
 ECO_VARIANTS := eco1 eco2
 
+macro_masters := fakeram_256x64 fakeram7_256x32
+
 eco_dir      = $(BUILD)/$(1)
 eco_previous = $(if $(filter eco1,$(1)),base,eco1)
 
@@ -89,6 +91,25 @@ $(1)-equivalence: EQ_NETLIST = $(call eco_dir,$(1))/pnr/eco.v
 $(1)-equivalence: EQ_DIR = $(call eco_dir,$(1))/eq
 $(1)-equivalence: RTL_FILES = $$($(1)_RTL)
 $(1)-equivalence: SYNTH_DIR = $(call eco_dir,$(1))/synth
+
+# the change's size, macros and power grid against its start
+.PHONY: $(1)-compare $(1)-scan-flush $(1)-checks
+$(1)-compare: $(call eco_dir,$(1))/pnr/eco.odb scripts/eco_compare.py
+	python3 scripts/eco_compare.py --start $$(basename $$($(call eco_previous,$(1))_ODB)).def \
+	  --final $(call eco_dir,$(1))/pnr/eco.def --macros $(macro_masters) \
+	  --report $(call eco_dir,$(1))/pnr/reports/compare.rpt
+
+# every chain shifts through the changed netlist
+$(1)-scan-flush: $(call eco_dir,$(1))/pnr/eco.odb
+	$$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(call eco_dir,$(1))/pnr/eco.v \
+	  SCAN_CHAINS=$(call eco_dir,$(1))/pnr/scan_chains.txt SCAN_DIR=$(call eco_dir,$(1))/scan
+
+# no control output unknown after reset, on the patched RTL
+.PHONY: $(1)-xcheck
+$(1)-xcheck: $(call eco_dir,$(1))/src/.applied
+	$$(MAKE) --no-print-directory xcheck XCHECK_RTL="$$($(1)_RTL)" TB_DIR=$(call eco_dir,$(1))/tb
+
+$(1)-checks: $(1)-compare $(1)-scan-flush $(1)-equivalence $(1)-xcheck
 
 .PHONY: $(1) $(1)-sources $(1)-layout
 $(1)-sources: $(call eco_dir,$(1))/design.json

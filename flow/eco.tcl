@@ -242,6 +242,8 @@ puts $report "new cells     [llength $new_insts]"
 puts $report "nets rerouted [llength $touched_nets]"
 close $report
 
+trace_chains [file join $pnr_dir scan_chains.txt]
+
 save_stage eco
 write_sdc -map_hpins [file join $pnr_dir eco.sdc]
 write_verilog -remove_cells [concat $tap_master $fill_masters] [file join $pnr_dir eco.v]

@@ -2,17 +2,13 @@
 # elster_prach.toml   Sign-off configuration of the block
 # ----------------------------------------------------------------------
 
-include = "signoff/elster_prach.limits.toml"
+# The revision's own file names its design, netlist and layout, and for a
+# late change what stays frozen (run with -D variant=eco1 or eco2).
+include = ["signoff/elster_prach.limits.toml", "signoff/elster_prach_$variant.toml"]
 name    = "elster_prach-$variant"
-design  = "design.json"
 
 [vars]
 variant = "base"
-
-[files]
-synth = "build/synth/elster_prach.v"
-def   = "build/pnr/14_final.def"
-gds   = "build/pnr/elster_prach.gds"
 
 # ----------------------------------------------------------------------
 # Modes
