@@ -9,7 +9,8 @@ Before design work began, the plan of Elster-PRACH was given with the requiremen
 had no part in it. They worked concrete cases through the plan, recomputed its budgets and reported
 only faults that they could show with a failing case. The plan was changed for every finding (R1 to
 R16). A later reading of the plan against the interface found six more cases (S1 to S6), which were
-fixed in the same way.
+fixed in the same way. A review of what is handed over to chip integration found five cases (F1 to
+F5), listed in section 4.
 
 A finding is serious where the failing case gives a wrong or lost result, a lost register access, a
 port that never opens again or a missed target. It is minor where only the plan was wrong and the
@@ -426,3 +427,106 @@ A waiting response left the node only in a free slot.
    Covered by  Run ``ring`` (a write among 40 polls in consecutive slots, answered ok before the polls
                stop). ``ring_node_tb`` (a write followed by polls in every slot).
    ==========  ========================================================================================
+
+4 Findings against the hand-off
+===============================
+
+4.1 F1 Constraints that need the sign-off installation
+------------------------------------------------------
+
+The SoC times the block's ports from the hand-off constraints, without the sign-off installation.
+
+.. table:: F1
+
+   ==========  ========================================================================================
+   Case        The views copied the project's SDC files, which source ``/opt/signoff/sdc.tcl`` of the
+               sign-off installation and call its procedure ``at_mean_arrival``, so chip integration
+               could not read the port budgets. The copy of the final stage's constraints named the
+               slow library on its drivers and stopped a fast-corner session (Error 115).
+   Severity    Serious
+   Fix         The views write each mode's constraints as plain SDC, every budget a number against its
+               clock and a reference register, from the hand-off netlist and SPEF at both corners. The
+               session runs in the open timer, because the router picked a reference register behind
+               a clock gate in shift mode, which the open timer leaves unclocked with ``scan_en`` at 1,
+               and every scan port's budget then dropped out without a message. The project's own
+               constraints still source the installation's procedures.
+   Covered by  ``make handoff-check`` (``scripts/check_handoff_sdc.py``): a bare timer with the kit's
+               Liberty, the hand-off netlist, its SPEF and one SDC, against the same session on the
+               project's SDC. Worst setup and hold and the slack of every port agree within 2 ps (at
+               most 1.25 ps) in both modes, with no warning or error. It failed on a copy with one
+               budget 10 ps shorter (``cand_data[3]``) and on the old view SDC.
+   ==========  ========================================================================================
+
+4.2 F2 Notch blocked in the abstract
+------------------------------------
+
+The SoC places the coarse detector in the notch.
+
+.. table:: F2
+
+   ==========  ========================================================================================
+   Case        The hand-off LEF blocked the notch on every layer, 159 obstructions in all, so the
+               SoC's placer and router could not use it.
+   Severity    Serious
+   Fix         Every obstruction is cut back to the L, and the L is stated as a polygon on an OVERLAP
+               layer. A supplementary LEF of the hand-off set declares that layer, and it is read after
+               the kit's technology LEF, which stays unchanged. The pending row ``abstract_outline`` is
+               removed. The outline and the keep-out rule are in the integration notes, section 1.
+   Covered by  ``make handoff-check`` (``scripts/check_abstract.tcl``): a fresh session reads the
+               technology LEF, the overlap LEF and the abstract, and finds none of the 39,378
+               obstructions in the notch, every pin outside it, and the overlap shapes covering exactly
+               the L (47,154.6 um2). It failed on the old LEF, with 159 obstructions in the notch and no
+               L.
+   ==========  ========================================================================================
+
+4.3 F3 Equivalence tool named outside the tool layer
+----------------------------------------------------
+
+Only the tool layer names the team's tools.
+
+.. table:: F3
+
+   ==========  ========================================================================================
+   Case        The top Makefile's equivalence target and the README named the equivalence tool outside
+               the tool layer.
+   Severity    Minor
+   Fix         The target is renamed to ``make equivalence``, and the tool's name stays in the tool
+               layer.
+   Covered by  ``make ci``.
+   ==========  ========================================================================================
+
+4.4 F4 Coverage outside continuous integration
+----------------------------------------------
+
+Continuous integration runs coverage from RTL freeze on.
+
+.. table:: F4
+
+   ==========  ========================================================================================
+   Case        Coverage did not run in continuous integration from RTL freeze on.
+   Severity    Minor
+   Fix         Coverage is added to the sign-off groups of ``make ci``.
+   Covered by  The CI run.
+   ==========  ========================================================================================
+
+4.5 F5 Hold margin at the fast corner
+-------------------------------------
+
+The SoC times the ports of four copies from the fast view, and hold at FF is the block's thinnest
+margin.
+
+.. table:: F5
+
+   ==========  ========================================================================================
+   Case        Hold at FF is +5.2 ps at sign-off (run 8). Were those paths at the ports, the fast view
+               would pass them to the SoC with no margin left for flat timing across the copies.
+   Severity    Minor
+   Fix         None, because the thinnest paths are inside the block. On the routed database at FF the
+               worst hold is 5.3 ps at a scan input and 7.2 ps at SRAM write data, while the ports keep
+               at least 17.1 ps (``ring_in_data`` to the ring node's access register). The flow's hold
+               repair is left as it is, and the margin of every port group is in the integration
+               notes, section 5.
+   Covered by  ``make handoff-check`` (``scripts/hold_by_class.tcl``), which fails where a class has
+               no timed path or a negative slack, and failed with the hold uncertainty raised to 20 ps.
+   ==========  ========================================================================================
+

@@ -13,9 +13,26 @@ six chirp-z lanes and 22 SRAMs (16 sample banks and one twiddle table for each l
 
 The outline is an L. Its bounding box is W wide and H = W/2 tall, less a north-east notch of 0.45 W
 by 0.5 H in which the coarse detector is placed. W and H are derived in the Elster-PRACH
-specification, section 6.1, and the hand-off abstract carries the final figures. The candidate pins
-lie on the notch's inner edges. The block is handed over as GDS, LEF, Liberty, netlist, SPEF and
-SDC.
+specification, section 6.1. The routed base design is 348.84 um by 174.42 um, with the corners
+below, counterclockwise from the block's origin. The candidate pins lie on the notch's inner edges.
+
+.. table:: Outline of the base design
+
+   ====================  ===========  ===========
+   Corner                x (um)       y (um)
+   ====================  ===========  ===========
+   South-west            0            0
+   South-east            348.84       0
+   East, at the notch    348.84       87.21
+   Notch, inner corner   191.862      87.21
+   North, at the notch   191.862      174.42
+   North-west            0            174.42
+   ====================  ===========  ===========
+
+The SoC must keep its own shapes out of the L on every layer, apart from the wires that end on the
+block's pins and the feeds of its M9 straps (section 6). The block has no shape in the notch on any
+layer, so the detector and the SoC's wires can use the notch up to its edges, at the kit's spacing
+from the block's edge shapes. The block is handed over as the views of section 8.
 
 2 Clocks and resets
 ===================
@@ -127,6 +144,30 @@ while the logic behind them is in reset.
 The clock and reset pins (``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``) are on the south edge
 as well. The positions along each edge are given in the Elster-PRACH specification, section 6.4.
 
+The margins below are the worst slacks of each group's paths inside the block, in functional mode,
+with setup at SS and hold at FF. They were taken from the routed base database and its extraction
+by ``scripts/hold_by_class.tcl`` (``make handoff-check``, layout of sign-off run 8), with both
+corners in one session and the budgets counted as above, and not from the Liberty views, whose
+arcs leave the input drivers out. In scan shift the setup margins of the groups on clk grow with the
+longer period, and the hold margins stay the same.
+
+.. table:: Port margins of the base design
+
+   =========================  ==========  ==========  ===========  ===========
+   Ports                      Setup in    Hold in     Setup out    Hold out
+   =========================  ==========  ==========  ===========  ===========
+   samp_*                     183.9 ps    27.2 ps     121.8 ps     99.5 ps
+   cand_*                     386.1 ps    27.6 ps     277.8 ps     61.8 ps
+   res_*                      69.2 ps     32.7 ps     132.2 ps     45.6 ps
+   ring_in_*, ring_out_*      4564.8 ps   17.1 ps     5203.2 ps    41.3 ps
+   scan_*                     302.8 ps    29.2 ps     243.3 ps     29.9 ps
+   rst_n, ring_rst_n          606.6 ps    none        none         none
+   =========================  ==========  ==========  ===========  ===========
+
+The reset inputs have a 1 ns bound and no hold check, because they assert asynchronously. Inside
+the block the same script gives its thinnest hold margins, 5.3 ps at a scan input and 7.2 ps at SRAM
+write data (sign-off run 8 gave 5.2 ps on that SRAM path), so hold is thinnest away from the ports.
+
 6 Power
 =======
 
@@ -148,3 +189,45 @@ The block has 16 scan chains on ``clk`` (``scan_in[15:0]``, ``scan_out[15:0]``) 
 ``scan_en`` and ``scan_mode`` at 1. ``scan_mode`` bypasses the reset synchronizers, so in test the
 reset pins drive the resets directly. In functional use ``scan_en`` and ``scan_mode`` must be held
 at 0.
+
+8 Hand-off views
+================
+
+Each revision (``base``, ``eco1``, ``eco2``) is handed over as the files below.
+``make views-REVISION`` writes them into ``build/handoff/REVISION/`` from the revision's final
+database, once the hand-off section of ``flow/flow.mk`` names that database (``make views`` for the
+base design). Times are in ps and capacitances in fF, the units of the kit's Liberty.
+
+.. table:: Hand-off files of a revision
+
+   ======================================  =================================================================
+   File                                    Contents
+   ======================================  =================================================================
+   elster_prach_REVISION.gds               Layout, with the SRAMs as black boxes at their LEF pins
+   elster_prach_REVISION.lef               Abstract with the bounding box, the pins, obstructions over the
+                                           L only and the L on the OVERLAP layer
+   elster_prach_REVISION_overlap.lef       Declaration of the OVERLAP layer
+   elster_prach_REVISION.v                 Netlist without tap and filler cells
+   elster_prach_REVISION.spef              Extraction of the routed block, valid at both corners
+   elster_prach_REVISION_func.sdc          Functional mode constraints
+   elster_prach_REVISION_shift.sdc         Scan shift mode constraints
+   elster_prach_REVISION_slow.lib          Timing model at SS, 0.63 V, 100 C
+   elster_prach_REVISION_fast.lib          Timing model at FF
+   ======================================  =================================================================
+
+The kit's technology LEF has no overlap layer, so the overlap file must be read after it as
+technology (``read_lef -tech`` in OpenROAD's commands), and the abstract after both. The flow's
+router reads the L this way. OpenROAD 26Q2 does not. Read with ``-tech``, the file becomes a second
+technology and the abstract then fails to read (ODB-0432). Without the file, the abstract reads with
+all its other obstructions, but the L is dropped with warning ODB-0176. A SoC flow on such a reader
+must keep to the outline of section 1 by a placement blockage of its own.
+
+The constraints are plain SDC and need no script of the project. Each budget of section 5 is a
+number against its clock and a reference register (``-reference_pin``), the register nearest the
+mean clock arrival at both corners on the extracted tree. In scan shift that register is clocked
+through no clock gate, because some timers pass no clock through a gate whose test enable is held
+at 1. The SDC drives the inputs by ``BUFx2_ASAP7_75t_R`` and loads the outputs, as the budgets
+assume. The Liberty models leave the drivers out, since the SoC adds its own.
+Each model was written in a session of its own corner, so that the fast model keeps the fast
+clock-to-output delays.
+

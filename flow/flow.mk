@@ -80,27 +80,67 @@ $(PNR_DIR)/$(TOP).gds: $(PNR_DIR)/14_final.odb $(call stamp,gds)
 # Hand-off views
 # ----------------------------------------------------------------------
 
-VIEW_DIR    := $(PNR_DIR)/views
-VIEW_FILES  := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef $(VIEW_DIR)/$(TOP).sdc \
-               $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_fast.lib
+HANDOFF_DIR   ?= $(BUILD)/handoff
+HANDOFF_MODES := func shift
 
-$(eval $(call content_stamp,views,flow/views.tcl $(FLOW_SCRIPTS)))
+# the project's constraints of each mode, as sign-off reads them
+HANDOFF_SDC_func  := $(SDC_FUNC)
+HANDOFF_SDC_shift := constraints/$(TOP)_shift.sdc
+
+# The open timer writes the hand-off constraints (see flow/views_sdc.tcl).
+HANDOFF_TIMER ?= sta
+
+HANDOFF_SUFFIXES := .gds .lef _overlap.lef .v .spef $(HANDOFF_MODES:%=_%.sdc) _slow.lib _fast.lib
+
+$(eval $(call content_stamp,views,flow/views.tcl flow/views_sdc.tcl $(SDC_FILES) $(FLOW_SCRIPTS)))
+
+# revision, final database, DEF, netlist, GDS
+define handoff_views
+HANDOFF_DATABASE_$(1) := $(2)
+HANDOFF_SPEF_$(1)     := $(basename $(2)).spef
+HANDOFF_DEF_$(1)      := $(3)
+HANDOFF_FILES_$(1)    := $(addprefix $(HANDOFF_DIR)/$(1)/$(TOP)_$(1),$(HANDOFF_SUFFIXES))
 
 # One session a corner, so that each model holds its own corner's delays.
-$(VIEW_DIR)/$(TOP)_%.lib: $(PNR_DIR)/14_final.odb $(call stamp,views)
-	mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(OPENROAD_EXE) -exit flow/views.tcl 2>&1 | tee $(PNR_DIR)/logs/views_$*.log
+$(HANDOFF_DIR)/$(1)/$(TOP)_$(1)_%.lib: $(2) $(call stamp,views)
+	mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/work/$(1)
+	VIEW_CORNER=$$* VIEW_DATABASE=$(2) VIEW_NAME=$(TOP)_$(1) \
+	  VIEW_DIR=$(HANDOFF_DIR)/$(1) VIEW_WORK_DIR=$(HANDOFF_DIR)/work/$(1) \
+	  $(OPENROAD_EXE) -exit flow/views.tcl 2>&1 | tee $(HANDOFF_DIR)/work/$(1)/views_$$*.log
 
-# The slow session extracts and writes the other views too.
-$(VIEW_DIR)/$(TOP)_fast.lib: $(VIEW_DIR)/$(TOP)_slow.lib
+# The slow session extracts and writes the abstract too.
+$(HANDOFF_DIR)/$(1)/$(TOP)_$(1)_fast.lib: $(HANDOFF_DIR)/$(1)/$(TOP)_$(1)_slow.lib
 
-$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef: $(VIEW_DIR)/$(TOP)_slow.lib
-	test -s $@
+$(HANDOFF_DIR)/$(1)/$(TOP)_$(1).lef $(HANDOFF_DIR)/$(1)/$(TOP)_$(1)_overlap.lef \
+$(HANDOFF_DIR)/$(1)/$(TOP)_$(1).spef: $(HANDOFF_DIR)/$(1)/$(TOP)_$(1)_slow.lib
+	test -s $$@
 
-# the constraints as the final stage read them, driving cells included
-$(VIEW_DIR)/$(TOP).sdc: $(PNR_DIR)/14_final.odb
-	mkdir -p $(VIEW_DIR)
-	cp $(PNR_DIR)/14_final.sdc $@
+# One session a mode, on the hand-off netlist and SPEF
+$(HANDOFF_DIR)/$(1)/$(TOP)_$(1)_%.sdc: $(HANDOFF_DIR)/$(1)/$(TOP)_$(1).v $(HANDOFF_DIR)/$(1)/$(TOP)_$(1).spef \
+                                       $(call stamp,views)
+	mkdir -p $(HANDOFF_DIR)/work/$(1)
+	VIEW_MODE=$$* SDC_FILE=$$(HANDOFF_SDC_$$*) VIEW_NAME=$(TOP)_$(1) \
+	  VIEW_DIR=$(HANDOFF_DIR)/$(1) VIEW_WORK_DIR=$(HANDOFF_DIR)/work/$(1) \
+	  $(HANDOFF_TIMER) -no_init -no_splash -threads $(THREADS) -exit flow/views_sdc.tcl 2>&1 \
+	  | tee $(HANDOFF_DIR)/work/$(1)/views_$$*.log
+	test -s $$@
+
+$(HANDOFF_DIR)/$(1)/$(TOP)_$(1).v: $(4)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(TOP)_$(1).gds: $(5)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+.PHONY: views-$(1)
+views-$(1): $$(HANDOFF_FILES_$(1))
+endef
+
+$(eval $(call handoff_views,base,$(PNR_DIR)/14_final.odb,$(PNR_DIR)/14_final.def,$(PNR_DIR)/14_final.v,$(PNR_DIR)/$(TOP).gds))
+
+# what make views builds
+VIEW_FILES := $(HANDOFF_FILES_base)
 
 # ----------------------------------------------------------------------
 # Targets

@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------
-# checks.mk   Scan flush and SLVT share of a netlist
+# checks.mk   Scan flush, SLVT share and hand-off checks
 # ----------------------------------------------------------------------
 
 include tools/checks.mk
 
-.PHONY: scan-flush slvt-share
+.PHONY: scan-flush slvt-share handoff-check
 
 # The placed netlist and the chain file are written with the placed
 # database. Later stages rewrite the chain file for their own netlists.
@@ -50,3 +50,29 @@ SLVT_LIMIT_PCT := 35
 slvt-share: $(SLVT_NETLIST) scripts/slvt_share.tcl
 	mkdir -p $(SLVT_DIR)
 	tclsh scripts/slvt_share.tcl $(SLVT_NETLIST) $(SLVT_LIMIT_PCT) | tee $(SLVT_DIR)/slvt_share.rpt
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+HANDOFF_REVISION ?= base
+HANDOFF_STEM      = $(HANDOFF_DIR)/$(HANDOFF_REVISION)/$(TOP)_$(HANDOFF_REVISION)
+HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/check/$(HANDOFF_REVISION)
+HANDOFF_CHECKS   := scripts/check_abstract.tcl scripts/check_handoff_sdc.py scripts/handoff_slack.tcl \
+                    scripts/hold_by_class.tcl
+
+# The abstract and the constraints are checked as the SoC reads them, and
+# hold is reported by class from the revision's own database.
+handoff-check: views-$(HANDOFF_REVISION) $(HANDOFF_CHECKS)
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	LAYOUT_DEF=$(HANDOFF_DEF_$(HANDOFF_REVISION)) ABSTRACT_LEF=$(HANDOFF_STEM).lef \
+	  OVERLAP_LEF=$(HANDOFF_STEM)_overlap.lef \
+	  $(OPENROAD_EXE) -exit scripts/check_abstract.tcl 2>&1 | tee $(HANDOFF_CHECK_DIR)/abstract.log
+	python3 scripts/check_handoff_sdc.py --netlist $(HANDOFF_STEM).v --spef $(HANDOFF_STEM).spef \
+	  $(foreach mode,$(HANDOFF_MODES),--mode $(mode) $(HANDOFF_STEM)_$(mode).sdc $(HANDOFF_SDC_$(mode))) \
+	  --jobs $(THREADS) --log-dir $(HANDOFF_CHECK_DIR)/sdc 2>&1 | tee $(HANDOFF_CHECK_DIR)/sdc.log
+	$(foreach mode,$(HANDOFF_MODES),\
+	  TIMING_MODE=$(mode) SDC_FILE=$(HANDOFF_SDC_$(mode)) \
+	  TIMING_DATABASE=$(HANDOFF_DATABASE_$(HANDOFF_REVISION)) TIMING_SPEF=$(HANDOFF_SPEF_$(HANDOFF_REVISION)) \
+	  TIMING_REPORT=$(HANDOFF_CHECK_DIR)/hold_by_class_$(mode).rpt \
+	  $(OPENROAD_EXE) -exit scripts/hold_by_class.tcl 2>&1 | tee $(HANDOFF_CHECK_DIR)/hold_by_class_$(mode).log;)
