@@ -92,7 +92,7 @@ CI_SIGNOFF     ?= lock,design,bench,mutants,coverage
 CI_ECO_SIGNOFF ?= design,bench
 EQ_NETLIST     ?= $(SYNTH_NETLIST)
 EARLY_INPUT    ?= $(SYNTH_NETLIST)
-SIGNOFF_DEPS   ?= final gds views check-floorplan scan-flush slvt-share xcheck
+SIGNOFF_DEPS   ?= final gds views check-floorplan scan-flush slvt-share xcheck base-handoff-check
 
 # ----------------------------------------------------------------------
 # Targets

@@ -82,13 +82,16 @@ $(call eco_dir,$(1))/pnr/final.png: $(call eco_dir,$(1))/pnr/eco.odb flow/draw.t
 	LAYOUT_DEF=$(call eco_dir,$(1))/pnr/eco.def LAYOUT_IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_DEF) -exit flow/draw.tcl 2>&1 | tee $(call eco_dir,$(1))/pnr/logs/draw.log
 
-# equivalence of the changed layout with the patched RTL
+# Equivalence with the patched RTL, in two proofs: the changed layout's
+# netlist against the synthesized patched RTL, register by register, and
+# that netlist against the RTL.
 .PHONY: $(1)-equivalence
 $(1)-equivalence: $(call eco_dir,$(1))/pnr/eco.odb $(call eco_dir,$(1))/synth/$(TOP).v
+	$$(call run_paired_equivalence,$(call eco_dir,$(1))/synth/$(TOP).v,$(call eco_dir,$(1))/pnr/eco.v,$(call eco_dir,$(1))/eq_layout)
 	$$(run_equivalence)
 
-$(1)-equivalence: EQ_NETLIST = $(call eco_dir,$(1))/pnr/eco.v
-$(1)-equivalence: EQ_DIR = $(call eco_dir,$(1))/eq
+$(1)-equivalence: EQ_NETLIST = $(call eco_dir,$(1))/synth/$(TOP).v
+$(1)-equivalence: EQ_DIR = $(call eco_dir,$(1))/eq_synth
 $(1)-equivalence: RTL_FILES = $$($(1)_RTL)
 $(1)-equivalence: SYNTH_DIR = $(call eco_dir,$(1))/synth
 
@@ -109,7 +112,7 @@ $(1)-scan-flush: $(call eco_dir,$(1))/pnr/eco.odb
 $(1)-xcheck: $(call eco_dir,$(1))/src/.applied
 	$$(MAKE) --no-print-directory xcheck XCHECK_RTL="$$($(1)_RTL)" TB_DIR=$(call eco_dir,$(1))/tb
 
-$(1)-checks: $(1)-compare $(1)-scan-flush $(1)-equivalence $(1)-xcheck
+$(1)-checks: $(1)-compare $(1)-scan-flush $(1)-equivalence $(1)-xcheck $(1)-handoff-check
 
 .PHONY: $(1) $(1)-sources $(1)-layout
 $(1)-sources: $(call eco_dir,$(1))/design.json
@@ -118,3 +121,15 @@ $(1): $(1)-sources $(call eco_dir,$(1))/synth/$(TOP).v $(1)-layout
 endef
 
 $(foreach variant,$(ECO_VARIANTS),$(eval $(call eco_variant,$(variant))))
+
+# hand-off views of each revision
+$(foreach variant,$(ECO_VARIANTS),$(eval $(call handoff_views,$(variant),$(call eco_dir,$(variant))/pnr/eco.odb,$(call eco_dir,$(variant))/pnr/eco.def,$(call eco_dir,$(variant))/pnr/eco.v,$(call eco_dir,$(variant))/pnr/$(TOP).gds)))
+
+# revision
+define handoff_check
+.PHONY: $(1)-handoff-check
+$(1)-handoff-check: views-$(1)
+	$$(MAKE) --no-print-directory handoff-check HANDOFF_REVISION=$(1)
+endef
+
+$(foreach revision,base $(ECO_VARIANTS),$(eval $(call handoff_check,$(revision))))
