@@ -1,0 +1,36 @@
+Priority issue in the scheduler: flagged candidates that have not started
+go ahead of the others, in arrival order within each group.
+
+diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
+index f946547..68ba814 100644
+--- a/rtl/scheduler.sv
++++ b/rtl/scheduler.sv
+@@ -241,6 +241,8 @@ module scheduler #(
+   logic [4:0]            plan_finished_cand;
+   logic [CANDIDATES-1:0] plan_split_taken;
+ 
++  logic [CANDIDATES-1:0] eligible_base;
++  logic [CANDIDATES-1:0] eligible_priority;
+   logic [CANDIDATES-1:0] eligible;
+   logic                  next_valid;
+   logic [4:0]            next_index;
+@@ -283,11 +285,14 @@ module scheduler #(
+   assign split_ready = entry_zoomed & entry_peak & ~entry_split;
+   assign split_due   = |(entry_zoomed & ~entry_peak & ~entry_split);
+ 
+-  // Candidates start their zoom jobs in find-first order over this vector.
+-  assign eligible     = entry_valid & ~entry_started;
+-  assign next_valid_d = |eligible;
+-  assign next_index_d = first_index(eligible);
+-  assign next_changed = next_valid_d != next_valid || (next_valid_d && next_index_d != next_index);
++  // Candidates start their zoom jobs in find-first order over this vector,
++  // flagged ones ahead of the rest.
++  assign eligible_base     = entry_valid & ~entry_started;
++  assign eligible_priority = eligible_base & entry_priority;
++  assign eligible          = |eligible_priority ? eligible_priority : eligible_base;
++  assign next_valid_d      = |eligible;
++  assign next_index_d      = first_index(eligible);
++  assign next_changed      = next_valid_d != next_valid || (next_valid_d && next_index_d != next_index);
+ 
+   always_ff @(posedge clk) begin
+     if (rst_q) begin
