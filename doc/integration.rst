@@ -120,6 +120,17 @@ one node. The master must keep to the rules below.
   been carried out, so the master reads back or repeats it. Words that reach the node too soon
   after release are discarded (Elster-PRACH interface, section 7).
 
+The SoC holds four copies of the block, one for each carrier, and joins their nodes into one ring
+with the master. Each copy's ``ring_out_*`` drives the next copy's ``ring_in_*``, the master drives
+the first copy and reads the last, and all copies share ``ring_clk`` and ``ring_rst_n``. A request
+for the copy at position p in the chain (p = 0 to 3 from the master's output) leaves the master with
+hop p, and the response comes back to the master after 4 hops in all, one ``ring_clk`` cycle for
+each node. Between two copies, the output path of the one and the input path of the next take
+0.3 ns and 0.9 ns at SS (the margins of section 5 against their 4.5 ns budgets), which leaves about
+8.7 ns of the 10 ns period for the wire between them. Every copy answers only the requests that reach it with hop 0, so
+the rules above hold for each copy on its own, and the master may keep one unanswered request for
+each copy.
+
 5 Ports
 =======
 
@@ -231,3 +242,33 @@ assume. The Liberty models leave the drivers out, since the SoC adds its own.
 Each model was written in a session of its own corner, so that the fast model keeps the fast
 clock-to-output delays.
 
+
+9 Revisions
+===========
+
+Three revisions are handed over. Each later one is a change on the routed database of the one
+before, with the macros, pins, outline, clock tree and power grid unchanged, so the abstract, the pin
+positions and the power connections are the same in all three. The table gives what each revision
+changes as seen at the ports and in the registers.
+
+.. table:: Revisions
+
+   ========  ===============================  ==================================================================
+   Revision  Change                           Seen at the ports and registers
+   ========  ===============================  ==================================================================
+   base      None                             Candidates are issued in arrival order, and each dump is
+                                              truncated to the 12-bit window.
+   eco1      Priority first                   Stored candidates whose beat set the priority flag start before
+                                              those without it, in arrival order within each group. Result
+                                              beats leave in issue order, the index field names the candidate,
+                                              and ``res_tlast`` still closes the occasion. No port, register or
+                                              address changes.
+   eco2      eco1, with rounding and          Each dump is rounded to the nearest window step, ties upward, and
+             saturation in the combine        saturated to +2047 and -2048. ``STATUS.overflow`` keeps the base
+                                              rule. No port, register or address changes.
+   ========  ===============================  ==================================================================
+
+The ``ID`` register reads the same in all three revisions, so software that must tell them apart
+takes the revision from the SoC's own record of which one it carries. The interface and specification
+of each revision are those of the patched copy of the documents (``eco/eco1``, ``eco/eco2``), and
+the timing views of each revision are written from its own database.

@@ -25,6 +25,7 @@ standard-cell area without taps, fill and SRAMs.
    7    07_signoff_full_run5        sign-off of 5      +22.4      0        +6.8      not run     0         8,699.4
    8    08_signoff_pass             sign-off, PASS     +40.0      0        +5.2      0 (1)       0 (3)     8,672.7
    9    09_clean_rebuild            sign-off, PASS     +40.0      0        +5.2      0 (1)       0 (3)     8,672.7
+   10   10_eco1                     sign-off, PASS     +40.0      0        +5.2      0 (1)       0 (3)     8,682.3
    ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
 
 Notes to the table:
@@ -41,4 +42,4 @@ Run 0 gives the synthesis estimate for six lanes, with ideal clocks and wire loa
 includes the SRAMs. Run 1 has ideal clocks, so its hold figure is not a result. Run 2 stopped in
 detailed routing, and its timing is that of the global route. Run 6 ran on a scratch copy of the
 flow and is not in the build folder. Run 9 rebuilt run 8's layout from a clean clone, cell for
-cell.
+cell. Runs 10 and 11 are the late changes, each on the database of the run before it.

@@ -13,3 +13,18 @@ elster_prach-base,setup_slack_ns,0.039978
 elster_prach-base,synth_cells,48086
 elster_prach-base,timed_endpoints,41310
 elster_prach-base,wire_length_um,681080
+elster_prach-eco1,bench_occasion_cycles,215946
+elster_prach-eco1,cell_area_um2,8682.27
+elster_prach-eco1,core_area_um2,58602.9
+elster_prach-eco1,die_area_um2,60844.7
+elster_prach-eco1,eco_instances,133
+elster_prach-eco1,excepted_endpoints,356
+elster_prach-eco1,exceptions,10
+elster_prach-eco1,hold_slack_ns,0.005197
+elster_prach-eco1,max_delays_ns,1
+elster_prach-eco1,period_ns,1
+elster_prach-eco1,power_mw,95.2301
+elster_prach-eco1,setup_slack_ns,0.039978
+elster_prach-eco1,synth_cells,48855
+elster_prach-eco1,timed_endpoints,41310
+elster_prach-eco1,wire_length_um,682266
