@@ -51,12 +51,14 @@ $(call eco_dir,$(1))/src/.applied: $$(call stamp,checkout) $$(call stamp,$(1)_pa
 $(call eco_dir,$(1))/design.json: $(call eco_dir,$(1))/src/.applied scripts/eco_design.py
 	python3 scripts/eco_design.py $(call eco_dir,$(1))/src/design.json $(call eco_dir,$(1))/src > $$@
 
-# synthesis of the patched RTL, which equivalence and sign-off compare with
+# synthesis of the patched RTL, which equivalence and sign-off compare with.
+# The copy's files are private to these targets, so that the base stages
+# that make builds on the way keep the frozen RTL.
 $(call eco_dir,$(1))/synth/$(TOP).v: $(call eco_dir,$(1))/src/.applied $(call stamp,synth)
 	$$(run_synthesis)
 
-$(call eco_dir,$(1))/synth/$(TOP).v: RTL_FILES = $$($(1)_RTL)
-$(call eco_dir,$(1))/synth/$(TOP).v: SYNTH_DIR = $(call eco_dir,$(1))/synth
+$(call eco_dir,$(1))/synth/$(TOP).v: private RTL_FILES = $$($(1)_RTL)
+$(call eco_dir,$(1))/synth/$(TOP).v: private SYNTH_DIR = $(call eco_dir,$(1))/synth
 
 # the change's cone, mapped alone
 $(call eco_dir,$(1))/cone/cone.v: eco/$(1)/cone.sv eco/$(1)/cone.sdc tools/synth_cone.tcl
@@ -90,10 +92,10 @@ $(1)-equivalence: $(call eco_dir,$(1))/pnr/eco.odb $(call eco_dir,$(1))/synth/$(
 	$$(call run_paired_equivalence,$(call eco_dir,$(1))/synth/$(TOP).v,$(call eco_dir,$(1))/pnr/eco.v,$(call eco_dir,$(1))/eq_layout)
 	$$(run_equivalence)
 
-$(1)-equivalence: EQ_NETLIST = $(call eco_dir,$(1))/synth/$(TOP).v
-$(1)-equivalence: EQ_DIR = $(call eco_dir,$(1))/eq_synth
-$(1)-equivalence: RTL_FILES = $$($(1)_RTL)
-$(1)-equivalence: SYNTH_DIR = $(call eco_dir,$(1))/synth
+$(1)-equivalence: private EQ_NETLIST = $(call eco_dir,$(1))/synth/$(TOP).v
+$(1)-equivalence: private EQ_DIR = $(call eco_dir,$(1))/eq_synth
+$(1)-equivalence: private RTL_FILES = $$($(1)_RTL)
+$(1)-equivalence: private SYNTH_DIR = $(call eco_dir,$(1))/synth
 
 # the change's size, macros and power grid against its start
 .PHONY: $(1)-compare $(1)-scan-flush $(1)-checks

@@ -28,3 +28,18 @@ elster_prach-eco1,setup_slack_ns,0.039978
 elster_prach-eco1,synth_cells,48855
 elster_prach-eco1,timed_endpoints,41310
 elster_prach-eco1,wire_length_um,682266
+elster_prach-eco2,bench_occasion_cycles,215946
+elster_prach-eco2,cell_area_um2,8688.88
+elster_prach-eco2,core_area_um2,58602.9
+elster_prach-eco2,die_area_um2,60844.7
+elster_prach-eco2,eco_instances,79
+elster_prach-eco2,excepted_endpoints,356
+elster_prach-eco2,exceptions,10
+elster_prach-eco2,hold_slack_ns,0.005197
+elster_prach-eco2,max_delays_ns,1
+elster_prach-eco2,period_ns,1
+elster_prach-eco2,power_mw,95.2327
+elster_prach-eco2,setup_slack_ns,0.039978
+elster_prach-eco2,synth_cells,48364
+elster_prach-eco2,timed_endpoints,41310
+elster_prach-eco2,wire_length_um,683133
