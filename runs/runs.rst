@@ -26,6 +26,7 @@ standard-cell area without taps, fill and SRAMs.
    8    08_signoff_pass             sign-off, PASS     +40.0      0        +5.2      0 (1)       0 (3)     8,672.7
    9    09_clean_rebuild            sign-off, PASS     +40.0      0        +5.2      0 (1)       0 (3)     8,672.7
    10   10_eco1                     sign-off, PASS     +40.0      0        +5.2      0 (1)       0 (3)     8,682.3
+   11   11_eco2                     sign-off, PASS     +40.0      0        +5.2      0 (1)       0 (3)     8,688.9
    ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
 
 Notes to the table:

@@ -11,52 +11,75 @@ out flat in ASAP7 as one level, `elster_prach`, on an L-shaped die.
 
 ![Routed layout](doc/images/final.png)
 
-The picture shows the routed design (layout of commit 2b47110): 16 bank SRAMs in pairs along the
-north and south edges, six lanes with their tables in the middle, the back end in the east arm, and
-the notch for the coarse detector in the north-east.
+The picture shows the routed base design: 16 bank SRAMs in pairs along the north and south edges,
+six lanes with their tables in the middle, the back end in the east arm, and the notch for the
+coarse detector in the north-east. The two later revisions add 133 and 79 cells beside the
+scheduler and the combine, and look the same at this scale.
+
+## Revisions
+
+Three revisions ship. The late changes are taken after netlist freeze as patches in `eco/` and as a
+layout stage on the routed database of the revision before, with macros, pins, outline, clock tree
+and power grid frozen (Elster-PRACH specification, section 9, and integration notes, section 9).
+
+| Revision | Change | Start | Run |
+|---|---|---|---|
+| base | none | RTL | `runs/09_clean_rebuild.rst` |
+| eco1 | candidates with the priority flag start first | base's final database | `runs/10_eco1.rst` |
+| eco2 | the combine rounds to nearest and saturates | eco1's final database | `runs/11_eco2.rst` |
 
 ## Status
 
-The base design is signed off: the whole `signoff` run on the layout of commit 2b47110 ended in
-SIGNOFF PASS, with all 28 checks that apply to the block passed (run record
-`runs/08_signoff_pass.rst`). The project's own checks (scan flush of all 17 chains, SLVT share,
-floorplan targets, four-state reset check) pass on the same flow. RTL freeze is declared at commit
-2b47110: from there an RTL change needs a reason from a report, a review or a failing test.
+All three revisions are signed off: whole `signoff` runs of the base (run 9, a clean rebuild of
+commit 4b8e91b), eco1 (run 10) and eco2 (run 11) each ended in SIGNOFF PASS at the locked limits,
+with the outline goal, and the project's own checks pass on each (scan flush of all 17 chains,
+SLVT share, floorplan targets, four-state reset check, the late changes' size, macro and grid check,
+equivalence of each changed netlist, and the hand-off checks of each revision's views). A base run
+with `--release` also ended in SIGNOFF PASS (29 checks) on the layout of run 9. The figures of runs
+10 and 11 come from the layouts that commit 9c5f59a's flow builds. RTL freeze is at commit 2b47110,
+and the late changes stand as patches in `eco/`.
 
 Still open:
 
-- The two functional ECOs (priority-first issue, rounding and saturation in the combine) have not
-  started, so neither revision is handed over yet.
-- The hand-off LEF is the bounding box with the notch blocked on every layer, not an L, because LEF
-  states an L only through an OVERLAP layer, which the kit's technology LEF lacks (project row
-  `abstract_outline` in `signoff/pending`).
-- Four mutants survive that no test at the ports can catch, though the mutant bars are met: a stuck
-  bit on the hold path of lane 5's table read register (the register file samples it on the edge
-  after each load), `dump_stream` loaded one cycle early in lanes 4 and 5 (the same slot either
-  way), and the split-due term of the round-start rule, which cannot matter at 3 to 6 lanes.
+- Release 1.0 is not yet made: the single `make signoff` from a clean checkout at the release commit,
+  with `--release` on all three configurations, was started and stopped before it ended, and the
+  release run of eco1 and eco2 has not run.
+- The abstract states the L through an OVERLAP layer that a supplementary LEF declares. The flow's
+  router reads it, OpenROAD 26Q2 does not (integration notes, section 8), so an integrator on such a
+  reader needs a placement blockage of its own over the L.
+- Four mutants survive in every revision that no test at the ports can catch, though the mutant bars
+  are met: a stuck bit on the hold path of lane 5's table read register, `dump_stream` loaded one
+  cycle early in lanes 4 and 5 (the same slot either way), and the split-due term of the round-start
+  rule, which cannot matter at 3 to 6 lanes. With another mutant draw (`--seed 2`) the bench catches
+  21 of 30, with the same survivors in the base.
+- The direct proof of a changed netlist against its patched RTL ends with no answer, so each change
+  is proved in two steps (`tools/README.rst`, section 6).
 - Figures that touch the SRAMs (their timing paths, power and the IR drop) rest on typical-only
   views and are estimates. DRC ran on the sample of windows that sign-off draws.
 
-The targets below are the specification's, with the run that measured each.
+The targets below are the specification's. Each figure names the sign-off run that measured it.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | 1.0 ns | setup slack +40.0 ps | sign-off, run 8 |
-| Hold at the fast corner, 10 ps uncertainty | 0 ps | +5.2 ps | sign-off, run 8 |
-| Scan shift mode, 100 MHz | 10 ns | setup +610.7 ps, hold +5.2 ps | sign-off, run 8 |
-| Occasion of 32 candidates | 450,000 cycles | 215,946 cycles | bench `+test=workload`, sign-off run 8 |
-| Cells | about 50,000 | 48,086 synthesized (22 SRAMs); 59,558 placed with scan, clock tree and repair | sign-off, run 8 |
-| Lanes | 3 to 6 | 6 (34,090 / 38,768 / 43,371 / 48,108 cells for 3 / 4 / 5 / 6) | `runs/synthesis_lanes.rst` |
-| SLVT share | at most 35% of cells | 8.7% of the placed cells | `make slvt-share`, commit 2b47110 |
-| Starting utilization over the L | 46% | 45.8% of 44,913 um2; die 348.84 by 174.42 um, notch 156.98 by 87.21 um | floorplan, commit 2b47110 |
-| Static IR drop per rail | 3% | 2.67% (18.7 mV), feeds every 50 um on the M9 straps | sign-off, run 8 |
-| Signals on M1 to M7, power on M8 and M9 | layers | met | sign-off routing, run 8 |
-| Pins, macros, chains, keep-outs | floorplan targets | all checks pass | `make check-floorplan`, commit 2b47110 |
-| Clock skew and clock-pin slew | 5% or 30 ps, 60 ps | 39.3 ps skew, 17.5 ps at the port registers, 45.2 ps slew | sign-off, run 8 |
-| Power at TT on the workload | estimate | 95.2 mW, 67.3 mW of it in the SRAMs | sign-off, run 8 |
-| DRC, LVS | no marker | 0, pass | sign-off, run 8 |
-| Testbench, coverage, mutants | sign-off bars | pass; 99.6% lines, 99.4% branches; 29 of 30 and 16 of 20 control mutants | sign-off, run 8 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS (base design) | sign-off, run 8 |
+| Target | Limit | base | eco1 | eco2 |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | 1.0 ns | +40.0 ps (run 9) | +40.0 ps (run 10) | +40.0 ps (run 11) |
+| Hold at FF, 10 ps uncertainty | 0 ps | +5.2 ps (run 9) | +5.2 ps (run 10) | +5.2 ps (run 11) |
+| Scan shift mode, 100 MHz | 10 ns | +610.7 / +5.2 ps (run 9) | +610.7 / +5.2 ps (run 10) | +610.7 / +5.2 ps (run 11) |
+| Occasion of 32 candidates | 450,000 cycles | 215,946 (run 9) | 215,946 (run 10) | 215,946 (run 11) |
+| Cells | about 50,000 | 48,086 synthesized, 59,558 placed (run 9) | 59,691 placed (run 10) | 59,770 placed (run 11) |
+| Late change size | under 150 gates, 300 instances added or moved | | 133 added, 0 moved (run 10) | 79 added, 0 moved (run 11) |
+| Lanes | 3 to 6 | 6 (`runs/synthesis_lanes.rst`) | 6 | 6 |
+| SLVT share | at most 35% of cells | 8.7% (`make slvt-share`, run 9) | no SLVT cell added | no SLVT cell added |
+| Outline, starting utilization 46% | die area at most 60,845 um2 | 60,844.7 um2 (run 9), 45.8% over the L | frozen | frozen |
+| Static IR drop per rail | 3% | 2.67% (run 9) | 2.67% (run 10) | 2.67% (run 11) |
+| Signals on M1 to M7, power on M8 and M9 | layers | met (run 9) | met (run 10) | met (run 11) |
+| Clock skew, clock-pin slew | 5% or 30 ps, 60 ps | 39.3 ps, 17.5 ps at the ports (run 9) | 39.3 ps (run 10) | 39.3 ps (run 11) |
+| Power at TT on the workload | estimate | 95.2 mW (run 9) | 95.2 mW (run 10) | 95.2 mW (run 11) |
+| DRC, LVS | no marker | 0, pass (run 9) | 0, pass (run 10) | 0, pass (run 11) |
+| Lines, branches, mutants, control mutants | sign-off bars | 99.6%, 99.4%, 29/30, 17/20 (run 9) | 99.6%, 99.4%, 29/30, 17/20 (run 10) | 99.6%, 99.5%, 29/30, 17/20 (run 11) |
+| Whole sign-off | SIGNOFF PASS | PASS (run 9; `--release` PASS on the same layout) | PASS (run 10) | PASS (run 11) |
+
+Run 9 is commit 4b8e91b's clean rebuild, and runs 10 and 11 ran on the layouts that commit 9c5f59a's
+flow builds. The base's layout has not changed since commit 2b47110.
 
 ## Layout of the repository
 
@@ -68,6 +91,7 @@ The targets below are the specification's, with the run that measured each.
 | `sim/` | Simulation models of the SRAMs and the clock gate |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | Layout scripts, one a stage, and their settings |
+| `eco/` | The late changes: patches of the documents, model, RTL and bench, and each change's logic cone |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `scripts/` | Generators of constant tables and the floorplan check |
@@ -85,11 +109,14 @@ The test command, which continuous integration runs through `.ci/run`, is
 
     make ci
 
-It runs sign-off's lock, design, bench, mutant and coverage checks, synthesis, the layout flow through
-detailed placement, the floorplan check, the equivalence proof of the placed netlist, the early
-sign-off on the placed DEF, the scan flush of every chain and the SLVT share check. `make final gds
-views` continues through the clock tree, routing, fill, the GDS and the hand-off views (LEF, Liberty
-per corner, netlist, SPEF, SDC), and `make signoff` runs the whole sign-off on the result. Other
-targets are `make synth`, `make place`, `make equivalence`, `make early`, `make bench` and `make xcheck`.
+It runs sign-off's lock, design, bench, mutant and coverage checks, the design and bench checks of
+each late change on its patched RTL, synthesis, the layout flow through detailed placement, the
+floorplan check, the equivalence proof of the placed netlist, the early sign-off on the placed DEF,
+the scan flush of every chain and the SLVT share check. `make signoff` rebuilds the base to GDS and
+views, then each late change on the previous revision's database (`make eco1`, `make eco2`), runs the
+project's checks of each revision (`make ecoN-checks`, `make base-handoff-check`) and the whole
+sign-off of each (`SIGNOFF_FLAGS=--record` or `--release`). Other targets are `make synth`, `make
+place`, `make final gds views`, `make views-REVISION`, `make equivalence`, `make early`, `make bench`
+and `make xcheck`.
 
 Make `build/` a link to a folder under `/var/cache` before the first build.
