@@ -75,6 +75,10 @@ $(call eco_dir,$(1))/pnr/eco.odb: $(call eco_dir,$(1))/pnr/edits.tcl flow/eco.tc
 	ECO_CHANGE=$(1) ECO_START=$$($(call eco_previous,$(1))_ODB) ECO_EDITS=$$< PNR_DIR=$(call eco_dir,$(1))/pnr \
 	  $(OPENROAD_EXE) -exit flow/eco.tcl 2>&1 | tee $(call eco_dir,$(1))/pnr/logs/eco.log
 
+# written beside the database
+$(call eco_dir,$(1))/pnr/eco.v $(call eco_dir,$(1))/pnr/eco.def: $(call eco_dir,$(1))/pnr/eco.odb
+	test -s $$@
+
 $(call eco_dir,$(1))/pnr/$(TOP).gds: $(call eco_dir,$(1))/pnr/eco.odb $(call stamp,gds)
 	LAYOUT_DEF=$(call eco_dir,$(1))/pnr/eco.def LAYOUT_GDS=$$@ LAYOUT_TECH=$(LAYOUT_TECH) \
 	  LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" CELL_GDS="$(CELL_GDS)" \

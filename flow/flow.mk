@@ -53,6 +53,14 @@ $(eval $(call layout_stage,12_route_global,route_global,$(PNR_DIR)/11_cts.odb))
 $(eval $(call layout_stage,13_route_detail,route_detail,$(PNR_DIR)/12_route_global.odb))
 $(eval $(call layout_stage,14_final,finish,$(PNR_DIR)/13_route_detail.odb))
 
+# Files that a stage writes beside its database. Without these rules a
+# build from an empty folder cannot plan the targets that read them.
+$(PNR_DIR)/10_place_detail.v $(PNR_DIR)/10_place_detail.def: $(PNR_DIR)/10_place_detail.odb
+	test -s $@
+
+$(PNR_DIR)/14_final.v $(PNR_DIR)/14_final.def: $(PNR_DIR)/14_final.odb
+	test -s $@
+
 $(PNR_DIR)/final.png: $(PNR_DIR)/14_final.odb flow/draw.tcl
 	LAYOUT_DEF=$(PNR_DIR)/14_final.def LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_DEF) -exit flow/draw.tcl 2>&1 | tee $(PNR_DIR)/logs/draw_final.log
