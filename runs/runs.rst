@@ -27,6 +27,9 @@ standard-cell area without taps, fill and SRAMs.
    9    09_clean_rebuild            sign-off, PASS     +40.0      0        +5.2      0 (1)       0 (3)     8,672.7
    10   10_eco1                     sign-off, PASS     +40.0      0        +5.2      0 (1)       0 (3)     8,682.3
    11   11_eco2                     sign-off, PASS     +40.0      0        +5.2      0 (1)       0 (3)     8,688.9
+   12   12_release (base)           release, PASS      +40.0      0        +5.2      0 (1)       0 (3)     8,672.7
+   12   12_release (eco1)           release, PASS      +40.0      0        +5.2      0 (1)       0 (3)     8,682.3
+   12   12_release (eco2)           release, PASS      +40.0      0        +5.2      0 (1)       0 (3)     8,688.9
    ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
 
 Notes to the table:
@@ -43,4 +46,6 @@ Run 0 gives the synthesis estimate for six lanes, with ideal clocks and wire loa
 includes the SRAMs. Run 1 has ideal clocks, so its hold figure is not a result. Run 2 stopped in
 detailed routing, and its timing is that of the global route. Run 6 ran on a scratch copy of the
 flow and is not in the build folder. Run 9 rebuilt run 8's layout from a clean clone, cell for
-cell. Runs 10 and 11 are the late changes, each on the database of the run before it.
+cell. Runs 10 and 11 are the late changes, each on the database of the run before it. Run 12 is
+release 1.0: a clean ``make signoff`` of the release commit with the release bars on all three
+revisions, whose layouts are byte for byte those of runs 9, 10 and 11.

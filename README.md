@@ -22,28 +22,29 @@ Three revisions ship. The late changes are taken after netlist freeze as patches
 layout stage on the routed database of the revision before, with macros, pins, outline, clock tree
 and power grid frozen (Elster-PRACH specification, section 9, and integration notes, section 9).
 
-| Revision | Change | Start | Run |
+| Revision | Change | Start | Runs |
 |---|---|---|---|
-| base | none | RTL | `runs/09_clean_rebuild.rst` |
-| eco1 | candidates with the priority flag start first | base's final database | `runs/10_eco1.rst` |
-| eco2 | the combine rounds to nearest and saturates | eco1's final database | `runs/11_eco2.rst` |
+| base | none | RTL | `runs/09_clean_rebuild.rst`, release `runs/12_release.rst` |
+| eco1 | candidates with the priority flag start first | base's final database | `runs/10_eco1.rst`, release `runs/12_release.rst` |
+| eco2 | the combine rounds to nearest and saturates | eco1's final database | `runs/11_eco2.rst`, release `runs/12_release.rst` |
+
+Release 1.0 is the tag `v1.0` on commit 7709fd1, and ships all three revisions.
 
 ## Status
 
-All three revisions are signed off: whole `signoff` runs of the base (run 9, a clean rebuild of
-commit 4b8e91b), eco1 (run 10) and eco2 (run 11) each ended in SIGNOFF PASS at the locked limits,
-with the outline goal, and the project's own checks pass on each (scan flush of all 17 chains,
-SLVT share, floorplan targets, four-state reset check, the late changes' size, macro and grid check,
-equivalence of each changed netlist, and the hand-off checks of each revision's views). A base run
-with `--release` also ended in SIGNOFF PASS (29 checks) on the layout of run 9. The figures of runs
-10 and 11 come from the layouts that commit 9c5f59a's flow builds. RTL freeze is at commit 2b47110,
-and the late changes stand as patches in `eco/`.
+Release 1.0 is made and all three revisions are signed off. A clean clone of the release commit
+7709fd1 ran `make signoff` with the release bars (run 12): it built the base, eco1 and eco2 from the
+RTL and the patches to GDS and views, ran the project's own checks of each revision (scan flush of
+all 17 chains, SLVT share, floorplan targets, four-state reset check, each late change's size, macro
+and grid check, equivalence of each changed netlist, and the hand-off checks of each revision's
+views) and the whole sign-off of each with `--release`. Each ended in SIGNOFF PASS at the locked
+limits, with the outline goal and the late changes' goals, and each record check found every figure
+equal to the one recorded in `runs/signoff.csv` by runs 9, 10 and 11. The layouts are byte for byte
+those of runs 9 to 11. RTL freeze is at commit 2b47110, and the late changes stand as patches in
+`eco/`. Commits after 7709fd1 change only the run records and this file.
 
 Still open:
 
-- Release 1.0 is not yet made: the single `make signoff` from a clean checkout at the release commit,
-  with `--release` on all three configurations, was started and stopped before it ended, and the
-  release run of eco1 and eco2 has not run.
 - The abstract states the L through an OVERLAP layer that a supplementary LEF declares. The flow's
   router reads it, OpenROAD 26Q2 does not (integration notes, section 8), so an integrator on such a
   reader needs a placement blockage of its own over the L.
@@ -61,25 +62,26 @@ The targets below are the specification's. Each figure names the sign-off run th
 
 | Target | Limit | base | eco1 | eco2 |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | 1.0 ns | +40.0 ps (run 9) | +40.0 ps (run 10) | +40.0 ps (run 11) |
-| Hold at FF, 10 ps uncertainty | 0 ps | +5.2 ps (run 9) | +5.2 ps (run 10) | +5.2 ps (run 11) |
-| Scan shift mode, 100 MHz | 10 ns | +610.7 / +5.2 ps (run 9) | +610.7 / +5.2 ps (run 10) | +610.7 / +5.2 ps (run 11) |
-| Occasion of 32 candidates | 450,000 cycles | 215,946 (run 9) | 215,946 (run 10) | 215,946 (run 11) |
-| Cells | about 50,000 | 48,086 synthesized, 59,558 placed (run 9) | 59,691 placed (run 10) | 59,770 placed (run 11) |
-| Late change size | under 150 gates, 300 instances added or moved | | 133 added, 0 moved (run 10) | 79 added, 0 moved (run 11) |
+| Core clock at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | 1.0 ns | +40.0 ps (run 12) | +40.0 ps (run 12) | +40.0 ps (run 12) |
+| Hold at FF, 10 ps uncertainty | 0 ps | +5.2 ps (run 12) | +5.2 ps (run 12) | +5.2 ps (run 12) |
+| Scan shift mode, 100 MHz | 10 ns | +610.7 / +5.2 ps (run 12) | +610.7 / +5.2 ps (run 12) | +610.7 / +5.2 ps (run 12) |
+| Occasion of 32 candidates | 450,000 cycles | 215,946 (run 12) | 215,946 (run 12) | 215,946 (run 12) |
+| Cells | about 50,000 | 48,086 synthesized, 59,558 placed (run 12) | 59,691 placed (run 12) | 59,770 placed (run 12) |
+| Late change size | under 150 gates, 300 instances added or moved | | 133 added, 0 moved (run 12) | 79 added, 0 moved (run 12) |
 | Lanes | 3 to 6 | 6 (`runs/synthesis_lanes.rst`) | 6 | 6 |
-| SLVT share | at most 35% of cells | 8.7% (`make slvt-share`, run 9) | no SLVT cell added | no SLVT cell added |
-| Outline, starting utilization 46% | die area at most 60,845 um2 | 60,844.7 um2 (run 9), 45.8% over the L | frozen | frozen |
-| Static IR drop per rail | 3% | 2.67% (run 9) | 2.67% (run 10) | 2.67% (run 11) |
-| Signals on M1 to M7, power on M8 and M9 | layers | met (run 9) | met (run 10) | met (run 11) |
-| Clock skew, clock-pin slew | 5% or 30 ps, 60 ps | 39.3 ps, 17.5 ps at the ports (run 9) | 39.3 ps (run 10) | 39.3 ps (run 11) |
-| Power at TT on the workload | estimate | 95.2 mW (run 9) | 95.2 mW (run 10) | 95.2 mW (run 11) |
-| DRC, LVS | no marker | 0, pass (run 9) | 0, pass (run 10) | 0, pass (run 11) |
-| Lines, branches, mutants, control mutants | sign-off bars | 99.6%, 99.4%, 29/30, 17/20 (run 9) | 99.6%, 99.4%, 29/30, 17/20 (run 10) | 99.6%, 99.5%, 29/30, 17/20 (run 11) |
-| Whole sign-off | SIGNOFF PASS | PASS (run 9; `--release` PASS on the same layout) | PASS (run 10) | PASS (run 11) |
+| SLVT share | at most 35% of cells | 8.7% (`make slvt-share`, run 12) | no SLVT cell added | no SLVT cell added |
+| Outline, starting utilization 46% | die area at most 60,845 um2 | 60,844.7 um2 (run 12), 45.8% over the L | frozen | frozen |
+| Static IR drop per rail | 3% | 2.67% (run 12) | 2.67% (run 12) | 2.67% (run 12) |
+| Signals on M1 to M7, power on M8 and M9 | layers | met (run 12) | met (run 12) | met (run 12) |
+| Clock skew, port skew, clock-pin slew | 5% or 30 ps, 60 ps slew | 39.3, 17.5, 45.2 ps (run 12) | 39.3, 17.6, 45.2 ps (run 12) | 39.3, 17.6, 45.2 ps (run 12) |
+| Power at TT on the workload | estimate | 95.2 mW (run 12) | 95.2 mW (run 12) | 95.2 mW (run 12) |
+| DRC, LVS | no marker | 0, pass (run 12) | 0, pass (run 12) | 0, pass (run 12) |
+| Lines, branches, mutants, control mutants | sign-off bars | 99.6%, 99.4%, 29/30, 17/20 (run 12) | 99.6%, 99.4%, 29/30, 17/20 (run 12) | 99.6%, 99.5%, 29/30, 17/20 (run 12) |
+| Whole sign-off | SIGNOFF PASS | PASS (run 12, `--release`) | PASS (run 12, `--release`) | PASS (run 12, `--release`) |
 
-Run 9 is commit 4b8e91b's clean rebuild, and runs 10 and 11 ran on the layouts that commit 9c5f59a's
-flow builds. The base's layout has not changed since commit 2b47110.
+Run 12 is the release run of commit 7709fd1 (tag `v1.0`). Runs 9, 10 and 11 measured and recorded
+the same figures on the same layouts, at commits 4b8e91b and 9c5f59a. The base's layout has not
+changed since commit 2b47110.
 
 ## Layout of the repository
 
@@ -115,8 +117,9 @@ floorplan check, the equivalence proof of the placed netlist, the early sign-off
 the scan flush of every chain and the SLVT share check. `make signoff` rebuilds the base to GDS and
 views, then each late change on the previous revision's database (`make eco1`, `make eco2`), runs the
 project's checks of each revision (`make ecoN-checks`, `make base-handoff-check`) and the whole
-sign-off of each (`SIGNOFF_FLAGS=--record` or `--release`). Other targets are `make synth`, `make
-place`, `make final gds views`, `make views-REVISION`, `make equivalence`, `make early`, `make bench`
-and `make xcheck`.
+sign-off of each. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and
+`--release` applies the release bars and compares the figures with that record; sign-off takes one
+of the two at a time. Other targets are `make synth`, `make place`, `make final gds views`, `make
+views-REVISION`, `make equivalence`, `make early`, `make bench` and `make xcheck`.
 
 Make `build/` a link to a folder under `/var/cache` before the first build.
