@@ -276,12 +276,18 @@ module elster_prach_tb;
   bit          enable_allowed = 1'b0;
   bit          cand_closed = 1'b0;
   bit          cand_full = 1'b0;
+  bit          cand_dropping = 1'b0;
   int          cand_stored = 0;
   int          occasions_ended = 0;
   longint      end_edges[$];
   int          results_checked = 0;
   logic [63:0] expected_data[$];
   bit          expected_last[$];
+
+  // Other beats that the next result may carry instead of the expected one.
+  // allowed_match gives the index taken, or -1 for the expected beat.
+  logic [63:0] allowed_data[$];
+  int          allowed_match = -1;
 
   function automatic string describe(logic [63:0] beat, logic last);
     return {$sformatf("advance %0d slope %0d index %0d root %0d priority %0d empty %0d ",
@@ -290,14 +296,24 @@ module elster_prach_tb;
                       beat[39:32], $signed(beat[44:40]), $signed(beat[46:45]), beat[47], beat[63:48], last)};
   endfunction
 
-  // Beats after the 32nd stored one are dropped up to the next last.
+  // Beats after the 32nd stored one are dropped up to the next last. The
+  // drop run outlives its occasion, and a last that ends it after the
+  // occasion has ended closes nothing.
   task automatic take_candidate(input logic last, input logic empty);
-    if (!cand_full && !empty) begin
-      cand_stored++;
-      cand_full = cand_stored == CANDIDATES && !last;
-    end
-    if (last) begin
-      cand_closed = 1'b1;
+    if (cand_dropping) begin
+      if (last) begin
+        cand_dropping = 1'b0;
+        cand_closed = cand_full;
+      end
+    end else begin
+      if (!empty) begin
+        cand_stored++;
+        cand_full = cand_stored == CANDIDATES && !last;
+        cand_dropping = cand_full;
+      end
+      if (last) begin
+        cand_closed = 1'b1;
+      end
     end
   endtask
 
@@ -309,6 +325,14 @@ module elster_prach_tb;
     end else begin
       beat = expected_data.pop_front();
       last = expected_last.pop_front();
+      allowed_match = -1;
+      foreach (allowed_data[index]) begin
+        if (res_tdata !== beat && res_tdata === allowed_data[index]) begin
+          beat = allowed_data[index];
+          allowed_match = index;
+        end
+      end
+      allowed_data.delete();
       if (res_tdata !== beat || res_tlast !== last) begin
         fail($sformatf("result beat %0d\n    got      %s\n    expected %s", results_checked,
                        describe(res_tdata, res_tlast), describe(beat, last)));
@@ -317,7 +341,7 @@ module elster_prach_tb;
     results_checked++;
 
     if (res_tlast) begin
-      if (!cand_closed) begin
+      if (!cand_closed && !cand_full) begin
         fail("res_tlast accepted before the closing candidate beat");
       end
       if (samp_state != SAMP_CLOSED) begin
@@ -363,6 +387,7 @@ module elster_prach_tb;
       samp_state = SAMP_IDLE;
       cand_closed = 1'b0;
       cand_full = 1'b0;
+      cand_dropping = 1'b0;
       cand_stored = 0;
       if (!rst_n) begin
         enable_allowed = 1'b0;
@@ -1835,6 +1860,233 @@ module elster_prach_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Drop run that ends after its occasion
+  // ------------------------------------------------------------------
+
+  task automatic test_schedule_late_last();
+    occasion full;
+    occasion next;
+    int      root0;
+    int      root1;
+    int      held;
+    int      first;
+
+    root0 = random_root();
+    root1 = random_root();
+    read_lanes();
+    load_table();
+
+    // 32 stored, then an empty beat and a candidate with last, both dropped
+    full = make_occasion(root0, root1, 4, CANDIDATES + 2, -1);
+    held = full.candidate_beat.size() - 1;
+    full.candidate_beat[held - 1] = candidate_beat(random_range(0, 138), 0, 1'b0, 1'b0, 1'b1);
+    full.compute();
+    if (full.dropped != 2 || full.consumed != CANDIDATES + 2) begin
+      fail($sformatf("model drops %0d of %0d beats", full.dropped, full.consumed));
+    end
+    next = make_occasion(root0, root1, 2, 2, full.window);
+    configure(full);
+
+    // The beat with last waits until the full occasion has ended, so it must
+    // close nothing and the next occasion's candidates must be stored.
+    first = occasions_ended;
+    expect_occasion(full);
+    expect_occasion(next);
+    queue_samples(full, 0, 0);
+    for (int index = 0; index < held; index++) begin
+      u_candidates.push(full.candidate_beat[index], (index == 0) ? 0 : random_range(0, 20));
+    end
+    wait_occasions(first + 1, "full occasion");
+    u_candidates.push(full.candidate_beat[held], 0);
+    queue_candidates(next, 0, 0, 10);
+    queue_samples(next, 1, 0);
+    wait_occasions(first + 2, "occasion after a late last");
+    check_status("late last");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Late candidate behind a split-band job
+  // ------------------------------------------------------------------
+
+  // Candidates stored before the first round start their zoom jobs on
+  // lanes 0 and 5 only. A candidate that comes after the last stored one's
+  // peak, while a held result beat keeps the split-band round from
+  // starting, starts on lane 1 behind that job, so the fit reads the
+  // candidate's tag from lane 1.
+  task automatic test_lanes_late_start();
+    occasion     occ;
+    int          root0;
+    int          root1;
+    int          chain;
+    int          base;
+    int          late_bin[3];
+    logic [11:0] late_beat;
+    int          first;
+    bit          flag;
+
+    root0 = random_root();
+    root1 = random_root();
+    late_bin[0] = random_range(64, 127);
+    late_bin[1] = random_range(139, 255);
+    late_bin[2] = random_range(0, 63);
+    read_lanes();
+    load_table();
+    first = occasions_ended;
+
+    // One priority flag for every candidate of an occasion, so that the
+    // issue order is the arrival order with and without priority first.
+    for (int step = 0; step < 3; step++) begin
+      chain = step + 2;
+      flag = step == 1;
+      occ = make_occasion(root0, root1, 2, chain + 1, -1);
+      for (int index = 0; index < chain; index++) begin
+        occ.candidate_beat[index][9] = flag;
+      end
+      late_beat = candidate_beat(late_bin[step], (step + 1) % 2, flag, 1'b1, 1'b0);
+      occ.candidate_beat[chain] = late_beat;
+      occ.window = occ.suggest_window();
+      occ.compute();
+      configure(occ);
+
+      base = results_checked;
+      expect_occasion(occ);
+      queue_samples(occ, 0, 0);
+      for (int index = 0; index < chain; index++) begin
+        u_candidates.push(occ.candidate_beat[index], 0);
+      end
+
+      // The beat before the last chained one comes during that candidate's
+      // last round, so holding it keeps the next round waiting past the peak.
+      while (results_checked < base + chain - 2) begin
+        @(posedge clk);
+      end
+      u_results.set_mode(READY_DELAY, 0, 3 * ROUND_CYCLES);
+      while (!res_tvalid) begin
+        @(posedge clk);
+      end
+      wait_clk(2 * ROUND_CYCLES);
+      u_candidates.push(late_beat, 0);
+      u_candidates.wait_idle();
+      if (results_checked != base + chain - 2) begin
+        fail($sformatf("late candidate %0d taken after the held result beat", chain));
+      end
+
+      while (results_checked < base + chain - 1) begin
+        @(posedge clk);
+      end
+      u_results.set_mode(READY_ALWAYS, 100, 0);
+      wait_occasions(first + step + 1, $sformatf("late candidate %0d", chain));
+      check_status($sformatf("late candidate %0d", chain));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Window written during the last dump
+  // ------------------------------------------------------------------
+
+  // The writes land from about 53 to 18 cycles before the result beat, which
+  // brackets the last dump's four products.
+  localparam int WRITE_EARLIEST = 70;
+  localparam int WRITE_STEPS    = 40;
+
+  // Beat of one candidate whose last split-band dump (stream 15, upper
+  // half) takes a second window for its real and imaginary parts.
+  function automatic logic [63:0] last_dump_beat(occasion occ, int re_shift, int im_shift);
+    longint      d_re;
+    longint      d_im;
+    longint      cross_re;
+    longint      cross_im;
+    int          l_re;
+    int          l_im;
+    int          t_re;
+    int          t_im;
+    logic [63:0] beat;
+
+    cross_re = 0;
+    cross_im = 0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      occ.split_dump(0, stream, 1'b0, d_re, d_im);
+      l_re = window_value(d_re, occ.window);
+      l_im = window_value(d_im, occ.window);
+      occ.split_dump(0, stream, 1'b1, d_re, d_im);
+      t_re = window_value(d_re, (stream == STREAMS - 1) ? re_shift : occ.window);
+      t_im = window_value(d_im, (stream == STREAMS - 1) ? im_shift : occ.window);
+      cross_re += t_re * l_re + t_im * l_im;
+      cross_im += t_im * l_re - t_re * l_im;
+    end
+    beat = occ.result_data[0];
+    beat[23:12] = cordic_slope(cross_re, cross_im);
+    return beat;
+  endfunction
+
+  // The write of WINDOW is moved one cycle at a time across the last dump
+  // of an occasion. The dump in flight must take one window for each part,
+  // so the beat is the old window's, the new one's, or the old real part
+  // with the new imaginary part. A start delay of 0 to 9 cycles moves the
+  // ring clock against the core, and two of those phases land on the same
+  // cycle, so the coarse step is 9 cycles rather than 10.
+  task automatic test_combine_window();
+    occasion     occ;
+    logic [63:0] both_new;
+    logic [63:0] im_new;
+    int          second;
+    int          first_write;
+    int          target;
+    int          seen[4];
+    longint      span;
+
+    read_lanes();
+    load_table();
+    occ = make_occasion(random_root(), random_root(), 2, 1, -1);
+    if (occ.window > 29 || occ.overflow) begin
+      fail($sformatf("window %0d leaves no room for a larger one", occ.window));
+      return;
+    end
+    second = occ.window + 2;
+    both_new = last_dump_beat(occ, second, second);
+    im_new = last_dump_beat(occ, occ.window, second);
+    if (both_new == occ.result_data[0] || im_new == both_new) begin
+      fail("the second window leaves the slope unchanged");
+    end
+
+    // reference run and its span from candidate to result
+    configure(occ);
+    u_candidates.clear_log();
+    u_results.beat_edge.delete();
+    run_occasion(occ, 0, 0, "reference");
+    span = u_results.beat_edge[0] - u_candidates.accepted_edge[0];
+    first_write = int'(span) - WRITE_EARLIEST;
+
+    foreach (seen[index]) begin
+      seen[index] = 0;
+    end
+    for (int step = 0; step < WRITE_STEPS; step++) begin
+      u_ring.write(REG_WINDOW, 32'(occ.window));
+      wait_clk(step % 10);
+      u_candidates.clear_log();
+      target = occasions_ended + 1;
+      expect_occasion(occ);
+      allowed_data.push_back(both_new);
+      allowed_data.push_back(im_new);
+      queue_samples(occ, 0, 0);
+      queue_candidates(occ, 0, 0, 0);
+      while (u_candidates.accepted_edge.size() == 0) begin
+        @(posedge clk);
+      end
+      wait_clk(first_write + 9 * (step / 10));
+      u_ring.write(REG_WINDOW, 32'(second));
+      wait_occasions(target, "window step");
+      seen[allowed_match + 1]++;
+    end
+    $display("window steps: %0d old, %0d new, %0d new imaginary part", seen[0], seen[1], seen[2]);
+    if (seen[0] == 0 || seen[1] == 0) begin
+      fail("the writes of WINDOW did not cross the last dump");
+    end
+    u_ring.write(REG_WINDOW, 32'(occ.window));
+    check_status("window steps");
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -1842,9 +2094,10 @@ module elster_prach_tb;
     #(0.002);
     case (test_name)
       "workload":     edge_limit = 420000 + 32 * 12000;
-      "candidates":   edge_limit = 1100000;
-      "backpressure": edge_limit = 220000;
+      "candidates":   edge_limit = 1100000 + 400000;
+      "backpressure": edge_limit = 220000 + 200000;
       "slow":         edge_limit = 250000;
+      "window":       edge_limit = 300000 + 900000;
       default:        edge_limit = 300000;
     endcase
 
@@ -1853,14 +2106,23 @@ module elster_prach_tb;
     case (test_name)
       "workload":     test_workload();
       "basic":        test_basic();
-      "candidates":   test_candidates();
+      "candidates": begin
+        test_candidates();
+        test_schedule_late_last();
+      end
       "ring":         test_ring();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        test_lanes_late_start();
+      end
       "phases":       test_phases();
       "core_reset":   test_core_reset();
       "crossing":     test_crossing();
       "slow":         test_slow();
-      "window":       test_window();
+      "window": begin
+        test_window();
+        test_combine_window();
+      end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -16,11 +16,11 @@ index c9ea06c..8cbd9d8 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/elster_prach_tb.sv b/tb/elster_prach_tb.sv
-index febf727..d3ca5aa 100644
+index f76669a..97c6e7d 100644
 --- a/tb/elster_prach_tb.sv
 +++ b/tb/elster_prach_tb.sv
-@@ -1929,6 +1929,122 @@ module elster_prach_tb;
-     check_status("large window");
+@@ -2181,6 +2181,122 @@ module elster_prach_tb;
+     check_status("window steps");
    endtask
  
 +  // ------------------------------------------------------------------
@@ -142,9 +142,9 @@ index febf727..d3ca5aa 100644
    // ------------------------------------------------------------------
    // Main
    // ------------------------------------------------------------------
-@@ -1958,6 +2074,7 @@ module elster_prach_tb;
-       "slow":         test_slow();
-       "window":       test_window();
+@@ -2220,6 +2336,7 @@ module elster_prach_tb;
+         test_combine_window();
+       end
        "priority":     test_priority();
 +      "rounding":     test_rounding();
        default:        fail($sformatf("unknown test %s", test_name));
