@@ -23,9 +23,9 @@ from a random register state. Unit benches are named after their module (``lane_
 the four-state reset check is ``elster_prach_tb_xcheck``, and assertions are named with their module.
 Where nothing covers a row yet, the row says so.
 
-Sign-off's coverage and mutant checks judge the top-level testbench as a whole. At the last run both
-passed, with 99.3% of lines and 99.0% of branches covered, 27 of 30 mutants caught, and 15 of 20
-mutants of control logic caught.
+Sign-off's coverage and mutant checks judge the top-level testbench as a whole. In run 13 both
+passed for every revision, with 99.6% of lines and 99.4% of branches covered, 29 of 30 mutants caught,
+and 17 of 20 mutants of control logic caught.
 
 2 Findings of the review
 ========================

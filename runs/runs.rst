@@ -30,6 +30,9 @@ standard-cell area without taps, fill and SRAMs.
    12   12_release (base)           release, PASS      +40.0      0        +5.2      0 (1)       0 (3)     8,672.7
    12   12_release (eco1)           release, PASS      +40.0      0        +5.2      0 (1)       0 (3)     8,682.3
    12   12_release (eco2)           release, PASS      +40.0      0        +5.2      0 (1)       0 (3)     8,688.9
+   13   13_bench_additions (base)   release, PASS      +40.0      0        +5.2      0 (1)       0 (3)     8,672.7
+   13   13_bench_additions (eco1)   release, PASS      +40.0      0        +5.2      0 (1)       0 (3)     8,682.3
+   13   13_bench_additions (eco2)   release, PASS      +40.0      0        +5.2      0 (1)       0 (3)     8,688.9
    ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
 
 Notes to the table:
@@ -48,4 +51,5 @@ detailed routing, and its timing is that of the global route. Run 6 ran on a scr
 flow and is not in the build folder. Run 9 rebuilt run 8's layout from a clean clone, cell for
 cell. Runs 10 and 11 are the late changes, each on the database of the run before it. Run 12 is
 release 1.0: a clean ``make signoff`` of the release commit with the release bars on all three
-revisions, whose layouts are byte for byte those of runs 9, 10 and 11.
+revisions, whose layouts are byte for byte those of runs 9, 10 and 11. Run 13 adds bench cases
+after the release and signs off commit f6ce727 in the same way, on the same layouts.

@@ -24,11 +24,13 @@ and power grid frozen (Elster-PRACH specification, section 9, and integration no
 
 | Revision | Change | Start | Runs |
 |---|---|---|---|
-| base | none | RTL | `runs/09_clean_rebuild.rst`, release `runs/12_release.rst` |
-| eco1 | candidates with the priority flag start first | base's final database | `runs/10_eco1.rst`, release `runs/12_release.rst` |
-| eco2 | the combine rounds to nearest and saturates | eco1's final database | `runs/11_eco2.rst`, release `runs/12_release.rst` |
+| base | none | RTL | `runs/09_clean_rebuild.rst`, release `runs/12_release.rst`, `runs/13_bench_additions.rst` |
+| eco1 | candidates with the priority flag start first | base's final database | `runs/10_eco1.rst`, release `runs/12_release.rst`, `runs/13_bench_additions.rst` |
+| eco2 | the combine rounds to nearest and saturates | eco1's final database | `runs/11_eco2.rst`, release `runs/12_release.rst`, `runs/13_bench_additions.rst` |
 
-Release 1.0 is the tag `v1.0` on commit 7709fd1, and ships all three revisions.
+Release 1.0 is the tag `v1.0` on commit 7709fd1, and ships all three revisions. Commit f6ce727 adds
+three bench cases and changes no RTL, script or layout; it was signed off again in run 13
+(`runs/13_bench_additions.rst`).
 
 ## Status
 
@@ -41,7 +43,13 @@ views) and the whole sign-off of each with `--release`. Each ended in SIGNOFF PA
 limits, with the outline goal and the late changes' goals, and each record check found every figure
 equal to the one recorded in `runs/signoff.csv` by runs 9, 10 and 11. The layouts are byte for byte
 those of runs 9 to 11. RTL freeze is at commit 2b47110, and the late changes stand as patches in
-`eco/`. Commits after 7709fd1 change only the run records and this file.
+`eco/`.
+
+After the release, a second mutant draw showed two gaps in the stimulus, and commit f6ce727 adds
+three bench cases to existing runs (run 13). A clean `make signoff` of that commit with the release
+bars again ended in SIGNOFF PASS for base, eco1 and eco2, on the same layouts and with every recorded
+figure unchanged. The figures below are those of run 12 and hold for commit f6ce727 too, except where
+run 13 differs in the mutant draw.
 
 Still open:
 
@@ -51,8 +59,14 @@ Still open:
 - Four mutants survive in every revision that no test at the ports can catch, though the mutant bars
   are met: a stuck bit on the hold path of lane 5's table read register, `dump_stream` loaded one
   cycle early in lanes 4 and 5 (the same slot either way), and the split-due term of the round-start
-  rule, which cannot matter at 3 to 6 lanes. With another mutant draw (`--seed 2`) the bench catches
-  21 of 30, with the same survivors in the base.
+  rule, which cannot matter at 3 to 6 lanes. In run 13 the base's control draw held a fifth survivor,
+  in the fit's load of `beat_root`, which is not yet traced in full (`runs/13_bench_additions.rst`,
+  section 5).
+- With a second mutant draw (`--seed 2`) the bench catches 22 of 30 mutants of all logic, below the bar
+  of 85%, so that draw fails sign-off's mutant check. Three bench cases were added for it after release
+  1.0 and catch the two survivors that showed gaps in the stimulus. The other eight change nothing that
+  reaches a port, for reasons given in `runs/13_bench_additions.rst`, section 3, which rest on reading
+  the RTL and on random and exhaustive counts, not on a proof.
 - The direct proof of a changed netlist against its patched RTL ends with no answer, so each change
   is proved in two steps (`tools/README.rst`, section 6).
 - Figures that touch the SRAMs (their timing paths, power and the IR drop) rest on typical-only
