@@ -7,6 +7,7 @@ define run_cone_synthesis
 mkdir -p $(dir $(4))
 THREADS='$(THREADS)' \
 CELL_LIBS='$(CELL_LIBS)' \
+SPARE_CELLS='$(SPARE_CELLS)' \
 LEF_FILES='$(TECH_LEF) $(CELL_LEFS)' \
 CONE_TOP='$(1)' \
 CONE_FILE='$(2)' \

@@ -6,10 +6,10 @@ set_thread_count $::env(THREADS)
 
 read_liberty {*}$::env(CELL_LIBS)
 
-# The cone is mapped to LVT cells alone. Unlike the main synthesis it may use
-# the small inverting gates, which the layout flow already uses, to keep the
-# change short of inverters.
-set_dont_use {*x1p*_ASAP7* SDF* ICG* DFF* DLL* DHL* *_ASAP7_75t_R *_ASAP7_75t_SL}
+# The cone is mapped to the masters of the spare cells alone, which the
+# change then takes in the base layout.
+set_dont_use *
+unset_dont_use $::env(SPARE_CELLS)
 
 read_lef {*}$::env(LEF_FILES)
 
