@@ -211,6 +211,14 @@ join_regions
 detailed_placement
 check_placement -verbose
 
+# Spare flops are held only now, because a held flop stops the tree
+# builder.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 global_connect
 check_supplies
 

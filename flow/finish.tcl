@@ -24,9 +24,7 @@ read_constraints
 # ----------------------------------------------------------------------
 
 # Plain fillers only: decaps added after routing can break spacing to the
-# wires. The half-site filler closes every gap, so every row is full, and
-# the SLVT ones match the implant of SLVT neighbours.
-set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# wires, so the decap went in before it.
 filler_placement $fill_masters
 check_placement -verbose
 
@@ -45,7 +43,7 @@ check_macros
 # netlist are written first.
 save_stage 14_final
 write_sdc -map_hpins [file join $pnr_dir 14_final.sdc]
-write_verilog -remove_cells [concat $tap_master $fill_masters] [file join $pnr_dir 14_final.v]
+write_verilog -remove_cells [concat $tap_master $fill_masters $decap_masters] [file join $pnr_dir 14_final.v]
 
 # ----------------------------------------------------------------------
 # Report

@@ -42,7 +42,8 @@ proc outline_height {cell_area macro_area pair_width} {
   set by_macros 0.0
   foreach bank_row $::macro_bank_rows {
     lassign $bank_row edge span pairs
-    set need [expr {$a * ([llength $pairs] * $pair_width + $margin + $::macro_halo) / [lindex $span 1]}]
+    set row_width [expr {[llength $pairs] * $pair_width + ([llength $pairs] - 1) * $::macro_back_gap}]
+    set need [expr {$a * ($row_width + $margin + $::macro_halo) / [lindex $span 1]}]
     set by_macros [expr {max($by_macros, $need)}]
   }
 

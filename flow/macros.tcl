@@ -69,6 +69,7 @@ puts "macros: [array size banks] banks, $lanes tables"
 set bank_width  [[$banks(0,0) getMaster] getWidth]
 set bank_height [[$banks(0,0) getMaster] getHeight]
 set channel     [dbu $macro_pair_channel]
+set back_gap    [dbu $macro_back_gap]
 
 # ----------------------------------------------------------------------
 # Bank pairs
@@ -76,12 +77,13 @@ set channel     [dbu $macro_pair_channel]
 
 # A pair is its bank 0 mirrored (pins east) and its bank 1 upright (pins
 # west), so both face the channel. The next pair's mirrored bank backs
-# onto this pair's upright one. A row is centred in its span, and a row
-# wider than its span keeps the span's east end and reaches further west.
+# onto this pair's upright one, a spacing gap apart. A row is centred in
+# its span, and a row wider than its span keeps the span's east end and
+# reaches further west.
 set core_top [expr {[$core yMax] - $bank_height}]
 foreach bank_row $macro_bank_rows {
   lassign $bank_row edge span pairs
-  set row_width [expr {[llength $pairs] * (2 * $bank_width + $channel)}]
+  set row_width [expr {[llength $pairs] * (2 * $bank_width + $channel) + ([llength $pairs] - 1) * $back_gap}]
   set span_x0   [expr {[lindex $span 0] * $width}]
   set span_x1   [expr {[lindex $span 1] * $width}]
   set x [expr {min(($span_x0 + $span_x1 - [microns $row_width]) / 2.0,
@@ -96,7 +98,7 @@ foreach bank_row $macro_bank_rows {
     set x1 [snap_x [microns [expr {$x0 + $bank_width + $channel}]]]
     place $banks($pair,0) $x0 $y MY
     place $banks($pair,1) $x1 $y R0
-    set x [microns [expr {$x1 + $bank_width}]]
+    set x [microns [expr {$x1 + $bank_width + $back_gap}]]
   }
 }
 

@@ -7,6 +7,41 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 9_place_global
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Spare gates join the clusters, whose tie cells and flops return to the
+# cluster's point, and a bank stands at the centre of each late change's
+# registers. Legalization spreads each group over the free sites nearest
+# its point.
+source [file join [file dirname [info script]] spares.tcl]
+
+set block [ord::get_db_block]
+set spare_count 0
+hold_spares 0
+foreach cluster [spare_clusters] {
+  lassign $cluster name x y
+  foreach inst [$block getInsts] {
+    if {[string match spare_${name}_* [$inst getName]]} {
+      $inst setLocation $x $y
+    }
+  }
+  incr spare_count [spare_gates $name $spare_cluster_mix $x $y]
+}
+foreach bank $spare_banks {
+  lassign $bank name patterns mix
+  lassign [bank_point $patterns] x y registers
+  lassign [nearest_row_point $x $y [dbu 100]] x y
+  spare_tie $name $x $y
+  set gates [spare_gates $name $mix $x $y]
+  incr spare_count $gates
+  puts [format "spares: bank %s of %d gates at (%.1f, %.1f), the centre of %d registers" \
+    $name $gates [microns $x] [microns $y] $registers]
+}
+global_connect
+puts "spares: $spare_count gates"
+
+# ----------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------
 
@@ -58,6 +93,15 @@ detailed_placement
 improve_placement
 optimize_mirroring
 check_placement -verbose
+
+# Spares stay where they are, and no repair resizes, buffers or removes
+# them.
+foreach inst [$block getInsts] {
+  if {[is_spare $inst]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+hold_spares 1
 
 global_connect
 check_supplies

@@ -92,6 +92,75 @@ check_placement -verbose
 
 set_case_analysis 0 $enable
 
+# ----------------------------------------------------------------------
+# Decap
+# ----------------------------------------------------------------------
+
+# Each free gap of a row takes decap over its share from the west end,
+# largest cells first, in the flavour of the cell to its west so that
+# the implant stays whole. Decap has no signal pins, so the global routes
+# stand.
+set block [ord::get_db_block]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+array set row_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend row_spans([$box yMin]) [list [$box xMin] [$box xMax] [[$inst getMaster] getName]]
+}
+
+proc decap_master {name flavour} {
+  return [[ord::get_db] findMaster [string map [list _L $flavour] $name]]
+}
+
+set decap_count 0
+set decap_area  0
+set free_area   0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set spans {}
+  if {[info exists row_spans([$box yMin])]} {
+    foreach span $row_spans([$box yMin]) {
+      if {[lindex $span 1] > [$box xMin] && [lindex $span 0] < [$box xMax]} {
+        lappend spans $span
+      }
+    }
+  }
+  lappend spans [list [$box xMax] [$box xMax] _L]
+  set x [$box xMin]
+  set flavour _L
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span span_x0 span_x1 master
+    set gap [expr {$span_x0 - $x}]
+    if {$gap > 0} {
+      set free_area [expr {$free_area + $gap}]
+      set budget [expr {$gap * $decap_share}]
+      foreach name $decap_masters {
+        set cell  [decap_master $name $flavour]
+        set width [$cell getWidth]
+        while {$width <= $budget} {
+          set inst [odb::dbInst_create $block $cell decap_$decap_count]
+          $inst setOrient [$row getOrient]
+          $inst setLocation $x [$box yMin]
+          $inst setPlacementStatus FIRM
+          set x [expr {$x + $width}]
+          set budget [expr {$budget - $width}]
+          set decap_area [expr {$decap_area + $width}]
+          incr decap_count
+        }
+      }
+    }
+    set x [expr {max($x, $span_x1)}]
+    set flavour [expr {[string match *_SL $master] ? "_SL" : "_L"}]
+  }
+}
+global_connect
+check_placement -verbose
+puts [format "decap: %d cells on %.1f%% of the free row length" $decap_count \
+  [expr {100.0 * $decap_area / $free_area}]]
+
 global_connect
 check_supplies
 

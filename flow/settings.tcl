@@ -41,6 +41,11 @@ set macro_lane_pattern {g_lane\[(\d+)\]}
 
 set macro_pair_channel 16.2
 
+# Banks that stand back to back keep this gap between their M1 to M4
+# obstructions, which fill the whole macro. Wide M4 needs 0.072 um to any
+# other metal, more than M1 to M3 need, and abutted banks left 0.020 um.
+set macro_back_gap 0.072
+
 # edge, span (fractions of W), pairs from west to east
 set macro_bank_rows {
   {north {0.06 0.50} {0 1 2}}
@@ -61,6 +66,86 @@ set macro_halo 1.08
 
 set tap_master   TAPCELL_ASAP7_75t_L
 set tap_distance 25
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Clusters stand on a square grid over the rows of the L, so that no cell
+# is more than the half diagonal (17.7 um) from a grid point. A grid point
+# on a macro moves to the nearest rows, or is dropped if none lie within
+# half a pitch.
+set spare_pitch 25.0
+
+set spare_tie_master  TIELOx1_ASAP7_75t_L
+set spare_flop_master SDFHx1_ASAP7_75t_L
+set spare_cluster_flops 2
+
+# master, count in each cluster
+set spare_cluster_mix {
+  INVx2_ASAP7_75t_L      1
+  BUFx2_ASAP7_75t_L      1
+  NAND2x1_ASAP7_75t_L    1
+  NAND3x1_ASAP7_75t_L    1
+  NOR2x1_ASAP7_75t_L     1
+  NOR3x1_ASAP7_75t_L     1
+  AOI21x1_ASAP7_75t_L    1
+  OAI21x1_ASAP7_75t_L    1
+  AO22x1_ASAP7_75t_L     1
+  OA22x2_ASAP7_75t_L     1
+  XOR2x1_ASAP7_75t_L     1
+  XNOR2x1_ASAP7_75t_L    1
+  MAJx2_ASAP7_75t_L      1
+}
+
+# Each bank stands at the centre of the registers of a late change's cone
+# and holds 1.5 times that cone's cells of each type, mapped to the spare
+# masters alone (130 cells for the priority cone, 106 for the rounding
+# cone), and six buffers for repair.
+#
+# name, register patterns, master and count
+set spare_banks {
+  {scheduler
+    {u_scheduler.entry_valid* u_scheduler.entry_started* u_scheduler.entry_priority* u_scheduler.next_index*}
+    {
+      INVx2_ASAP7_75t_L     39
+      BUFx2_ASAP7_75t_L      6
+      NAND2x1_ASAP7_75t_L   20
+      NAND3x1_ASAP7_75t_L    5
+      NOR2x1_ASAP7_75t_L    53
+      NOR3x1_ASAP7_75t_L    15
+      AOI21x1_ASAP7_75t_L   26
+      OAI21x1_ASAP7_75t_L   20
+      AO22x1_ASAP7_75t_L    20
+    }}
+  {combine
+    {u_combine.truncated* u_combine.half* u_ring_node.u_regs.cfg_window*}
+    {
+      INVx2_ASAP7_75t_L     27
+      BUFx2_ASAP7_75t_L      6
+      NAND2x1_ASAP7_75t_L   27
+      NAND3x1_ASAP7_75t_L    3
+      NOR2x1_ASAP7_75t_L    20
+      NOR3x1_ASAP7_75t_L     3
+      AOI21x1_ASAP7_75t_L   18
+      OAI21x1_ASAP7_75t_L   17
+      AO22x1_ASAP7_75t_L    18
+      OA22x2_ASAP7_75t_L    20
+      XOR2x1_ASAP7_75t_L     5
+      XNOR2x1_ASAP7_75t_L    3
+    }}
+}
+
+# ----------------------------------------------------------------------
+# Decap
+# ----------------------------------------------------------------------
+
+# Decap takes this share of every free gap of four sites or more, from its
+# west end, before the detailed route. The rest stays plain fill, so that
+# a change on all layers can still place cells without removing decap.
+set decap_share   0.5
+set decap_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                   DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------
 # Power grid
@@ -165,3 +250,11 @@ set scan_excluded_masters {DFFASRHQN*}
 # Cells take about a quarter of the free core. In a trial at 0.6 the
 # scheduler's deepest path missed by 97 ps, and at 0.5 it met.
 set place_density 0.50
+
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+
+# The half-site filler closes every gap, and the SLVT ones match the
+# implant of SLVT neighbours.
+set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
