@@ -11,6 +11,9 @@ ECO_VARIANTS := eco1 eco2
 
 macro_masters := fakeram_256x64 fakeram7_256x32
 
+# A change is mapped to the spare cells' masters alone.
+SPARE_CELLS := $(shell tclsh <<< 'source flow/settings.tcl; puts [dict keys $$spare_cluster_mix]')
+
 eco_dir      = $(BUILD)/$(1)
 eco_previous = $(if $(filter eco1,$(1)),base,eco1)
 
@@ -71,9 +74,23 @@ $(call eco_dir,$(1))/pnr/edits.tcl: $(call eco_dir,$(1))/cone/cone.v $$($(call e
 	  --liberty $$(CELL_LIBS) --cone $$< --edits $$@ --out $(call eco_dir,$(1))/pnr/attach.json \
 	  2>&1 | tee $(call eco_dir,$(1))/pnr/logs/edits.log
 
-$(call eco_dir,$(1))/pnr/eco.odb: $(call eco_dir,$(1))/pnr/edits.tcl flow/eco.tcl $(FLOW_SCRIPTS)
+# Each cone cell takes a free spare, and only the touched nets are routed,
+# in a session of their own, and spliced back into the layout.
+$(call eco_dir,$(1))/pnr/eco_edit.def: $(call eco_dir,$(1))/pnr/edits.tcl flow/eco.tcl $(FLOW_SCRIPTS)
 	ECO_CHANGE=$(1) ECO_START=$$($(call eco_previous,$(1))_ODB) ECO_EDITS=$$< PNR_DIR=$(call eco_dir,$(1))/pnr \
 	  $(OPENROAD_EXE) -exit flow/eco.tcl 2>&1 | tee $(call eco_dir,$(1))/pnr/logs/eco.log
+
+$(call eco_dir,$(1))/pnr/eco_route.def: $(call eco_dir,$(1))/pnr/eco_edit.def flow/eco_route.tcl
+	PNR_DIR=$(call eco_dir,$(1))/pnr \
+	  $(OPENROAD_EXE) -exit flow/eco_route.tcl 2>&1 | tee $(call eco_dir,$(1))/pnr/logs/eco_route.log
+
+$(call eco_dir,$(1))/pnr/eco_spliced.def: $(call eco_dir,$(1))/pnr/eco_route.def scripts/def_splice.py
+	python3 scripts/def_splice.py --layout $(call eco_dir,$(1))/pnr/eco_edit.def --routed $$< \
+	  --nets $(call eco_dir,$(1))/pnr/eco_nets.txt --out $$@
+
+$(call eco_dir,$(1))/pnr/eco.odb: $(call eco_dir,$(1))/pnr/eco_spliced.def flow/eco_finish.tcl
+	ECO_CHANGE=$(1) PNR_DIR=$(call eco_dir,$(1))/pnr \
+	  $(OPENROAD_EXE) -exit flow/eco_finish.tcl 2>&1 | tee $(call eco_dir,$(1))/pnr/logs/eco_finish.log
 
 # written beside the database
 $(call eco_dir,$(1))/pnr/eco.v $(call eco_dir,$(1))/pnr/eco.def: $(call eco_dir,$(1))/pnr/eco.odb

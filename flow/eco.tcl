@@ -1,262 +1,259 @@
 # ----------------------------------------------------------------------
-# eco.tcl   Late change on the routed database
+# eco.tcl   Late change on spare cells, netlist edits
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set change $::env(ECO_CHANGE)
 
-# ----------------------------------------------------------------------
-# Load at both corners
-# ----------------------------------------------------------------------
-
-define_corners slow fast
-foreach library [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty -corner slow $library
-}
-foreach library [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty -corner fast $library
-}
+read_timing_libraries
 read_db $::env(ECO_START)
-set ::clock_tree_built 1
-read_constraints
-set_wire_rc -clock -layer M5
-
 set block [ord::get_db_block]
-set start_insts [llength [$block getInsts]]
 
 # ----------------------------------------------------------------------
-# Edits
+# Cone
 # ----------------------------------------------------------------------
 
-set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-remove_fillers
-
-set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-M7 0.25
-global_route -start_incremental
-
-set new_insts {}
-set touched_nets {}
+# The edits name the mapped cone's cells, its new nets, the existing nets
+# it reads and the sinks that move onto its outputs. Nothing is created
+# here: each cone cell is given a free spare of its master.
+set cone_cells   {}
+set cone_masters [dict create]
+set cone_pins    [dict create]
+set cone_nets    {}
+set rewires      {}
 
 proc eco_instance {name master} {
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  lappend ::new_insts $inst
+  lappend ::cone_cells $name
+  dict set ::cone_masters $name $master
 }
 
 proc eco_net {name} {
-  odb::dbNet_create $::block $name
+  lappend ::cone_nets $name
 }
 
 proc eco_connect {inst pin net} {
-  set net_object [$::block findNet $net]
-  [[$::block findInst $inst] findITerm $pin] connect $net_object
-  lappend ::touched_nets $net_object
+  dict set ::cone_pins $inst $pin $net
 }
 
-# A sink leaves its old net for the cone's output, and both nets reroute.
 proc eco_rewire {inst pin net} {
-  set iterm [[$::block findInst $inst] findITerm $pin]
-  lappend ::touched_nets [$iterm getNet]
-  $iterm disconnect
-  set net_object [$::block findNet $net]
-  $iterm connect $net_object
-  lappend ::touched_nets $net_object
+  lappend ::rewires [list $inst $pin $net]
 }
 
 source $::env(ECO_EDITS)
-puts "eco: $eco_cells cells of the $change cone added"
-
-global_connect
+puts "eco: $eco_cells cells of the $change cone"
 
 # ----------------------------------------------------------------------
-# Placement
+# Wanted places
 # ----------------------------------------------------------------------
 
-# Each new cell starts at the centre of the placed cells it connects to,
-# repeated so that cells inside the cone follow their neighbours.
-proc neighbour_centre {inst placed} {
-  set xs {}
-  set ys {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {$neighbour eq $inst || ![dict exists $placed $neighbour]} {
-        continue
-      }
-      lassign [dict get $placed $neighbour] x y
-      lappend xs $x
-      lappend ys $y
+# Each cone cell wants the centre of the placed cells that it connects
+# to: the drivers of the existing nets it reads, the sinks it takes over,
+# and the other cone cells, repeated until the centres settle.
+proc existing_points {net_name} {
+  set net [$::block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "eco: no net $net_name in the start layout"
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    error "eco: net $net_name has no driver"
+  }
+  return [list [[$driver getInst] getLocation]]
+}
+
+set fixed_points [dict create]
+foreach cell $cone_cells {
+  set points {}
+  dict for {pin net} [dict get $cone_pins $cell] {
+    if {$net ni $cone_nets} {
+      lappend points {*}[existing_points $net]
     }
   }
-  if {$xs eq ""} {
-    return {}
+  dict set fixed_points $cell $points
+}
+set net_driver [dict create]
+foreach cell $cone_cells {
+  set master [[ord::get_db] findMaster [dict get $cone_masters $cell]]
+  dict for {pin net} [dict get $cone_pins $cell] {
+    if {[[$master findMTerm $pin] getIoType] eq "OUTPUT"} {
+      dict set net_driver $net $cell
+    }
   }
+}
+foreach rewire $rewires {
+  lassign $rewire inst pin net
+  set sink [$block findInst $inst]
+  if {$sink eq "NULL" || ![dict exists $net_driver $net]} {
+    error "eco: sink $inst or the cone's output $net is missing"
+  }
+  dict lappend fixed_points [dict get $net_driver $net] [$sink getLocation]
+}
+
+# cone cells on each new net
+set net_cells [dict create]
+foreach cell $cone_cells {
+  dict for {pin net} [dict get $cone_pins $cell] {
+    if {$net in $cone_nets} {
+      dict lappend net_cells $net $cell
+    }
+  }
+}
+
+proc centre {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
   return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
-set placed [dict create]
+proc wanted_places {places} {
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set next [dict create]
+    foreach cell $::cone_cells {
+      set points [dict get $::fixed_points $cell]
+      dict for {pin net} [dict get $::cone_pins $cell] {
+        if {[dict exists $::net_cells $net]} {
+          foreach other [dict get $::net_cells $net] {
+            if {$other ne $cell && [dict exists $places $other]} {
+              lappend points [dict get $places $other]
+            }
+          }
+        }
+      }
+      if {[llength $points] > 0} {
+        dict set next $cell [centre $points]
+      }
+    }
+    set places $next
+  }
+  return $places
+}
+
+# ----------------------------------------------------------------------
+# Spare choice
+# ----------------------------------------------------------------------
+
+# Free spare gates by master: those whose output is still open
+set free [dict create]
 foreach inst [$block getInsts] {
-  if {$inst ni $new_insts && [$inst isPlaced]} {
-    dict set placed $inst [$inst getLocation]
+  if {![regexp {^spare_.*_g\d+$} [$inst getName]]} {
+    continue
+  }
+  if {[[output_of $inst] getNet] eq "NULL"} {
+    dict lappend free [[$inst getMaster] getName] $inst
   }
 }
-for {set pass 0} {$pass < 4} {incr pass} {
-  foreach inst $new_insts {
-    set centre [neighbour_centre $inst $placed]
-    if {$centre ne ""} {
-      dict set placed $inst $centre
+
+# Every pair of a cone cell and a free spare of its master, nearest
+# first, takes the spare if both are still unpaired. A second round starts
+# from the places that the first one chose.
+proc choose_spares {places} {
+  set pairs {}
+  foreach cell $::cone_cells {
+    set master [dict get $::cone_masters $cell]
+    if {![dict exists $::free $master]} {
+      error "eco: no free spare of $master for $cell"
+    }
+    lassign [dict get $places $cell] x y
+    foreach spare [dict get $::free $master] {
+      lassign [$spare getLocation] sx sy
+      lappend pairs [list [expr {abs($sx - $x) + abs($sy - $y)}] $cell $spare]
     }
   }
-}
-foreach inst $new_insts {
-  lassign [dict get $placed $inst] x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
-# New cells join the region where they stand, or legalization would push
-# them out of it.
-proc join_region {inst} {
-  set box [$inst getBBox]
-  foreach region [$::block getRegions] {
-    set area [lindex [$region getBoundaries] 0]
-    if {[$box xMin] < [$area xMax] && [$area xMin] < [$box xMax]
-        && [$box yMin] < [$area yMax] && [$area yMin] < [$box yMax]} {
-      [$::block findGroup [$region getName]] addInst $inst
-      return
+  set chosen [dict create]
+  set taken  [dict create]
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance cell spare
+    if {[dict exists $chosen $cell] || [dict exists $taken $spare]} {
+      continue
+    }
+    dict set chosen $cell $spare
+    dict set taken $spare 1
+  }
+  foreach cell $::cone_cells {
+    if {![dict exists $chosen $cell]} {
+      error "eco: too few spares of [dict get $::cone_masters $cell] for the cone"
     }
   }
+  return $chosen
 }
 
-# Only the new cells move: the others are locked while the placer
-# legalizes, and set back to placed after it.
-proc legalize_new {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $::new_insts} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+set places [wanted_places [dict create]]
+set chosen [choose_spares $places]
+for {set round 0} {$round < 2} {incr round} {
+  set actual [dict create]
+  dict for {cell spare} $chosen {
+    dict set actual $cell [$spare getLocation]
   }
-  foreach inst $::new_insts {
-    join_region $inst
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  set places [wanted_places $actual]
+  set chosen [choose_spares $places]
 }
-
-legalize_new
 
 # ----------------------------------------------------------------------
-# Repair
+# Connections
 # ----------------------------------------------------------------------
 
-# The cone's own fanout may need buffers. Every cell and net outside the
-# change is held, so that the repair resizes and buffers only the change.
-set held {}
-foreach inst [$block getInsts] {
-  if {$inst ni $new_insts && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
+# A chosen spare leaves its tie net, and its pins take the cone's nets.
+# The sinks of the cone's outputs leave their old nets.
+set touched [dict create]
+hold_spares 0
+foreach net_name $cone_nets {
+  dict set touched [odb::dbNet_create $block $net_name] 1
 }
-set change_nets [lsort -unique $touched_nets]
-foreach net [$block getNets] {
-  if {$net ni $change_nets && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-estimate_parasitics -placement
-set before [llength [$block getInsts]]
-repair_design
-repair_timing -setup -skip_pin_swap
-foreach object $held {
-  $object setDoNotTouch 0
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $placed $inst] && $inst ni $new_insts} {
-    lappend new_insts $inst
-  }
-}
-puts "eco: repair added [expr {[llength [$block getInsts]] - $before}] cells"
-report_timing_summary eco_placed
-legalize_new
-
-# ----------------------------------------------------------------------
-# Route
-# ----------------------------------------------------------------------
-
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
+dict for {cell spare} $chosen {
+  foreach iterm [$spare getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend touched_nets $net
+      dict set touched $net 1
+      $iterm disconnect
     }
   }
+  dict for {pin net_name} [dict get $cone_pins $cell] {
+    set net [$block findNet $net_name]
+    [$spare findITerm $pin] connect $net
+    dict set touched $net 1
+  }
 }
-set touched_nets [lsort -unique $touched_nets]
+foreach rewire $rewires {
+  lassign $rewire inst pin net_name
+  set iterm [[$block findInst $inst] findITerm $pin]
+  dict set touched [$iterm getNet] 1
+  $iterm disconnect
+  set net [$block findNet $net_name]
+  $iterm connect $net
+  dict set touched $net 1
+}
+hold_spares 1
+
+set touched_nets [dict keys $touched]
 foreach net $touched_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $touched_nets] nets rerouted by the change"
-
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_timing_summary eco_global
-
-detailed_route \
-  -output_drc [file join $report_dir eco_route_drc.rpt] \
-  -bottom_routing_layer [lindex $route_signal_layers 0] \
-  -top_routing_layer [lindex $route_signal_layers end] \
-  -verbose 1
+puts "eco: [dict size $chosen] spares taken, [llength $touched_nets] nets to route"
 
 # ----------------------------------------------------------------------
-# Fill and save
+# Record
 # ----------------------------------------------------------------------
 
-filler_placement $fill_masters
-check_placement -verbose
-
-global_connect
-check_supplies
-foreach net [list $pdn_power $pdn_ground] {
-  check_power_grid -net $net
+set file [open [file join $pnr_dir eco_spares.txt] w]
+puts $file "# cone_cell spare master x_um y_um wanted_x_um wanted_y_um"
+dict for {cell spare} $chosen {
+  lassign [$spare getLocation] x y
+  lassign [dict get $places $cell] wx wy
+  puts $file [format "%s %s %s %.3f %.3f %.3f %.3f" $cell [$spare getName] \
+    [[$spare getMaster] getName] [microns $x] [microns $y] [microns $wx] [microns $wy]]
 }
+close $file
 
-set report [open [file join $report_dir eco_summary.rpt] w]
-puts $report "change        $change"
-puts $report "cone cells    $eco_cells"
-puts $report "new cells     [llength $new_insts]"
-puts $report "nets rerouted [llength $touched_nets]"
-close $report
+set file [open [file join $pnr_dir eco_nets.txt] w]
+foreach net [lsort [lmap net $touched_nets {$net getName}]] {
+  puts $file $net
+}
+close $file
 
-trace_chains [file join $pnr_dir scan_chains.txt]
-
-save_stage eco
-write_sdc -map_hpins [file join $pnr_dir eco.sdc]
-write_verilog -remove_cells [concat $tap_master $fill_masters] [file join $pnr_dir eco.v]
-
-# ----------------------------------------------------------------------
-# Report
-# ----------------------------------------------------------------------
-
-set spef [file join $pnr_dir eco.spef]
-extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-write_spef $spef
-read_spef $spef
-report_clock_skew -digits 1
-report_clock_skew -hold -digits 1
-report_timing_summary eco
-report_design_area
+write_db  [file join $pnr_dir eco_edit.odb]
+write_def [file join $pnr_dir eco_edit.def]

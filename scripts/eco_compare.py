@@ -1,21 +1,23 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# eco_compare.py   Size of a late change, macros and power grid
+# eco_compare.py   Size of a late change on spare cells
 # ----------------------------------------------------------------------
 """Compare a change's final DEF with its start DEF.
 
-Sign-off's frozen check counts cells added and moved, and holds ports,
-pins, outline, clock tree and placement. This script adds what it has no
-figure for: the gates and flops that the change adds, macros that moved,
-and any difference in the power grid's special wiring.
+A change in metal only adds, removes, moves and resizes no cell, so
+sign-off's cells_added and cells_moved read zero and measure nothing.
+This script counts the spares whose connections changed, by master,
+against the gate, flop and instance limits, and holds every placement,
+the macros and the power grid's special wiring.
 """
 
 import argparse
 import re
 import sys
 
-FILL = re.compile(r"^(FILLER|TAPCELL)")
 FLOP = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
+TIE = re.compile(r"^TIE")
+SPARE = re.compile(r"^spare_")
 
 
 def read_def(path):
@@ -29,12 +31,24 @@ def read_def(path):
         if len(words) < 3 or words[0] != "-":
             continue
         name, master = words[1], words[2]
-        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
-        components[name] = (master, place.groups() if place else None)
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        if not place:
+            raise SystemExit("%s: component %s is not placed" % (path, name))
+        components[name] = (master, place.groups()[1:])
     grid = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
     if not grid:
         raise SystemExit("%s: no SPECIALNETS section" % path)
-    return components, grid.group(1)
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not nets:
+        raise SystemExit("%s: no NETS section" % path)
+    pins = {}
+    for block in re.split(r"^\s*- ", nets.group(1), flags=re.M)[1:]:
+        name = block.split(None, 1)[0]
+        header = block.split("+", 1)[0]
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", header):
+            if SPARE.match(inst):
+                pins.setdefault(inst, {})[pin] = name
+    return components, grid.group(1), pins
 
 
 def main():
@@ -48,53 +62,61 @@ def main():
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
-    start, start_grid = read_def(arguments.start)
-    final, final_grid = read_def(arguments.final)
+    start, start_grid, start_pins = read_def(arguments.start)
+    final, final_grid, final_pins = read_def(arguments.final)
 
-    added = [name for name in final if name not in start]
-    removed = [name for name in start if name not in final]
-    moved = [name for name in start if name in final and start[name] != final[name]
-             and not FILL.match(start[name][0])]
-    gates = [name for name in added if not FILL.match(final[name][0]) and not FLOP.match(final[name][0])]
-    flops = [name for name in added if FLOP.match(final[name][0])]
-    fill_added = [name for name in added if FILL.match(final[name][0])]
-    fill_removed = [name for name in removed if FILL.match(start[name][0])]
-    logic_removed = [name for name in removed if not FILL.match(start[name][0])]
+    added = sorted(name for name in final if name not in start)
+    removed = sorted(name for name in start if name not in final)
+    moved = sorted(name for name in start if name in final and start[name][1] != final[name][1])
+    resized = sorted(name for name in start if name in final and start[name][0] != final[name][0])
+    spares = sorted(name for name in start if SPARE.match(name))
+    changed = [name for name in spares if start_pins.get(name, {}) != final_pins.get(name, {})]
+    by_master = {}
+    for name in changed:
+        by_master.setdefault(start[name][0], []).append(name)
+    flops = [name for name in changed if FLOP.match(start[name][0])]
+    ties = [name for name in changed if TIE.match(start[name][0])]
+    gates = [name for name in changed if name not in flops and name not in ties]
+    instances = len(changed) + len(added) + len(moved)
     macros = [name for name in start if start[name][0] in arguments.macros]
-    macros_moved = [name for name in macros if start[name] != final.get(name)]
     grid_same = start_grid == final_grid
 
     failures = []
+    if not spares:
+        failures.append("the start layout has no spare cells")
+    for kind, names in (("added", added), ("removed", removed), ("moved", moved), ("resized", resized)):
+        if names:
+            failures.append("%d cells %s, first %s" % (len(names), kind, names[0]))
+    if ties:
+        failures.append("%d tie cells changed, first %s" % (len(ties), ties[0]))
     if len(gates) > arguments.max_gates:
-        failures.append("%d gates added, more than %d" % (len(gates), arguments.max_gates))
+        failures.append("%d spare gates taken, more than %d" % (len(gates), arguments.max_gates))
     if len(flops) > arguments.max_flops:
-        failures.append("%d flops added, more than %d" % (len(flops), arguments.max_flops))
-    if len(gates) + len(flops) + len(moved) > arguments.max_instances:
-        failures.append("%d instances added or moved, more than %d"
-                        % (len(gates) + len(flops) + len(moved), arguments.max_instances))
-    if logic_removed:
-        failures.append("%d logic cells removed, first %s" % (len(logic_removed), logic_removed[0]))
+        failures.append("%d spare flops taken, more than %d" % (len(flops), arguments.max_flops))
+    if instances > arguments.max_instances:
+        failures.append("%d instances changed, more than %d" % (instances, arguments.max_instances))
     if not macros:
         failures.append("no macro of %s in the start layout" % " ".join(arguments.macros))
-    if macros_moved:
-        failures.append("%d macros moved, first %s" % (len(macros_moved), macros_moved[0]))
     if not grid_same:
         failures.append("the power grid's special wiring differs")
 
     lines = [
         "start            %s" % arguments.start,
         "final            %s" % arguments.final,
-        "gates added      %d (limit %d)" % (len(gates), arguments.max_gates),
-        "flops added      %d (limit %d)" % (len(flops), arguments.max_flops),
+        "spares           %d in the start layout" % len(spares),
+        "gates taken      %d (limit %d)" % (len(gates), arguments.max_gates),
+        "flops taken      %d (limit %d)" % (len(flops), arguments.max_flops),
+        "instances        %d (limit %d)" % (instances, arguments.max_instances),
+        "cells added      %d" % len(added),
+        "cells removed    %d" % len(removed),
         "cells moved      %d" % len(moved),
-        "added or moved   %d (limit %d)" % (len(gates) + len(flops) + len(moved), arguments.max_instances),
-        "logic removed    %d" % len(logic_removed),
-        "fill added       %d" % len(fill_added),
-        "fill removed     %d" % len(fill_removed),
-        "macros           %d, %d moved" % (len(macros), len(macros_moved)),
+        "cells resized    %d" % len(resized),
+        "macros           %d, none moved" % len(macros) if not moved else "macros           %d" % len(macros),
         "power grid       %s" % ("unchanged" if grid_same else "changed"),
-        "result           %s" % ("FAIL: " + "; ".join(failures) if failures else "PASS"),
     ]
+    for master in sorted(by_master):
+        lines.append("taken  %-22s %d" % (master, len(by_master[master])))
+    lines.append("result           %s" % ("FAIL: " + "; ".join(failures) if failures else "PASS"))
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -15,21 +15,31 @@ gds   = "build/eco2/pnr/elster_prach.gds"
 # Frozen
 # ----------------------------------------------------------------------
 
+# The change is made on spare cells, in metal only. Its routes use M1 to
+# M7 and the vias between them, so the layers that carry power alone stay
+# frozen.
 [frozen]
 start  = "build/eco1/pnr/eco.def"
-keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "a functional change after netlist freeze: macros, pins, outline and clock tree stay, and no start cell moves"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a functional change after the base layers are released: spare cells take the cone, and only the touched nets are routed again"
 
 # ----------------------------------------------------------------------
 # Size of the change
 # ----------------------------------------------------------------------
 
-# under 150 gates, and at most 300 instances added or moved
+# No cell is added or moved. The spares taken are counted by the
+# project's own comparison of the two layouts.
 [[goal]]
 figure = "cells_added"
-max    = 149
+max    = 0
 
 [[goal]]
-figure = "eco_instances"
-value  = "cells_added + cells_moved"
-max    = 300
+figure = "cells_moved"
+max    = 0
+
+# every net that the change touches, and no other
+[[goal]]
+figure = "nets_rerouted"
+min    = 159
+max    = 159
