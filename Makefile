@@ -128,11 +128,16 @@ SIGNOFF_REVISIONS ?= base eco1 eco2
 
 signoff: $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 
+# One sign-off runs at a time, whatever -j says, because each takes up to
+# the memory given in the README and three side by side overran a 48 GB
+# host. The builds before them still run in parallel.
+SIGNOFF_LOCK := flock $(BUILD)/.signoff.lock
+
 signoff-base: $(SIGNOFF_DEPS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-eco%: eco% eco%-checks
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -D variant=eco$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF)
