@@ -65,7 +65,7 @@ trace_chains [file join $pnr_dir scan_chains.txt]
 
 save_stage eco
 write_sdc -map_hpins [file join $pnr_dir eco.sdc]
-write_verilog -remove_cells [concat $tap_master $fill_masters $decap_masters] [file join $pnr_dir eco.v]
+write_verilog -remove_cells $physical_masters [file join $pnr_dir eco.v]
 
 # ----------------------------------------------------------------------
 # Report

@@ -66,15 +66,15 @@ puts "eco: $held nets held with $boxes special shapes, [dict size $touched] nets
 # Route
 # ----------------------------------------------------------------------
 
-set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
+set_routing_layers -signal [join $eco_route_layers -]
 set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-M7 0.25
+set_global_routing_layer_adjustment M3-[lindex $eco_route_layers end] 0.25
 global_route -congestion_report_file [file join $report_dir eco_congestion.rpt]
 
 detailed_route \
   -output_drc [file join $report_dir eco_route_drc.rpt] \
-  -bottom_routing_layer [lindex $route_signal_layers 0] \
-  -top_routing_layer [lindex $route_signal_layers end] \
+  -bottom_routing_layer [lindex $eco_route_layers 0] \
+  -top_routing_layer [lindex $eco_route_layers end] \
   -verbose 1
 
 write_def [file join $pnr_dir eco_route.def]

@@ -43,7 +43,7 @@ check_macros
 # netlist are written first.
 save_stage 14_final
 write_sdc -map_hpins [file join $pnr_dir 14_final.sdc]
-write_verilog -remove_cells [concat $tap_master $fill_masters $decap_masters] [file join $pnr_dir 14_final.v]
+write_verilog -remove_cells $physical_masters [file join $pnr_dir 14_final.v]
 
 # ----------------------------------------------------------------------
 # Report

@@ -79,7 +79,7 @@ proc repair_round {options} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -skip_pin_swap {*}$options
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 10
   join_regions
   detailed_placement
   global_route -end_incremental

@@ -74,7 +74,7 @@ set tap_distance 25
 # Clusters stand on a square grid over the rows of the L, so that no cell
 # is more than the half diagonal (17.7 um) from a grid point. A grid point
 # on a macro moves to the nearest rows, or is dropped if none lie within
-# half a pitch.
+# 0.8 of a pitch.
 set spare_pitch 25.0
 
 set spare_tie_master  TIELOx1_ASAP7_75t_L
@@ -217,6 +217,10 @@ set pin_notch_pitch 0.96
 set route_signal_layers {M2 M7}
 set route_clock_layers  {M4 M7}
 
+# A late change routes its nets on M2 to M5 alone, so that V5 and every
+# layer above it stay as the base layers left them.
+set eco_route_layers {M2 M5}
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
@@ -258,3 +262,6 @@ set place_density 0.50
 # The half-site filler closes every gap, and the SLVT ones match the
 # implant of SLVT neighbours.
 set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Cells without logic, which the netlists leave out
+set physical_masters [concat $tap_master $fill_masters $decap_masters [string map {_L _SL} $decap_masters]]

@@ -32,14 +32,14 @@ proc spare_clusters {} {
   set core  [[ord::get_db_block] getCoreArea]
   set pitch [dbu $::spare_pitch]
   set clusters {}
-  set columns [expr {int([$core dx] / $pitch)}]
-  set rows    [expr {int([$core dy] / $pitch)}]
+  set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
+  set rows    [expr {int(ceil(double([$core dy]) / $pitch))}]
   set x0 [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch) / 2}]
   set y0 [expr {[$core yMin] + ([$core dy] - ($rows - 1) * $pitch) / 2}]
   for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
       set point [nearest_row_point [expr {$x0 + $column * $pitch}] [expr {$y0 + $row * $pitch}] \
-        [expr {$pitch / 2}]]
+        [expr {$pitch * 0.8}]]
       if {$point ne ""} {
         lappend clusters [list [format c%02d_%02d $column $row] {*}$point]
       }

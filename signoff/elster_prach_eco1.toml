@@ -15,13 +15,13 @@ gds   = "build/eco1/pnr/elster_prach.gds"
 # Frozen
 # ----------------------------------------------------------------------
 
-# The change is made on spare cells, in metal only. Its routes use M1 to
-# M7 and the vias between them, so the layers that carry power alone stay
-# frozen.
+# The change is made on spare cells, in metal only. Its nets are routed on
+# M2 to M5, and none of them had wiring above M5 in the start layout, so
+# V5 and every layer above it stay frozen.
 [frozen]
 start  = "build/pnr/14_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["V7", "M8", "V8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a functional change after the base layers are released: spare cells take the cone, and only the touched nets are routed again"
 
 # ----------------------------------------------------------------------

@@ -15,13 +15,13 @@ gds   = "build/eco2/pnr/elster_prach.gds"
 # Frozen
 # ----------------------------------------------------------------------
 
-# The change is made on spare cells, in metal only. Its routes use M1 to
-# M7 and the vias between them, so the layers that carry power alone stay
-# frozen.
+# The change is made on spare cells, in metal only. Its nets are routed on
+# M2 to M5. One of them had M6 wiring in the start layout, which goes, so
+# V6 and every layer above it stay frozen.
 [frozen]
 start  = "build/eco1/pnr/eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["V7", "M8", "V8", "M9"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a functional change after the base layers are released: spare cells take the cone, and only the touched nets are routed again"
 
 # ----------------------------------------------------------------------
@@ -41,5 +41,5 @@ max    = 0
 # every net that the change touches, and no other
 [[goal]]
 figure = "nets_rerouted"
-min    = 159
-max    = 159
+min    = 157
+max    = 157
