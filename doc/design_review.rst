@@ -8,9 +8,11 @@ Elster-PRACH design review
 Before design work began, the plan of Elster-PRACH was given with the requirements to reviewers who
 had no part in it. They worked concrete cases through the plan, recomputed its budgets and reported
 only faults that they could show with a failing case. The plan was changed for every finding (R1 to
-R16). A later reading of the plan against the interface found six more cases (S1 to S6), which were
+R16). A later reading of the plan against the interface found six more cases (L1 to L6), which were
 fixed in the same way. A review of what is handed over to chip integration found five cases (F1 to
-F5), listed in section 4.
+F5), listed in section 4. The plan of release 1.1, which readies the base for late changes in metal
+only, was reviewed in the same way (S1 to S5, section 5), and a review of release 1.0 found six
+more cases (G1 to G6, section 6).
 
 A finding is serious where the failing case gives a wrong or lost result, a lost register access, a
 port that never opens again or a missed target. It is minor where only the plan was wrong and the
@@ -281,7 +283,7 @@ The first change reorders issue, so the closing candidate need not be the last o
    Case        An occasion tied to the result of the candidate carrying ``last`` would end early once
                priority candidates were issued first.
    Severity    Minor
-   Fix         The end of the occasion does not depend on issue order. It now follows the rule of S1.
+   Fix         The end of the occasion does not depend on issue order. It now follows the rule of L1.
    Covered by  Run ``slow`` in the base design. The same run on the first change's variant: no test
                yet.
    ==========  ========================================================================================
@@ -320,12 +322,12 @@ The throughput table gave one round too many for five lanes.
 3 Findings of the later reading
 ===============================
 
-3.1 S1 Sample port reopened mid-occasion
+3.1 L1 Sample port reopened mid-occasion
 ----------------------------------------
 
 The plan ended an occasion when the count of results matched the count of accepted candidates.
 
-.. table:: S1
+.. table:: L1
 
    ==========  ========================================================================================
    Case        With candidates arriving slowly, the counts matched between candidates and the port
@@ -338,12 +340,12 @@ The plan ended an occasion when the count of results matched the count of accept
                taken between ``samp_tlast`` and the next opening).
    ==========  ========================================================================================
 
-3.2 S2 Samples before configuration
+3.2 L2 Samples before configuration
 -----------------------------------
 
 The sample port opened as soon as reset ended.
 
-.. table:: S2
+.. table:: L2
 
    ==========  ========================================================================================
    Case        After reset, samples were taken before the roots and tables were loaded, and the
@@ -356,12 +358,12 @@ The sample port opened as soon as reset ended.
                reset, tables kept). ``ingest_tb`` (closed until enabled).
    ==========  ========================================================================================
 
-3.3 S3 Reset assertion into the register tree
+3.3 L3 Reset assertion into the register tree
 ---------------------------------------------
 
 The reset synchronizer clears its flops asynchronously, and its output fed the synchronous tree.
 
-.. table:: S3
+.. table:: L3
 
    ==========  ========================================================================================
    Case        An assertion of ``rst_n`` close to a clk edge reached the tree's first register
@@ -374,12 +376,12 @@ The reset synchronizer clears its flops asynchronously, and its output fed the s
                ``core_reset`` (first transfer on the eighth edge after release).
    ==========  ========================================================================================
 
-3.4 S4 Size and sign of a coarse bin
+3.4 L4 Size and sign of a coarse bin
 ------------------------------------
 
 The candidate's bin was the only unit in the interface without a definition.
 
-.. table:: S4
+.. table:: L4
 
    ==========  ========================================================================================
    Case        Without a bin size and sign, the detector and the block could disagree on the phase
@@ -392,12 +394,12 @@ The candidate's bin was the only unit in the interface without a definition.
                a tenth of its random bins from 139 to 255. ``fit_tb`` (bins where the advance wraps).
    ==========  ========================================================================================
 
-3.5 S5 Candidates of the next occasion
+3.5 L5 Candidates of the next occasion
 --------------------------------------
 
 The detector can send the next occasion's candidates while the current one is evaluated.
 
-.. table:: S5
+.. table:: L5
 
    ==========  ========================================================================================
    Case        Candidates of the next occasion were stored with those of the current one, and jobs
@@ -410,12 +412,12 @@ The detector can send the next occasion's candidates while the current one is ev
                samples). ``scheduler_tb`` (a ``last`` that comes after the occasion ended).
    ==========  ========================================================================================
 
-3.6 S6 Responses behind back-to-back requests
+3.6 L6 Responses behind back-to-back requests
 ---------------------------------------------
 
 A waiting response left the node only in a free slot.
 
-.. table:: S6
+.. table:: L6
 
    ==========  ========================================================================================
    Case        A master that kept every slot full of requests to the node never received the waiting
@@ -530,3 +532,152 @@ margin.
                no timed path or a negative slack, and failed with the hold uncertainty raised to 20 ps.
    ==========  ========================================================================================
 
+
+5 Review of the release 1.1 plan
+================================
+
+Release 1.1 places spare cells, decap and spaced banks in the base, and makes both late changes in
+metal only (specification, sections 6.5, 6.6 and 9). Its plan was reviewed before any of it was
+built.
+
+5.1 S1 Spares too thin near a change
+------------------------------------
+
+A change's cone must stay close to the registers it joins.
+
+.. table:: S1
+
+   ==========  ========================================================================================
+   Case        About 1,200 spares spread evenly over some 31,500 um2 of rows would spread the first
+               change's 133 cells over a radius of 33 um. Each 20 um detour costs a stage about 26 ps
+               at SS, against the second change's own margin of +22.5 ps at global route in release
+               1.0.
+   Severity    Serious
+   Fix         A spare bank stands at the centre of each change's registers and holds one and a half
+               times the change's cone, mapped to the spare masters, of every type (specification,
+               section 6.5).
+   Covered by  Runs 15 and 16: setup and hold of each change before and after, the change's own
+               worst paths, and the spares' distance to the cone's registers.
+   ==========  ========================================================================================
+
+5.2 S2 Frozen table set up backwards
+------------------------------------
+
+Sign-off's frozen check compares a change's layout with its start.
+
+.. table:: S2
+
+   ==========  ========================================================================================
+   Case        The layers key freezes the layers that it names, so naming the layers that a change
+               may alter fails every rerouted net. cells_added and cells_moved read zero for a change
+               made of spares, so goals on them measure nothing.
+   Severity    Serious
+   Fix         The layers key names the layers that carry power alone and every signal layer that the
+               change leaves alone. ``scripts/eco_compare.py`` counts the spares whose connections
+               changed, by master, against under 150 gates, 3 flops and 300 instances, and fails on
+               any cell added, removed, moved or resized.
+   Covered by  The frozen check of runs 15 and 16, and the comparison's failing case recorded in run
+               15.
+   ==========  ========================================================================================
+
+5.3 S3 Spare flops and the chains
+---------------------------------
+
+Spare flops must shift with the chains and hang on the core clock.
+
+.. table:: S3
+
+   ==========  ========================================================================================
+   Case        Spare flops added after stitching unbalanced the chains, could join a ``clk`` chain
+               while clocked by ``ring_clk`` or a gated leaf, and a held flop stops the tree builder.
+   Severity    Serious
+   Fix         Spare flops are made before stitching on the ungated ``clk`` net and held only after
+               the tree is built (specification, section 8).
+   Covered by  The chain trace of every layout stage (16 ``clk`` chains of 604 to 605 flops, each
+               flop traced to ``clk``), the scan flush of all 17 chains, and the clock tree's sinks in
+               sign-off's clocks check (run 14).
+   ==========  ========================================================================================
+
+5.4 S4 A change that does not fit
+---------------------------------
+
+The base layers are released before either change is approved.
+
+.. table:: S4
+
+   ==========  ========================================================================================
+   Case        A change that did not fit the spares would be found only after the base layers were
+               released, and the fallback on all layers removes decap with the fill.
+   Severity    Serious
+   Fix         Both changes are made and signed off on base 1.1 before it is released, and the spares
+               are enlarged until they fit. Decap takes half of each gap, so a change on all layers
+               could still place cells in the other half.
+   Covered by  SIGNOFF PASS of both changes on base 1.1 in the release run (run 17).
+   ==========  ========================================================================================
+
+5.5 S5 Router moves fixed neighbours
+------------------------------------
+
+A change must leave every other net's wiring as it was.
+
+.. table:: S5
+
+   ==========  ========================================================================================
+   Case        On a routed database the router moves neighbouring wires and clock trunks even when
+               they are fixed. In release 1.0 it rerouted 239 nets for 234 touched ones, and a moved
+               trunk shifts clock arrival against a hold margin of +5.2 ps.
+   Severity    Serious
+   Fix         The touched nets are routed in a session of their own, with every other net's wiring
+               made special, and their wiring is spliced into the changed DEF
+               (``flow/eco_route.tcl``, ``scripts/def_splice.py``).
+   Covered by  Sign-off's nets_rerouted equal to the touched nets (goal of each change), and the
+               frozen clock tree and layers (runs 15 and 16).
+   ==========  ========================================================================================
+
+6 Findings on release 1.0
+=========================
+
+6.1 G1 No spare cells
+---------------------
+
+.. table:: G1
+
+   ==========  ========================================================================================
+   Case        Release 1.0 made each late change with new cells on every layer. The base layers tape
+               out before either change is approved, so every such change needs new base masks.
+   Severity    Serious
+   Fix         Base 1.1 carries 1,411 spare gates in 80 clusters and two banks, 160 spare flops and 82
+               tie cells, and both changes take spares alone (specification, sections 6.5 and 9).
+   Covered by  Run 14 (the spare figures), runs 15 and 16 (each change with no cell added or moved,
+               and base layers frozen), run 17 (release).
+   ==========  ========================================================================================
+
+6.2 G2 No decap
+---------------
+
+.. table:: G2
+
+   ==========  ========================================================================================
+   Case        The fill was plain fillers only.
+   Severity    Minor
+   Fix         Decap fills half of every free gap before the detailed route (specification, section
+               6.6), and its leakage from a SPICE run of each cell is added to the power figure.
+   Covered by  Run 14: decap share, DRC and LVS with the decap in place, and the power figure with
+               the decap's leakage.
+   ==========  ========================================================================================
+
+6.3 G3 Markers between back-to-back banks
+-----------------------------------------
+
+.. table:: G3
+
+   ==========  ========================================================================================
+   Case        Five router markers lay between the M4 obstructions of banks that stand back to back,
+               0.020 um apart where wide M4 needs 0.072 um. Sign-off's decks cannot see them, because
+               the SRAMs are black boxes there.
+   Severity    Minor
+   Fix         Banks that stand back to back keep at least 0.072 um apart (specification, section
+               6.3). The rows still fit their spans.
+   Covered by  The router's own check in run 14: the markers left are the 28 between the candidate
+               pins and the notch's edges, each listed in the run record.
+   ==========  ========================================================================================

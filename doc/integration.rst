@@ -247,8 +247,10 @@ clock-to-output delays.
 ===========
 
 Three revisions are handed over. Each later one is a change on the routed database of the one
-before, with the macros, pins, outline, clock tree and power grid unchanged, so the abstract, the pin
-positions and the power connections are the same in all three. The table gives what each revision
+before, made in metal alone on the base design's spare cells (section 10), with the macros, pins,
+outline, clock tree, power grid, cell placement, fill and decap unchanged. The abstract, the pin
+positions and the power connections are therefore the same in all three, and the changes differ
+from the base design on M1 to M5 and their vias only. The table gives what each revision
 changes as seen at the ports and in the registers.
 
 .. table:: Revisions
@@ -272,3 +274,25 @@ The ``ID`` register reads the same in all three revisions, so software that must
 takes the revision from the SoC's own record of which one it carries. The interface and specification
 of each revision are those of the patched copy of the documents (``eco/eco1``, ``eco/eco2``), and
 the timing views of each revision are written from its own database.
+
+10 Spare cells
+==============
+
+The base design carries spare cells so that a later change, the block's own or one made at the SoC
+level, can be made in metal alone (Elster-PRACH specification, section 6.5). They stand in 80
+clusters on a 25 um grid over the L and in two banks beside the scheduler and the combine, and no
+placed cell is more than 20.2 um from a cluster's centre. A cluster holds one cell of each spare
+type, two scan flops and one tie cell. Every spare input is tied low through the tie cell of its
+group, every gate output is open, and the flops have D tied low, a clock pin on ``clk`` below the
+tree's ungated leaves, and their place in a scan chain.
+
+A change takes a spare by cutting its inputs off the tie net and connecting its pins. A spare flop
+keeps its clock and scan connections, so only its D pin and its output's new loads change. The two
+late changes of release 1.1 take 130 and 106 spare gates, which stand in the list below as in the
+base layout. Their taken spares are listed in the run records of those changes.
+
+The list is written from the base layout by ``make spare-list`` (``scripts/spare_list.py``), with the
+place of each cell's lower-left corner in the block's coordinates.
+
+.. include:: spare_cells.rst
+

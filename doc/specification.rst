@@ -487,7 +487,9 @@ group and its loops stay inside it.
 A bank pair is two upright banks, one mirrored (MY) beside one in R0, whose pins face a 16 um
 channel between them. The channel holds the pair's address register, both read registers and the
 hold buffers of the SRAM inputs. Pairs stand back to back, so a row of three pairs is about 150 um
-wide and 42 um tall. Banks are never rotated, because their pins are on M4, which runs horizontally.
+wide and 42 um tall. A bank's obstructions cover the whole macro on M1 to M4, and wide M4 must keep
+0.072 um from other metal, so banks that stand back to back keep at least that gap, rounded up to
+the placement grid (0.074 to 0.128 um). Banks are never rotated, because their pins are on M4, which runs horizontally.
 Each lane's table stands at the lane's west side with its pins towards the lane. Where rows run
 between two macros they are at least 14 um wide, because narrower rows beside a macro get no taps.
 Macros are placed by script from the data flow, on the placement grid. Their masters, sizes and
@@ -524,6 +526,88 @@ west edge.
 The clock enters on the south edge, in the gap between the bank rows below the lanes. One tree
 serves the registers and the SRAM clock pins, with the SRAMs hung on the register tree rather than
 on a tree of their own. Clock gates sit at the lanes, the combine and fit, and the ingest.
+
+6.5 Spare cells
+---------------
+
+The base layers are released before either late change of section 9 is approved, so each change
+must be made in metal alone. Spare cells are placed for it in the base design, in clusters over the
+rows of the L and in two banks beside the registers of the two known changes.
+
+The clusters stand on a square grid of 25 um pitch whose outer points lie within half a pitch of the
+core's edges, 14 columns by 7 rows. A point on a macro moves to the nearest row within 20 um and is
+dropped if there is none, as are the points in the notch. That leaves 80 clusters, and no placed
+cell is farther from a cluster's centre than the grid's half diagonal (17.7 um) plus the spread of a
+cluster, at most 20.2 um in the base layout. A cluster holds one cell of each type below, two scan
+flops and one tie cell.
+
+.. table:: Spare gate types
+
+   ==============  ====================  ===============
+   Type            Master                Width (um)
+   ==============  ====================  ===============
+   Inverter        INVx2_ASAP7_75t_L     0.216
+   Buffer          BUFx2_ASAP7_75t_L     0.270
+   NAND2, NOR2     NAND2x1, NOR2x1       0.324, 0.324
+   NAND3, NOR3     NAND3x1, NOR3x1       0.594, 0.594
+   AOI21, OAI21    AOI21x1, OAI21x1      0.432, 0.432
+   AO22, OA22      AO22x1, OA22x2        0.486, 0.540
+   XOR2, XNOR2     XOR2x1, XNOR2x1       0.648, 0.648
+   MAJ             MAJx2_ASAP7_75t_L     0.486
+   ==============  ====================  ===============
+
+All are LVT. The x1 sizes rather than the smallest ones are used, because a change's cone is a
+chain of such gates over wires of several microns, and the smallest sizes missed the scheduler's
+timing by 356 ps in a trial.
+
+A change's cone is mapped to these masters alone, so its size on spares is known before the base
+is released. The priority cone maps to 130 cells and the rounding cone to 106. Each bank holds one
+and a half times its cone's count of each type, rounded up, and six buffers for repair, and stands
+at the centre of the cone's registers: the scheduler's candidate store and next-index register for
+the first change, the combine's dump and truncation registers and the window register for the
+second. The banks are listed below.
+
+.. table:: Spare banks
+
+   =========  ===============================================================  ======
+   Bank       Cells                                                            Total
+   =========  ===============================================================  ======
+   scheduler  39 INV, 6 BUF, 20 NAND2, 5 NAND3, 53 NOR2, 15 NOR3, 26 AOI21,    204
+              20 OAI21, 20 AO22
+   combine    27 INV, 6 BUF, 27 NAND2, 3 NAND3, 20 NOR2, 3 NOR3, 18 AOI21,     167
+              17 OAI21, 18 AO22, 20 OA22, 5 XOR2, 3 XNOR2
+   =========  ===============================================================  ======
+
+The clusters hold 80 * 13 = 1,040 gates, so the base design carries 1,411 spare gates, 160 spare
+flops and 82 tie cells. The gates are 2.3% of the block's standard cells, and all spares take
+229.5 um2. Every spare input is tied low through its group's tie cell and every output is left open.
+The spare gates and tie cells are placed after global placement and before the clock tree, each
+group spread by legalization over the free sites nearest its point, and are then fixed and held
+from every repair. The spare flops are described in section 8.
+
+The starting utilization of section 6.1 counts the synthesized netlist's cells and the macros over
+the core. Spares and decap are placed later in the free area and are not counted in it. The spares
+add 0.4 points to the placed utilization.
+
+6.6 Decap
+---------
+
+Decap cells (DECAPx1 to DECAPx10) fill half of every free gap of four sites or more in each row,
+from the gap's west end and largest cell first, in the Vt of the cell to the west of the gap so that
+the implant stays whole. They are placed after the global route's repair and before the detailed
+route. Decap has no signal pins, so the global routes stand, and the fill that the last stage adds
+after routing closes the other half of each gap. The half that stays plain fill lets a change that
+must be made on all layers place cells without removing decap. In the base layout the decap covers
+9,427 um2, 45.8% of the free row area before fill, because a gap's half is rounded down to whole
+decap cells.
+
+At TT the decap holds 152.9 pF. The logic switches roughly 70 pF a cycle (35 mW at 0.7 V and
+1 GHz), so the decap can supply about two cycles' charge locally.
+
+The kit gives decap no Liberty view, so sign-off's power figure leaves its leakage out. Its leakage
+and capacitance are therefore taken from a SPICE run of each decap cell (``make decap-cells``,
+which writes ``doc/decap_cells.csv``). At TT the decap leaks 0.66 uW in all, and the run records add
+it to sign-off's power figure.
 
 7 Power grid
 ============
@@ -590,16 +674,33 @@ The following rules hold for every chain.
 - In shift mode both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` held at 1, and only
   shift paths and ports are timed. In functional use both are held at 0.
 
+Each spare cluster of section 6.5 holds two scan flops (SDFH) with D tied low and the clock
+pin on ``clk`` with no clock gate on the way. They are made before the chains are stitched, so
+the stitcher takes them into the 16 ``clk`` chains, which stay within one flop of each other. The
+clock tree gives them leaves of their own, and they are held from repair only once the tree is
+built, because a held flop stops the tree builder. A change that needs a flop takes one of them
+without touching the tree or the chain order.
+
 A scan flush simulation runs every chain.
 
 9 Late changes
 ==============
 
 Two functional changes follow netlist freeze, and both revisions ship. Each stays under 150 gates
-and a few flops and adds or moves at most 300 instances. Macros, pins, clock tree and power grid
-stay frozen, and new flops go on existing clock leaves and scan chains. Each change is proved
+and a few flops and changes at most 300 instances. Macros, pins, clock tree and power grid stay
+frozen, and new flops go on existing clock leaves and scan chains. Each change is proved
 equivalent to its changed RTL. They are applied in the order below, as the variants ``eco1`` and
-``eco2`` of the level, on the frozen routed database.
+``eco2`` of the level, on the routed database of the revision before.
+
+Each change is made in metal alone, on the spare cells of section 6.5. Its cone is mapped to the
+spare masters, and each mapped cell takes the free spare of its master nearest the centre of the
+cells it connects to, which is in practice its bank. The spare's tie connections are cut and its
+pins take the cone's nets, and the cone's outputs take over the sinks of the base design's result.
+No cell is added, removed, moved or resized, and fill and decap stay. Only the nets whose pins
+changed are routed again, on M2 to M5, in a session of their own in which every other net is
+special wiring, so that the router cannot move a neighbour's wire or a clock trunk. Their wiring is
+then spliced into the layout. Timing may be repaired only by the choice of spare and by spare
+buffers, which count against the gate limit.
 
 .. table:: Late changes
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# checks.mk   Scan flush, SLVT share and hand-off checks
+# checks.mk   Scan flush, SLVT share, spare and hand-off checks
 # ----------------------------------------------------------------------
 
 include tools/checks.mk
@@ -76,3 +76,25 @@ handoff-check: views-$(HANDOFF_REVISION) $(HANDOFF_CHECKS)
 	  TIMING_DATABASE=$(HANDOFF_DATABASE_$(HANDOFF_REVISION)) TIMING_SPEF=$(HANDOFF_SPEF_$(HANDOFF_REVISION)) \
 	  TIMING_REPORT=$(HANDOFF_CHECK_DIR)/hold_by_class_$(mode).rpt \
 	  $(OPENROAD_EXE) -exit scripts/hold_by_class.tcl 2>&1 | tee $(HANDOFF_CHECK_DIR)/hold_by_class_$(mode).log;)
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# The spare list of the integration notes is written from the base layout
+# and committed. Leakage is read at the typical corner, where sign-off
+# takes its power figure.
+SPARE_DIR        := $(BUILD)/spares
+SPARE_POWER_LIBS  = $(subst _SS_,_TT_,$(CELL_LIBS))
+
+.PHONY: spare-list
+spare-list: $(BUILD)/pnr/14_final.def scripts/spare_list.py doc/decap_cells.csv
+	mkdir -p $(SPARE_DIR)
+	python3 scripts/spare_list.py --def $< --lef $(CELL_LEFS) --liberty $(SPARE_POWER_LIBS) \
+	  --decap-cells doc/decap_cells.csv --table doc/spare_cells.rst --report $(SPARE_DIR)/spares.rpt
+
+# The kit has no Liberty for decap, so its leakage and capacitance come
+# from a SPICE run of each cell, written to a committed table.
+.PHONY: decap-cells
+decap-cells: scripts/decap_cells.py
+	python3 scripts/decap_cells.py
