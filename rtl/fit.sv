@@ -453,10 +453,11 @@ module fit (
 
   always_ff @(posedge clk) begin
     if (!rst_q && checks_armed && split_valid) begin
-      assert (pending_valid && state == CORDIC_IDLE);
+      split_pending : assert (pending_valid);
+      split_idle    : assert (state == CORDIC_IDLE);
     end
     if (!rst_q && checks_armed && peak_due) begin
-      assert (!pending_valid);
+      peak_free     : assert (!pending_valid);
     end
   end
 
