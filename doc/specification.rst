@@ -360,6 +360,23 @@ occasion.
 ``res_tlast``. In that cycle ``closing_seen`` still belongs to the ended occasion, so the fit ignores
 it until it has seen it low, to avoid a second empty beat.
 
+A split-band result always finds the CORDIC idle. A round holds at most LANES zoom jobs, consecutive
+in the job order and fewer than the 17 of a candidate, so each round completes the zoom jobs of at
+most one candidate. The first round laid out after that candidate's peak takes its split-band job
+ahead of every zoom job, so no two split-band jobs share a round, and their results reach the fit at
+least one round (2,224 cycles) apart, against 17 cycles of CORDIC steps.
+
+A beat stays longer in the CORDIC registers in two cases only. The beat that would complete the
+occasion waits for the closing, but then every other stored candidate has its beat and no split-band
+job is left. Any other beat waits for the result register alone and is loaded in the cycle in which
+the beat ahead of it is accepted, so the register is never empty while such a beat waits. No round
+starts while the register is full. When the round that carries the next split-band job starts, no
+finished beat is therefore waiting, and the previous split-band result, if it has not yet passed the
+CORDIC steps, will find the register empty, because only the CORDIC fills it while candidates are
+stored. A core reset clears the scheduler, the lanes, the combine and the fit in the same cycle
+(section 4.8). An assertion in the fit checks that ``state`` is ``CORDIC_IDLE`` whenever
+``split_valid`` is high, in every run of the testbench on the RTL.
+
 4.8 Resets
 ----------
 
