@@ -63,7 +63,7 @@ index afa01ea..4a13988 100644
  7 Resets
  ========
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 51f110c..3a9edda 100644
+index 04785d9..1e12e9a 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -176,12 +176,14 @@ All lanes start their jobs together, and in slot t lane j reads stream (t + j) m
@@ -99,7 +99,7 @@ index 51f110c..3a9edda 100644
  32 candidates make 576 jobs. The first 575 fill ceil(575 / LANES) rounds, and the last split-band
  job needs one round of its own. The table below gives the resulting occasion length for each
  accepted lane count.
-@@ -615,12 +622,22 @@ equivalent to its changed RTL. They are applied in the order below, as the varia
+@@ -632,12 +639,22 @@ equivalent to its changed RTL. They are applied in the order below, as the varia
  9.1 Priority issue
  ------------------
  

@@ -34,7 +34,7 @@ index 4a13988..7d85846 100644
  
  The snapshot holds the full-width dump of the most recent slot in which the lane and stream named
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 3a9edda..729b9c4 100644
+index 1e12e9a..a6faa95 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -122,13 +122,22 @@ halves. No sum can overflow, because abs(p) * abs(w) < 2^11.5 * 2^15 and 139 of
@@ -65,7 +65,7 @@ index 3a9edda..729b9c4 100644
  
  For a zoom job the power summed over the 16 streams is P = sum(t_re^2 + t_im^2), unsigned, at most
  2^27. For a split-band job, with L the lower and U the upper half of one stream, the cross product
-@@ -646,6 +655,17 @@ Lanes send their dumps to the combine at their full 36 bits. The combine passes
+@@ -663,6 +672,17 @@ Lanes send their dumps to the combine at their full 36 bits. The combine passes
  one truncation point and then one multiplier, with a register between them. At the truncation point
  ``STATUS.overflow`` records any dump that does not fit the window, and the snapshot register keeps
  the full-width dump of the lane and stream named by ``SNAP_SEL``. Every dump bit therefore stays in
