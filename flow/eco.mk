@@ -14,6 +14,10 @@ macro_masters := fakeram_256x64 fakeram7_256x32
 # A change is mapped to the spare cells' masters alone.
 SPARE_CELLS := $(shell tclsh <<< 'source flow/settings.tcl; puts [dict keys $$spare_cluster_mix]')
 
+# registers of each change's cone, those of its spare bank
+eco_registers_eco1 := $(shell tclsh <<< 'source flow/settings.tcl; puts [lindex $$spare_banks 0 1]')
+eco_registers_eco2 := $(shell tclsh <<< 'source flow/settings.tcl; puts [lindex $$spare_banks 1 1]')
+
 eco_dir      = $(BUILD)/$(1)
 eco_previous = $(if $(filter eco1,$(1)),base,eco1)
 
@@ -123,7 +127,7 @@ $(1)-equivalence: private SYNTH_DIR = $(call eco_dir,$(1))/synth
 $(1)-compare: $(call eco_dir,$(1))/pnr/eco.odb scripts/eco_compare.py
 	python3 scripts/eco_compare.py --start $$(basename $$($(call eco_previous,$(1))_ODB)).def \
 	  --final $(call eco_dir,$(1))/pnr/eco.def --macros $(macro_masters) \
-	  --report $(call eco_dir,$(1))/pnr/reports/compare.rpt
+	  --registers $$(eco_registers_$(1)) --report $(call eco_dir,$(1))/pnr/reports/compare.rpt
 
 # every chain shifts through the changed netlist
 $(1)-scan-flush: $(call eco_dir,$(1))/pnr/eco.odb

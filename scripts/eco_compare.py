@@ -12,6 +12,8 @@ the macros and the power grid's special wiring.
 """
 
 import argparse
+import fnmatch
+import math
 import re
 import sys
 
@@ -59,6 +61,8 @@ def main():
     parser.add_argument("--max-gates", type=int, default=149)
     parser.add_argument("--max-flops", type=int, default=3)
     parser.add_argument("--max-instances", type=int, default=300)
+    parser.add_argument("--registers", nargs="+", default=[],
+                        help="name patterns of the cone's registers, for the spares' distance to them")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -100,6 +104,16 @@ def main():
     if not grid_same:
         failures.append("the power grid's special wiring differs")
 
+    registers = [final[name][1][:2] for name in final
+                 if any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in arguments.registers)]
+    if arguments.registers and not registers:
+        failures.append("no register matches %s" % " ".join(arguments.registers))
+    distances = []
+    for name in changed:
+        x, y = (int(value) for value in final[name][1][:2])
+        distances.append(min(math.hypot(x - int(rx), y - int(ry)) for rx, ry in registers) / 1000.0
+                         if registers else 0.0)
+
     lines = [
         "start            %s" % arguments.start,
         "final            %s" % arguments.final,
@@ -114,6 +128,9 @@ def main():
         "macros           %d, none moved" % len(macros) if not moved else "macros           %d" % len(macros),
         "power grid       %s" % ("unchanged" if grid_same else "changed"),
     ]
+    if registers and distances:
+        lines.append("to registers     %.1f um at most, %.1f um on average, from %d registers"
+                     % (max(distances), sum(distances) / len(distances), len(registers)))
     for master in sorted(by_master):
         lines.append("taken  %-22s %d" % (master, len(by_master[master])))
     lines.append("result           %s" % ("FAIL: " + "; ".join(failures) if failures else "PASS"))
