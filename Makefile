@@ -128,16 +128,27 @@ SIGNOFF_REVISIONS ?= base eco1 eco2
 
 signoff: $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 
-# One sign-off runs at a time, whatever -j says, because each takes up to
-# the memory given in the README and three side by side overran a 48 GB
-# host. The builds before them still run in parallel.
-SIGNOFF_LOCK := flock $(BUILD)/.signoff.lock
+# At most two sign-offs run at once, whatever -j says, because one takes
+# up to the memory given in the README and three side by side overran a
+# 48 GB host. Each waits for a free slot lock and holds it while it runs.
+# The builds before them still run in parallel.
+SIGNOFF_SLOTS ?= 2
+
+define signoff_in_slot
+while :; do \
+  for slot in $$(seq $(SIGNOFF_SLOTS)); do \
+    exec 9> $(BUILD)/.signoff_slot_$$slot; \
+    if flock -n 9; then $(1); exit $$?; fi; \
+  done; \
+  sleep 10; \
+done
+endef
 
 signoff-base: $(SIGNOFF_DEPS)
-	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(call signoff_in_slot,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 
 signoff-eco%: eco% eco%-checks
-	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -D variant=eco$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(call signoff_in_slot,signoff run $(SIGNOFF_CONFIG) -D variant=eco$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF)
