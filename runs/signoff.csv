@@ -1,45 +1,43 @@
 name,figure,value
 elster_prach-base,bench_occasion_cycles,215946
-elster_prach-base,cell_area_um2,8672.65
+elster_prach-base,cell_area_um2,8883.24
 elster_prach-base,core_area_um2,58602.9
 elster_prach-base,die_area_um2,60844.7
 elster_prach-base,excepted_endpoints,356
 elster_prach-base,exceptions,10
-elster_prach-base,hold_slack_ns,0.005197
+elster_prach-base,hold_slack_ns,0.007375
 elster_prach-base,max_delays_ns,1
 elster_prach-base,period_ns,1
-elster_prach-base,power_mw,95.229
-elster_prach-base,setup_slack_ns,0.039978
+elster_prach-base,power_mw,95.6582
+elster_prach-base,setup_slack_ns,0.064745
 elster_prach-base,synth_cells,48086
-elster_prach-base,timed_endpoints,41310
-elster_prach-base,wire_length_um,681080
+elster_prach-base,timed_endpoints,41630
+elster_prach-base,wire_length_um,695003
 elster_prach-eco1,bench_occasion_cycles,215946
-elster_prach-eco1,cell_area_um2,8682.27
+elster_prach-eco1,cell_area_um2,8883.24
 elster_prach-eco1,core_area_um2,58602.9
 elster_prach-eco1,die_area_um2,60844.7
-elster_prach-eco1,eco_instances,133
 elster_prach-eco1,excepted_endpoints,356
 elster_prach-eco1,exceptions,10
-elster_prach-eco1,hold_slack_ns,0.005197
+elster_prach-eco1,hold_slack_ns,0.007375
 elster_prach-eco1,max_delays_ns,1
 elster_prach-eco1,period_ns,1
-elster_prach-eco1,power_mw,95.2301
-elster_prach-eco1,setup_slack_ns,0.039978
+elster_prach-eco1,power_mw,95.6602
+elster_prach-eco1,setup_slack_ns,0.058592
 elster_prach-eco1,synth_cells,48855
-elster_prach-eco1,timed_endpoints,41310
-elster_prach-eco1,wire_length_um,682266
+elster_prach-eco1,timed_endpoints,41630
+elster_prach-eco1,wire_length_um,696572
 elster_prach-eco2,bench_occasion_cycles,215946
-elster_prach-eco2,cell_area_um2,8688.88
+elster_prach-eco2,cell_area_um2,8883.24
 elster_prach-eco2,core_area_um2,58602.9
 elster_prach-eco2,die_area_um2,60844.7
-elster_prach-eco2,eco_instances,79
 elster_prach-eco2,excepted_endpoints,356
 elster_prach-eco2,exceptions,10
-elster_prach-eco2,hold_slack_ns,0.005197
+elster_prach-eco2,hold_slack_ns,0.007375
 elster_prach-eco2,max_delays_ns,1
 elster_prach-eco2,period_ns,1
-elster_prach-eco2,power_mw,95.2327
-elster_prach-eco2,setup_slack_ns,0.039978
+elster_prach-eco2,power_mw,95.6658
+elster_prach-eco2,setup_slack_ns,0.058103
 elster_prach-eco2,synth_cells,48364
-elster_prach-eco2,timed_endpoints,41310
-elster_prach-eco2,wire_length_um,683133
+elster_prach-eco2,timed_endpoints,41630
+elster_prach-eco2,wire_length_um,697648
