@@ -27,7 +27,7 @@ Where nothing covers a row yet, the row says so.
 
 Sign-off's coverage and mutant checks judge the top-level testbench as a whole. In run 13 both
 passed for every revision, with 99.6% of lines and 99.4% of branches covered, 29 of 30 mutants caught,
-and 17 of 20 mutants of control logic caught.
+and 17 of 20 mutants of control logic caught. Runs 14 to 16 gave the same figures on release 1.1.
 
 2 Findings of the review
 ========================
@@ -680,4 +680,57 @@ A change must leave every other net's wiring as it was.
                6.3). The rows still fit their spans.
    Covered by  The router's own check in run 14: the markers left are the 28 between the candidate
                pins and the notch's edges, each listed in the run record.
+   ==========  ========================================================================================
+
+6.4 G4 Fifth control survivor in the fit
+----------------------------------------
+
+.. table:: G4
+
+   ==========  ========================================================================================
+   Case        In run 13 a mutant survived that holds the fit's ``state == CORDIC_IDLE`` term at 1
+               where a split-band result loads ``beat_root`` and the other beat registers. Had a
+               split-band result reached the fit while the CORDIC held an unsent beat, that beat
+               would have been overwritten.
+   Severity    None: the case cannot occur. A round completes the zoom jobs of at most one
+               candidate, so split-band results reach the fit at least one round apart, and a
+               finished beat never waits behind an empty result register (specification, section
+               4.7).
+   Fix         No RTL change. The fit's existing check is split into the labelled assertions
+               ``split_pending`` and ``split_idle``, and the netlist is unchanged byte for byte.
+   Covered by  ``split_idle`` in every RTL run of the testbench, the ``backpressure`` and ``slow``
+               runs giving the longest waits. It fired on a copy in which every beat waited for the
+               closing (``fit.sv`` line 378), in both runs. The netlist runs cannot evaluate it,
+               because the testbench may not reach inside the block and the register names differ
+               between the RTL and the netlists, and sign-off's mutant check simulates its mutants
+               without assertions, so the mutant stays listed as a survivor with this reason.
+   ==========  ========================================================================================
+
+6.5 G5 Worst paths not recorded
+-------------------------------
+
+.. table:: G5
+
+   ==========  ========================================================================================
+   Case        No run record named the worst paths. In release 1.0 the worst setup path was the
+               lane's complex product, whose final adder is a ripple of majority cells.
+   Severity    Minor
+   Fix         Each revision's record names its worst setup and hold paths, with start, end, slack
+               and what limits them, and each change's record its own worst paths as well.
+   Covered by  Runs 14, 15 and 16, and the release run 17.
+   ==========  ========================================================================================
+
+6.6 G6 Sign-off runs overran the host's memory
+----------------------------------------------
+
+.. table:: G6
+
+   ==========  ========================================================================================
+   Case        ``make -j3 signoff`` from a clean checkout on a host with 47 GB and no swap ran the
+               three sign-offs side by side, and eco1's was killed for memory.
+   Severity    Minor
+   Fix         ``make signoff`` runs at most two sign-offs at once, each waiting for a free slot lock
+               (``SIGNOFF_SLOTS``). The README states the memory that a run needs.
+   Covered by  Runs 14 to 16 and the release run 17, each a ``make -j3 signoff``: the host's used
+               memory peaked at 17.3 GB with one sign-off and 30.8 GB with two.
    ==========  ========================================================================================

@@ -289,7 +289,8 @@ tree's ungated leaves, and their place in a scan chain.
 A change takes a spare by cutting its inputs off the tie net and connecting its pins. A spare flop
 keeps its clock and scan connections, so only its D pin and its output's new loads change. The two
 late changes of release 1.1 take 130 and 106 spare gates, which stand in the list below as in the
-base layout. Their taken spares are listed in the run records of those changes.
+base layout. The run records of those changes count the spares they take by master, and each
+change's stage lists every spare it takes in ``build/ecoN/pnr/eco_spares.txt``.
 
 The list is written from the base layout by ``make spare-list`` (``scripts/spare_list.py``), with the
 place of each cell's lower-left corner in the block's coordinates.

@@ -33,6 +33,9 @@ standard-cell area without taps, fill and SRAMs.
    13   13_bench_additions (base)   release, PASS      +40.0      0        +5.2      0 (1)       0 (3)     8,672.7
    13   13_bench_additions (eco1)   release, PASS      +40.0      0        +5.2      0 (1)       0 (3)     8,682.3
    13   13_bench_additions (eco2)   release, PASS      +40.0      0        +5.2      0 (1)       0 (3)     8,688.9
+   14   14_base_1_1                 sign-off, PASS     +64.7      0        +7.4      0 (1)       0 (3)     8,883.2
+   15   15_eco1_metal               sign-off, PASS     +58.6      0        +7.4      0 (1)       0 (3)     8,883.2
+   16   16_eco2_metal               sign-off, PASS     +58.1      0        +7.4      0 (1)       0 (3)     8,883.2
    ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
 
 Notes to the table:
@@ -41,9 +44,11 @@ Notes to the table:
 quarter of M3 to M7, and about 2,300 tracks on some 2,000 edges are over that reduced capacity.
 
 (2) 28 markers lie between the candidate pins and the notch's edges, and 5 between the M4
-obstructions of banks that stand back to back. Sign-off's routing and DRC checks pass both.
+obstructions of banks that stand back to back. Sign-off's routing and DRC checks pass both. From run
+14 on, the banks keep a spacing gap and only the 28 remain.
 
-(3) Sign-off's router check; the layout flow's own check saw the 33 markers of note (2).
+(3) Sign-off's router check; the layout flow's own check saw the markers of note (2), 33 up to run
+13 and 28 from run 14 on.
 
 Run 0 gives the synthesis estimate for six lanes, with ideal clocks and wire loads, and its area
 includes the SRAMs. Run 1 has ideal clocks, so its hold figure is not a result. Run 2 stopped in
@@ -52,4 +57,7 @@ flow and is not in the build folder. Run 9 rebuilt run 8's layout from a clean c
 cell. Runs 10 and 11 are the late changes, each on the database of the run before it. Run 12 is
 release 1.0: a clean ``make signoff`` of the release commit with the release bars on all three
 revisions, whose layouts are byte for byte those of runs 9, 10 and 11. Run 13 adds bench cases
-after the release and signs off commit f6ce727 in the same way, on the same layouts.
+after the release and signs off commit f6ce727 in the same way, on the same layouts. Run 14 is base
+1.1, with spare cells, decap and spaced banks, and runs 15 and 16 are the late changes made on its
+spares in metal only, so their cell area is the base's. Area includes the spares and leaves out the
+decap.
