@@ -36,6 +36,9 @@ standard-cell area without taps, fill and SRAMs.
    14   14_base_1_1                 sign-off, PASS     +64.7      0        +7.4      0 (1)       0 (3)     8,883.2
    15   15_eco1_metal               sign-off, PASS     +58.6      0        +7.4      0 (1)       0 (3)     8,883.2
    16   16_eco2_metal               sign-off, PASS     +58.1      0        +7.4      0 (1)       0 (3)     8,883.2
+   17   17_release_1_1 (base)       release, PASS      +64.7      0        +7.4      0 (1)       0 (3)     8,883.2
+   17   17_release_1_1 (eco1)       release, PASS      +58.6      0        +7.4      0 (1)       0 (3)     8,883.2
+   17   17_release_1_1 (eco2)       release, PASS      +58.1      0        +7.4      0 (1)       0 (3)     8,883.2
    ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
 
 Notes to the table:
@@ -60,4 +63,5 @@ revisions, whose layouts are byte for byte those of runs 9, 10 and 11. Run 13 ad
 after the release and signs off commit f6ce727 in the same way, on the same layouts. Run 14 is base
 1.1, with spare cells, decap and spaced banks, and runs 15 and 16 are the late changes made on its
 spares in metal only, so their cell area is the base's. Area includes the spares and leaves out the
-decap.
+decap. Run 17 is release 1.1: a clean ``make signoff`` of commit 8b74b29 with the release bars, whose
+layouts are byte for byte those of runs 14 to 16.

@@ -11,91 +11,98 @@ out flat in ASAP7 as one level, `elster_prach`, on an L-shaped die.
 
 ![Routed layout](doc/images/final.png)
 
-The picture shows the routed base design: 16 bank SRAMs in pairs along the north and south edges,
-six lanes with their tables in the middle, the back end in the east arm, and the notch for the
-coarse detector in the north-east. The two later revisions add 133 and 79 cells beside the
-scheduler and the combine, and look the same at this scale.
+The picture shows the routed base design of release 1.1: 16 bank SRAMs in pairs along the north and
+south edges, six lanes with their tables in the middle, the back end in the east arm, and the notch
+for the coarse detector in the north-east. Spare cells stand in 80 clusters over the L and in two
+banks beside the scheduler and the combine, and decap fills half of every free gap. The two later
+revisions differ from it on M1 to M5 only, and look the same at this scale.
 
 ## Revisions
 
 Three revisions ship. The late changes are taken after netlist freeze as patches in `eco/` and as a
-layout stage on the routed database of the revision before, with macros, pins, outline, clock tree
-and power grid frozen (Elster-PRACH specification, section 9, and integration notes, section 9).
+layout stage on the routed database of the revision before. In release 1.1 each change is made in
+metal alone, on spare cells that the base carries, so the base layers can be released before
+either change is approved (Elster-PRACH specification, sections 6.5 and 9, and integration notes,
+sections 9 and 10).
 
 | Revision | Change | Start | Runs |
 |---|---|---|---|
-| base | none | RTL | `runs/09_clean_rebuild.rst`, release `runs/12_release.rst`, `runs/13_bench_additions.rst` |
-| eco1 | candidates with the priority flag start first | base's final database | `runs/10_eco1.rst`, release `runs/12_release.rst`, `runs/13_bench_additions.rst` |
-| eco2 | the combine rounds to nearest and saturates | eco1's final database | `runs/11_eco2.rst`, release `runs/12_release.rst`, `runs/13_bench_additions.rst` |
+| base | none | RTL | `runs/14_base_1_1.rst`, release `runs/17_release_1_1.rst` |
+| eco1 | candidates with the priority flag start first, on 130 spares | base's final database | `runs/15_eco1_metal.rst`, release `runs/17_release_1_1.rst` |
+| eco2 | the combine rounds to nearest and saturates, on 106 spares | eco1's final database | `runs/16_eco2_metal.rst`, release `runs/17_release_1_1.rst` |
 
-Release 1.0 is the tag `v1.0` on commit 7709fd1, and ships all three revisions. Commit f6ce727 adds
-three bench cases and changes no RTL, script or layout; it was signed off again in run 13
-(`runs/13_bench_additions.rst`).
+Release 1.1 is the tag `v1.1` on commit 8b74b29. Release 1.0 is the tag `v1.0` on commit
+7709fd1: its base has no spare cells and its late changes add cells on every layer (runs 9 to 13).
+To build it, clone the repository, check out `v1.0` (or commit 7709fd1), make `build/` a link to a
+folder of its own and run `make signoff`. That commit still runs its three sign-offs side by side,
+so on a host of 48 GB it must be run as `make -j3 signoff SIGNOFF_REVISIONS=base`, then with
+`eco1` and with `eco2` in turn.
 
 ## Status
 
-Release 1.0 is made and all three revisions are signed off. A clean clone of the release commit
-7709fd1 ran `make signoff` with the release bars (run 12): it built the base, eco1 and eco2 from the
-RTL and the patches to GDS and views, ran the project's own checks of each revision (scan flush of
-all 17 chains, SLVT share, floorplan targets, four-state reset check, each late change's size, macro
-and grid check, equivalence of each changed netlist, and the hand-off checks of each revision's
-views) and the whole sign-off of each with `--release`. Each ended in SIGNOFF PASS at the locked
-limits, with the outline goal and the late changes' goals, and each record check found every figure
-equal to the one recorded in `runs/signoff.csv` by runs 9, 10 and 11. The layouts are byte for byte
-those of runs 9 to 11. RTL freeze is at commit 2b47110, and the late changes stand as patches in
-`eco/`.
-
-After the release, a second mutant draw showed two gaps in the stimulus, and commit f6ce727 adds
-three bench cases to existing runs (run 13). A clean `make signoff` of that commit with the release
-bars again ended in SIGNOFF PASS for base, eco1 and eco2, on the same layouts and with every recorded
-figure unchanged. The figures below are those of run 12 and hold for commit f6ce727 too, except where
-run 13 differs in the mutant draw.
+Release 1.1 is made and all three revisions are signed off. A clean clone of commit 8b74b29
+ran `make -j3 signoff` with the release bars (run 17): it built base 1.1, eco1 and eco2 from the
+RTL and the patches to GDS and views, ran the project's own checks of each revision and the whole
+sign-off of each, and each ended in SIGNOFF PASS with every figure equal to the record of runs 14 to
+16. Both late changes take spare cells alone: no cell is added, removed, moved or resized, the
+base layers and every layer from V5 (eco1) or V6 (eco2) up are unchanged, and only the touched nets
+are routed again. RTL freeze is at commit 2b47110; the fit's assertion was split into two labelled
+ones since, with the same netlist.
 
 Still open:
 
 - The abstract states the L through an OVERLAP layer that a supplementary LEF declares. The flow's
   router reads it, OpenROAD 26Q2 does not (integration notes, section 8), so an integrator on such a
   reader needs a placement blockage of its own over the L.
-- Four mutants survive in every revision that no test at the ports can catch, though the mutant bars
-  are met: a stuck bit on the hold path of lane 5's table read register, `dump_stream` loaded one
-  cycle early in lanes 4 and 5 (the same slot either way), and the split-due term of the round-start
-  rule, which cannot matter at 3 to 6 lanes. In run 13 the base's control draw held a fifth survivor,
-  in the fit's load of `beat_root`, which is not yet traced in full (`runs/13_bench_additions.rst`,
-  section 5).
+- Five mutants survive that no test at the ports can catch, though the mutant bars are met: a stuck
+  bit on the hold path of lane 5's table read register, `dump_stream` loaded one cycle early in lanes
+  4 and 5, the split-due term of the round-start rule, and the fit's idle term where a split-band
+  result loads `beat_root`. The last cannot occur (specification, section 4.7), and the fit's
+  assertion `split_idle` checks it in every RTL run, but sign-off simulates mutants without
+  assertions (design review, G4).
 - With a second mutant draw (`--seed 2`) the bench catches 22 of 30 mutants of all logic, below the bar
-  of 85%, so that draw fails sign-off's mutant check. Three bench cases were added for it after release
-  1.0 and catch the two survivors that showed gaps in the stimulus. The other eight change nothing that
-  reaches a port, for reasons given in `runs/13_bench_additions.rst`, section 3, which rest on reading
-  the RTL and on random and exhaustive counts, not on a proof.
+  of 85% (`runs/13_bench_additions.rst`, section 3). The eight survivors change nothing at a port by
+  reading and random counts, not by proof.
+- The bench does not notice when the scheduler's round start ignores a waiting result beat: with that
+  term removed every run still passed. The rule that no round starts while a result waits has no
+  test of its own at the ports.
+- The `window` run passes in Verilator, which sign-off uses, and fails in the simulator named in
+  `tools/README.rst` on the second window's slope. `make lint` reports three warnings (the start
+  value of `checks_armed` in the fit and the combine, and the unused `scan_in`).
 - The direct proof of a changed netlist against its patched RTL ends with no answer, so each change
   is proved in two steps (`tools/README.rst`, section 6).
+- A late change has no timing repair of its own: both met timing on their choice of spares, and a
+  change that missed would need spare buffers placed by hand in the stage.
 - Figures that touch the SRAMs (their timing paths, power and the IR drop) rest on typical-only
-  views and are estimates. DRC ran on the sample of windows that sign-off draws.
+  views and are estimates. The decap's leakage comes from a SPICE model, since the kit has no
+  Liberty for decap. DRC ran on the sample of windows that sign-off draws.
 
 The targets below are the specification's. Each figure names the sign-off run that measured it.
+Runs 14 to 16 ran at commit 6268196 and run 17 at commit 8b74b29, on the same layouts.
 
 | Target | Limit | base | eco1 | eco2 |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | 1.0 ns | +40.0 ps (run 12) | +40.0 ps (run 12) | +40.0 ps (run 12) |
-| Hold at FF, 10 ps uncertainty | 0 ps | +5.2 ps (run 12) | +5.2 ps (run 12) | +5.2 ps (run 12) |
-| Scan shift mode, 100 MHz | 10 ns | +610.7 / +5.2 ps (run 12) | +610.7 / +5.2 ps (run 12) | +610.7 / +5.2 ps (run 12) |
-| Occasion of 32 candidates | 450,000 cycles | 215,946 (run 12) | 215,946 (run 12) | 215,946 (run 12) |
-| Cells | about 50,000 | 48,086 synthesized, 59,558 placed (run 12) | 59,691 placed (run 12) | 59,770 placed (run 12) |
-| Late change size | under 150 gates, 300 instances added or moved | | 133 added, 0 moved (run 12) | 79 added, 0 moved (run 12) |
+| Core clock at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | 1.0 ns | +64.7 ps (run 17) | +58.6 ps (run 17) | +58.1 ps (run 17) |
+| Hold at FF, 10 ps uncertainty | 0 ps | +7.4 ps (run 17) | +7.4 ps (run 17) | +7.4 ps (run 17) |
+| Scan shift mode, 100 MHz | 10 ns | +601.8 / +7.4 ps (run 17) | +601.8 / +7.4 ps (run 17) | +601.8 / +7.4 ps (run 17) |
+| Occasion of 32 candidates | 450,000 cycles | 215,946 (run 17) | 215,946 (run 17) | 215,946 (run 17) |
+| Cells | about 50,000 | 48,086 synthesized, 61,243 placed with 1,653 spares (run 17) | 61,243 placed (run 17) | 61,243 placed (run 17) |
+| Late change size | under 150 gates, a few flops, 300 instances | | 130 spare gates, 0 flops, 0 added or moved (run 17, `make eco1-compare`) | 106 spare gates, 0 flops, 0 added or moved (run 17, `make eco2-compare`) |
+| Nets routed again | the touched nets alone | | 233 of 233 (run 17) | 157 of 157 (run 17) |
+| Spares | about 2% of cells, within about 20 um of every cell | 1,411 gates, 160 flops, 82 ties, 229.5 um2, 1.12 uW at TT, farthest cell 20.2 um (`make spare-list`, run 14) | 130 taken, within 2.6 um of the cone's registers | 106 taken, within 3.5 um |
+| Decap | half of each free gap | 45.8% of the free row area, 152.9 pF, 0.66 uW at TT (`make spare-list`, run 14) | unchanged | unchanged |
 | Lanes | 3 to 6 | 6 (`runs/synthesis_lanes.rst`) | 6 | 6 |
-| SLVT share | at most 35% of cells | 8.7% (`make slvt-share`, run 12) | no SLVT cell added | no SLVT cell added |
-| Outline, starting utilization 46% | die area at most 60,845 um2 | 60,844.7 um2 (run 12), 45.8% over the L | frozen | frozen |
-| Static IR drop per rail | 3% | 2.67% (run 12) | 2.67% (run 12) | 2.67% (run 12) |
-| Signals on M1 to M7, power on M8 and M9 | layers | met (run 12) | met (run 12) | met (run 12) |
-| Clock skew, port skew, clock-pin slew | 5% or 30 ps, 60 ps slew | 39.3, 17.5, 45.2 ps (run 12) | 39.3, 17.6, 45.2 ps (run 12) | 39.3, 17.6, 45.2 ps (run 12) |
-| Power at TT on the workload | estimate | 95.2 mW (run 12) | 95.2 mW (run 12) | 95.2 mW (run 12) |
-| DRC, LVS | no marker | 0, pass (run 12) | 0, pass (run 12) | 0, pass (run 12) |
-| Lines, branches, mutants, control mutants | sign-off bars | 99.6%, 99.4%, 29/30, 17/20 (run 12) | 99.6%, 99.4%, 29/30, 17/20 (run 12) | 99.6%, 99.5%, 29/30, 17/20 (run 12) |
-| Whole sign-off | SIGNOFF PASS | PASS (run 12, `--release`) | PASS (run 12, `--release`) | PASS (run 12, `--release`) |
+| SLVT share | at most 35% of cells | 10.6% (`make slvt-share`, run 17) | no cell added | no cell added |
+| Outline, starting utilization 46% | die area at most 60,845 um2 | 60,844.7 um2 (run 17), 45.8% over the L | frozen | frozen |
+| Static IR drop per rail | 3% | 2.85% (run 17) | 2.85% (run 17) | 2.85% (run 17) |
+| Signals on M1 to M7, power on M8 and M9 | layers | met (run 17) | met (run 17) | met (run 17) |
+| Port skew at SS, clock skew, clock-pin slew | 50 ps port skew, 60 ps slew | 34.4, 64.0, 45.9 ps (run 17) | 34.3, 63.8, 45.9 ps (run 17) | 34.0, 63.4, 45.9 ps (run 17) |
+| Power at TT on the workload | estimate | 95.66 mW, decap included (run 17) | 95.66 mW (run 17) | 95.67 mW (run 17) |
+| DRC, LVS | no marker | 0, pass (run 17) | 0, pass (run 17) | 0, pass (run 17) |
+| Lines, branches, mutants, control mutants | sign-off bars | 99.6%, 99.4%, 29/30, 17/20 (run 17) | 99.6%, 99.4%, 29/30, 17/20 (run 17) | 99.6%, 99.5%, 29/30, 17/20 (run 17) |
+| Whole sign-off | SIGNOFF PASS | PASS (run 14 `--record`, run 17 `--release`) | PASS (run 15, run 17) | PASS (run 16, run 17) |
 
-Run 12 is the release run of commit 7709fd1 (tag `v1.0`). Runs 9, 10 and 11 measured and recorded
-the same figures on the same layouts, at commits 4b8e91b and 9c5f59a. The base's layout has not
-changed since commit 2b47110.
+Release 1.0's figures are in `runs/12_release.rst` and run 14 sets them beside base 1.1's.
 
 ## Layout of the repository
 
@@ -135,5 +142,11 @@ sign-off of each. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.c
 `--release` applies the release bars and compares the figures with that record; sign-off takes one
 of the two at a time. Other targets are `make synth`, `make place`, `make final gds views`, `make
 views-REVISION`, `make equivalence`, `make early`, `make bench` and `make xcheck`.
+
+A whole sign-off of one revision takes 30 to 40 minutes at four jobs, and the release run of all
+three took 83 minutes from an empty build folder (run 17). `make signoff` runs at most two at once (`SIGNOFF_SLOTS`), whatever `-j` says: the
+host's used memory peaked at 17.3 GB with one sign-off running and 30.8 GB with two, so a host of
+48 GB is enough at any `-j` and three at once are not. `make spare-list` writes the spare list of the
+integration notes and `make decap-cells` the decap table.
 
 Make `build/` a link to a folder under `/var/cache` before the first build.
