@@ -98,13 +98,33 @@ SIGNOFF_DEPS   ?= final gds views check-floorplan scan-flush slvt-share xcheck b
 # Targets
 # ----------------------------------------------------------------------
 
-.PHONY: all lint synth equivalence early signoff signoff-base ci ci-signoff clean
+.PHONY: all lint lint-case synth equivalence early signoff signoff-base ci ci-signoff clean
 
 all: synth
 
-lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(TOP) \
-	  $(wildcard sim/*.v) $(RTL_FILES)
+# ----------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------
+
+LINT_FLAGS   := --lint-only -Wall -Wno-DECLFILENAME
+LINT_WAIVERS := lint/waivers.vlt
+LINT_CASE    := tests/cases/lint_waiver_limits.sv
+LINT_DIR     := $(BUILD)/lint
+
+# Every warning without a waiver fails.
+lint: lint-case
+	verilator $(LINT_FLAGS) --top-module $(TOP) $(LINT_WAIVERS) $(wildcard sim/*.v) $(RTL_FILES)
+
+# The case repeats each waived warning in a file of its own. Both must
+# still fail there, or a waiver has grown past its file.
+lint-case:
+	mkdir -p $(LINT_DIR)
+	if verilator $(LINT_FLAGS) --top-module lint_waiver_limits $(LINT_WAIVERS) $(LINT_CASE) \
+	  > $(LINT_DIR)/case.log 2>&1; then \
+	  echo "lint passed $(LINT_CASE), which it must fail"; exit 1; \
+	fi
+	grep -q "%Warning-UNUSEDSIGNAL: .*'scan_in'" $(LINT_DIR)/case.log
+	grep -q "%Warning-PROCASSINIT: .*'checks_armed'" $(LINT_DIR)/case.log
 
 synth: $(SYNTH_NETLIST)
 
@@ -157,7 +177,7 @@ ci-signoff:
 ci-eco%: eco%-sources
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco$* --only $(CI_ECO_SIGNOFF)
 
-ci: ci-signoff $(addprefix ci-,$(ECO_VARIANTS)) $(CI_LAYOUT) equivalence early $(CI_CHECKS)
+ci: lint ci-signoff $(addprefix ci-,$(ECO_VARIANTS)) $(CI_LAYOUT) equivalence early $(CI_CHECKS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/eq

@@ -1,0 +1,19 @@
+// ----------------------------------------------------------------------
+// lint_waiver_limits.sv   Waived warnings outside their files
+// ----------------------------------------------------------------------
+
+module lint_waiver_limits (
+  input  logic clk,
+  input  logic scan_in,
+  output logic armed
+);
+
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    checks_armed <= 1'b1;
+  end
+
+  assign armed = checks_armed;
+
+endmodule

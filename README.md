@@ -67,8 +67,7 @@ Still open:
   term removed every run still passed. The rule that no round starts while a result waits has no
   test of its own at the ports.
 - The `window` run passes in Verilator, which sign-off uses, and fails in the simulator named in
-  `tools/README.rst` on the second window's slope. `make lint` reports three warnings (the start
-  value of `checks_armed` in the fit and the combine, and the unused `scan_in`).
+  `tools/README.rst` on the second window's slope.
 - The direct proof of a changed netlist against its patched RTL ends with no answer, so each change
   is proved in two steps (`tools/README.rst`, section 6).
 - A late change has no timing repair of its own: both met timing on their choice of spares, and a
@@ -115,6 +114,7 @@ Release 1.0's figures are in `runs/12_release.rst` and run 14 sets them beside b
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | Layout scripts, one a stage, and their settings |
 | `eco/` | The late changes: patches of the documents, model, RTL and bench, and each change's logic cone |
+| `lint/` | Lint waivers of the RTL, each with its reason |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `scripts/` | Generators of constant tables and the floorplan check |
@@ -132,7 +132,7 @@ The test command, which continuous integration runs through `.ci/run`, is
 
     make ci
 
-It runs sign-off's lock, design, bench, mutant and coverage checks, the design and bench checks of
+It runs the RTL lint, sign-off's lock, design, bench, mutant and coverage checks, the design and bench checks of
 each late change on its patched RTL, synthesis, the layout flow through detailed placement, the
 floorplan check, the equivalence proof of the placed netlist, the early sign-off on the placed DEF,
 the scan flush of every chain and the SLVT share check. `make signoff` rebuilds the base to GDS and
