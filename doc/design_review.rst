@@ -11,8 +11,8 @@ only faults that they could show with a failing case. The plan was changed for e
 R16). A later reading of the plan against the interface found six more cases (L1 to L6), which were
 fixed in the same way. A review of what is handed over to chip integration found five cases (F1 to
 F5), listed in section 4. The plan of release 1.1, which readies the base for late changes in metal
-only, was reviewed in the same way (S1 to S5, section 5), and a review of release 1.0 found six
-more cases (G1 to G6, section 6).
+only, was reviewed in the same way (S1 to S5, section 5), a review of release 1.0 found six
+more cases (G1 to G6, section 6), and a review of release 1.1 found six (H1 to H6, section 7).
 
 A finding is serious where the failing case gives a wrong or lost result, a lost register access, a
 port that never opens again or a missed target. It is minor where only the plan was wrong and the
@@ -733,4 +733,30 @@ A change must leave every other net's wiring as it was.
                (``SIGNOFF_SLOTS``). The README states the memory that a run needs.
    Covered by  Runs 14 to 16 and the release run 17, each a ``make -j3 signoff``: the host's used
                memory peaked at 17.3 GB with one sign-off and 30.8 GB with two.
+   ==========  ========================================================================================
+
+7 Findings on release 1.1
+=========================
+
+7.3 H3 Lint warnings outside continuous integration
+---------------------------------------------------
+
+.. table:: H3
+
+   ==========  ========================================================================================
+   Case        ``make lint`` stopped on three warnings and no continuous-integration job ran it, so a
+               new warning could land unseen. The fit and the combine give their assertion enable
+               ``checks_armed`` a start value in its declaration and set it in a clocked process
+               (PROCASSINIT), and the top reads no bit of ``scan_in`` (UNUSEDSIGNAL).
+   Severity    Minor. No result, access or target is affected.
+   Fix         No RTL change. The start value is intended, so that a random start state cannot fire
+               the assertions before the first reset, and synthesis drops the register. The chains
+               are stitched after placement, so the RTL reads no scan input. The three warnings are
+               waived in ``lint/waivers.vlt``, each limited to one rule, file and signal and given its
+               reason, and ``make ci`` runs ``make lint``, which fails on any other warning. The
+               synthesized netlist is unchanged byte for byte.
+   Covered by  ``make lint`` in every continuous-integration run, with its case
+               ``tests/cases/lint_waiver_limits.sv``, which repeats both waived warnings in a file of
+               its own and must fail. A scratch copy of the RTL with an unused signal in the fit
+               failed the lint (``Signal is not driven, nor used``).
    ==========  ========================================================================================
