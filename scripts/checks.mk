@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# checks.mk   Scan flush, SLVT share, spare and hand-off checks
+# checks.mk   Scan flush, SLVT share, spares, hand-off and power
 # ----------------------------------------------------------------------
 
 include tools/checks.mk
@@ -98,3 +98,39 @@ spare-list: $(BUILD)/pnr/14_final.def scripts/spare_list.py doc/decap_cells.csv
 .PHONY: decap-cells
 decap-cells: scripts/decap_cells.py
 	python3 scripts/decap_cells.py
+
+# ----------------------------------------------------------------------
+# Workload activity and power breakdown
+# ----------------------------------------------------------------------
+
+# The monitors are bound in from files of their own, so the testbench
+# that sign-off runs stays as design.json lists it.
+ACTIVITY_DIR   := $(BUILD)/activity
+ACTIVITY_FILES := tb/sram_activity.sv tb/workload_phases.sv
+ACTIVITY_BIN   := $(ACTIVITY_DIR)/obj/V$(TB_TOP)
+ACTIVITY_LOG   := $(ACTIVITY_DIR)/workload.log
+
+$(ACTIVITY_BIN): $(TB_MODELS) $(RTL_FILES) $(TB_FILES) $(ACTIVITY_FILES) design.json
+	mkdir -p $(ACTIVITY_DIR)
+	$(TB_VERILATOR) $(TB_VFLAGS) -Mdir $(ACTIVITY_DIR)/obj $(TB_MODELS) $(RTL_FILES) $(TB_FILES) \
+	  $(ACTIVITY_FILES) > $(ACTIVITY_DIR)/build.log 2>&1 || { tail -40 $(ACTIVITY_DIR)/build.log; exit 1; }
+
+.PHONY: workload-activity power-breakdown
+
+workload-activity: $(ACTIVITY_BIN)
+	$(ACTIVITY_BIN) +test=workload +period_ns=1 > $(ACTIVITY_LOG) 2>&1
+	grep -qx 'BENCH PASS' $(ACTIVITY_LOG)
+	! grep -q -e 'BENCH FAIL' -e '%Error' $(ACTIVITY_LOG)
+	grep -e '^SRAM' -e '^PHASE' $(ACTIVITY_LOG)
+
+# Sign-off's power check is run beforehand into POWER_SIGNOFF, for example
+# signoff run signoff/elster_prach.toml --only power --out build/so_power
+POWER_SIGNOFF ?= $(BUILD)/so_power
+POWER_DIR     := $(BUILD)/power_breakdown
+
+power-breakdown: workload-activity scripts/power_breakdown.py
+	mkdir -p $(POWER_DIR)
+	python3 scripts/power_breakdown.py --report $(POWER_SIGNOFF)/report.json \
+	  --instances $(POWER_SIGNOFF)/power/instances.tsv --netlist $(BUILD)/pnr/14_final.v \
+	  --activity $(ACTIVITY_LOG) --signoff-activity $(POWER_SIGNOFF)/activity/activity.tcl \
+	  --output $(POWER_DIR)/breakdown.rst
