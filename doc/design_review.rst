@@ -760,3 +760,25 @@ A change must leave every other net's wiring as it was.
                its own and must fail. A scratch copy of the RTL with an unused signal in the fit
                failed the lint (``Signal is not driven, nor used``).
    ==========  ========================================================================================
+
+7.6 H6 No measured starting point for power recovery
+----------------------------------------------------
+
+.. table:: H6
+
+   ==========  ========================================================================================
+   Case        The power recovery that follows release 1.2 had no measured starting point. Sign-off
+               gives the total of 95.66 mW and its parts only. Each SRAM view charges 2.69 mW on its
+               clock pin whatever ``ce_in`` does, so the 22 SRAMs take 59.18 mW of it although they
+               are idle in 8.8% to 10.6% of the run, and gating their enables alone would show no
+               saving. The figure averages the whole run of 236,709 cycles, of which the occasion is
+               215,946 and the ring loads 18,278.
+   Severity    Minor
+   Fix         No design change. Run 18 records base 1.1's power by unit, SRAM and buffer class, each
+               SRAM's read and write share and the workload's phases. Monitors bound in from files
+               outside the testbench's list measure them, and the enable counts are checked against
+               sign-off's own activity of the final netlist.
+   Covered by  Run 18 and ``make power-breakdown``, which stopped with an error when one table's read
+               count was lowered by 1,000 and when another revision's per-instance table was paired
+               with the base's report.
+   ==========  ========================================================================================
