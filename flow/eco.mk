@@ -31,6 +31,38 @@ CHECKOUT_FILES := $(shell git ls-files 2>/dev/null | grep -v '^eco/')
 
 $(eval $(call content_stamp,checkout,$(CHECKOUT_FILES)))
 
+ECO_SCRIPTS        := flow/eco_settings.tcl
+ECO_FINISH_SCRIPTS := flow/eco_finish.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_settings.tcl \
+                      scripts/def_splice.py
+
+# The final database of a change. When the change's own paths miss setup
+# at SS or hold at FF, each pass repairs them on spares, routes the nets
+# that it touched on the change's layers, splices them in and finishes
+# again. A change that still misses after the last pass fails the stage,
+# and its database is removed.
+#
+# layout folder, change, settings file of a trial
+define eco_finish_passes
+pass=0; layout=eco_spliced.def; spares=eco_spares.txt; nets=eco_nets.txt; log=eco_finish; \
+rm -f $(1)/repair* $(1)/reports/repair* $(1)/logs/*repair*; \
+while true; do \
+  ECO_CHANGE=$(2) ECO_SETTINGS='$(3)' ECO_REPAIR_PASS=$$pass ECO_LAYOUT=$(1)/$$layout \
+    ECO_SPARES=$(1)/$$spares ECO_NETS=$(1)/$$nets PNR_DIR=$(1) \
+    $(OPENROAD_EXE) -exit flow/eco_finish.tcl 2>&1 | tee $(1)/logs/$$log.log; \
+  if grep -q '^result *met' $(1)/reports/eco_timing.rpt; then break; fi; \
+  pass=$$((pass + 1)); step=repair$$pass; \
+  ECO_CHANGE=$(2) ECO_SETTINGS='$(3)' ECO_REPAIR_PASS=$$pass ECO_LAYOUT=$(1)/$$layout \
+    ECO_SPARES=$(1)/$$spares ECO_NETS=$(1)/$$nets PNR_DIR=$(1) \
+    $(OPENROAD_EXE) -exit flow/eco_repair.tcl 2>&1 | tee $(1)/logs/$$step.log \
+    || { rm -f $(1)/eco.odb; exit 1; }; \
+  ECO_ROUTE_STEP=$$step PNR_DIR=$(1) \
+    $(OPENROAD_EXE) -exit flow/eco_route.tcl 2>&1 | tee $(1)/logs/$${step}_route.log; \
+  python3 scripts/def_splice.py --layout $(1)/$${step}_edit.def --routed $(1)/$${step}_route.def \
+    --nets $(1)/$${step}_nets.txt --out $(1)/$$step.def; \
+  layout=$$step.def; spares=$${step}_spares.txt; nets=$${step}_all_nets.txt; log=eco_finish_$$step; \
+done
+endef
+
 # variant
 define eco_variant
 $(1)_SRC_DIR := $(call eco_dir,$(1))/src
@@ -80,7 +112,7 @@ $(call eco_dir,$(1))/pnr/edits.tcl: $(call eco_dir,$(1))/cone/cone.v $$($(call e
 
 # Each cone cell takes a free spare, and only the touched nets are routed,
 # in a session of their own, and spliced back into the layout.
-$(call eco_dir,$(1))/pnr/eco_edit.def: $(call eco_dir,$(1))/pnr/edits.tcl flow/eco.tcl $(FLOW_SCRIPTS)
+$(call eco_dir,$(1))/pnr/eco_edit.def: $(call eco_dir,$(1))/pnr/edits.tcl flow/eco.tcl $(ECO_SCRIPTS) $(FLOW_SCRIPTS)
 	ECO_CHANGE=$(1) ECO_START=$$($(call eco_previous,$(1))_ODB) ECO_EDITS=$$< PNR_DIR=$(call eco_dir,$(1))/pnr \
 	  $(OPENROAD_EXE) -exit flow/eco.tcl 2>&1 | tee $(call eco_dir,$(1))/pnr/logs/eco.log
 
@@ -92,9 +124,8 @@ $(call eco_dir,$(1))/pnr/eco_spliced.def: $(call eco_dir,$(1))/pnr/eco_route.def
 	python3 scripts/def_splice.py --layout $(call eco_dir,$(1))/pnr/eco_edit.def --routed $$< \
 	  --nets $(call eco_dir,$(1))/pnr/eco_nets.txt --out $$@
 
-$(call eco_dir,$(1))/pnr/eco.odb: $(call eco_dir,$(1))/pnr/eco_spliced.def flow/eco_finish.tcl
-	ECO_CHANGE=$(1) PNR_DIR=$(call eco_dir,$(1))/pnr \
-	  $(OPENROAD_EXE) -exit flow/eco_finish.tcl 2>&1 | tee $(call eco_dir,$(1))/pnr/logs/eco_finish.log
+$(call eco_dir,$(1))/pnr/eco.odb: $(call eco_dir,$(1))/pnr/eco_spliced.def $(ECO_FINISH_SCRIPTS)
+	$$(call eco_finish_passes,$(call eco_dir,$(1))/pnr,$(1),)
 
 # written beside the database
 $(call eco_dir,$(1))/pnr/eco.v $(call eco_dir,$(1))/pnr/eco.def: $(call eco_dir,$(1))/pnr/eco.odb
@@ -148,6 +179,43 @@ $(1): $(1)-sources $(call eco_dir,$(1))/synth/$(TOP).v $(1)-layout
 endef
 
 $(foreach variant,$(ECO_VARIANTS),$(eval $(call eco_variant,$(variant))))
+
+# ----------------------------------------------------------------------
+# Repair case
+# ----------------------------------------------------------------------
+
+# The first change again on the base, with two cells of its deepest path
+# sent to a distant cluster by the case's settings, so that its timing
+# must be repaired. Nothing of it is handed off.
+ECO_CASE_DIR      := $(BUILD)/eco_repair_case/pnr
+ECO_CASE_SETTINGS := tests/cases/eco_repair/settings.tcl
+
+$(ECO_CASE_DIR)/eco_edit.def: $(call eco_dir,eco1)/pnr/edits.tcl $(ECO_CASE_SETTINGS) flow/eco.tcl \
+    $(ECO_SCRIPTS) $(FLOW_SCRIPTS)
+	mkdir -p $(ECO_CASE_DIR)/logs
+	ECO_CHANGE=eco1 ECO_SETTINGS=$(ECO_CASE_SETTINGS) ECO_START=$(base_ODB) ECO_EDITS=$< \
+	  PNR_DIR=$(ECO_CASE_DIR) $(OPENROAD_EXE) -exit flow/eco.tcl 2>&1 | tee $(ECO_CASE_DIR)/logs/eco.log
+
+$(ECO_CASE_DIR)/eco_route.def: $(ECO_CASE_DIR)/eco_edit.def flow/eco_route.tcl
+	PNR_DIR=$(ECO_CASE_DIR) $(OPENROAD_EXE) -exit flow/eco_route.tcl 2>&1 | tee $(ECO_CASE_DIR)/logs/eco_route.log
+
+$(ECO_CASE_DIR)/eco_spliced.def: $(ECO_CASE_DIR)/eco_route.def scripts/def_splice.py
+	python3 scripts/def_splice.py --layout $(ECO_CASE_DIR)/eco_edit.def --routed $< \
+	  --nets $(ECO_CASE_DIR)/eco_nets.txt --out $@
+
+$(ECO_CASE_DIR)/eco.odb: $(ECO_CASE_DIR)/eco_spliced.def $(ECO_FINISH_SCRIPTS) $(ECO_CASE_SETTINGS)
+	$(call eco_finish_passes,$(ECO_CASE_DIR),eco1,$(ECO_CASE_SETTINGS))
+
+# The case fails if its first pass already meets timing, since it then
+# no longer exercises the repair.
+.PHONY: eco-repair-case
+eco-repair-case: $(ECO_CASE_DIR)/eco.odb scripts/eco_compare.py
+	python3 scripts/eco_compare.py --start $(basename $(base_ODB)).def --final $(ECO_CASE_DIR)/eco.def \
+	  --macros $(macro_masters) --registers $(eco_registers_eco1) \
+	  --report $(ECO_CASE_DIR)/reports/compare.rpt
+	cat $(ECO_CASE_DIR)/reports/eco_repair.rpt
+	awk 'NR == 2 && $$2 >= 0 && $$3 >= 0 { print "the case met timing before repair"; exit 1 }' \
+	  $(ECO_CASE_DIR)/reports/eco_repair.rpt
 
 # hand-off views of each revision
 $(foreach variant,$(ECO_VARIANTS),$(eval $(call handoff_views,$(variant),$(call eco_dir,$(variant))/pnr/eco.odb,$(call eco_dir,$(variant))/pnr/eco.def,$(call eco_dir,$(variant))/pnr/eco.v,$(call eco_dir,$(variant))/pnr/$(TOP).gds)))

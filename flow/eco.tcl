@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] eco_settings.tcl]
 
 set change $::env(ECO_CHANGE)
 
@@ -157,7 +158,14 @@ proc choose_spares {places} {
       error "eco: no free spare of $master for $cell"
     }
     lassign [dict get $places $cell] x y
+    set pattern spare_*
+    if {[dict exists $::eco_cell_groups $cell]} {
+      set pattern "spare_[dict get $::eco_cell_groups $cell]_g*"
+    }
     foreach spare [dict get $::free $master] {
+      if {![string match $pattern [$spare getName]]} {
+        continue
+      }
       lassign [$spare getLocation] sx sy
       lappend pairs [list [expr {abs($sx - $x) + abs($sy - $y)}] $cell $spare]
     }

@@ -13,11 +13,16 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-read_def [file join $pnr_dir eco_edit.def]
+# The change itself is step eco, and each repair pass a step of its own.
+set step eco
+if {[info exists ::env(ECO_ROUTE_STEP)]} {
+  set step $::env(ECO_ROUTE_STEP)
+}
+read_def [file join $pnr_dir ${step}_edit.def]
 set block [ord::get_db_block]
 
 set touched [dict create]
-set file [open [file join $pnr_dir eco_nets.txt]]
+set file [open [file join $pnr_dir ${step}_nets.txt]]
 foreach name [split [string trim [read $file]] "\n"] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -69,12 +74,12 @@ puts "eco: $held nets held with $boxes special shapes, [dict size $touched] nets
 set_routing_layers -signal [join $eco_route_layers -]
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-[lindex $eco_route_layers end] 0.25
-global_route -congestion_report_file [file join $report_dir eco_congestion.rpt]
+global_route -congestion_report_file [file join $report_dir ${step}_congestion.rpt]
 
 detailed_route \
-  -output_drc [file join $report_dir eco_route_drc.rpt] \
+  -output_drc [file join $report_dir ${step}_route_drc.rpt] \
   -bottom_routing_layer [lindex $eco_route_layers 0] \
   -top_routing_layer [lindex $eco_route_layers end] \
   -verbose 1
 
-write_def [file join $pnr_dir eco_route.def]
+write_def [file join $pnr_dir ${step}_route.def]
