@@ -290,7 +290,9 @@ A change takes a spare by cutting its inputs off the tie net and connecting its 
 keeps its clock and scan connections, so only its D pin and its output's new loads change. The two
 late changes of release 1.1 take 130 and 106 spare gates, which stand in the list below as in the
 base layout. The run records of those changes count the spares they take by master, and each
-change's stage lists every spare it takes in ``build/ecoN/pnr/eco_spares.txt``.
+change's stage lists every spare it takes in ``build/ecoN/pnr/eco_spares.txt``, or after a timing
+repair (Elster-PRACH specification, section 9) in the list of its last pass,
+``build/ecoN/pnr/repairP_spares.txt``.
 
 The list is written from the base layout by ``make spare-list`` (``scripts/spare_list.py``), with the
 place of each cell's lower-left corner in the block's coordinates.

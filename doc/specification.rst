@@ -716,8 +716,8 @@ pins take the cone's nets, and the cone's outputs take over the sinks of the bas
 No cell is added, removed, moved or resized, and fill and decap stay. Only the nets whose pins
 changed are routed again, on M2 to M5, in a session of their own in which every other net is
 special wiring, so that the router cannot move a neighbour's wire or a clock trunk. Their wiring is
-then spliced into the layout. Timing may be repaired only by the choice of spare and by spare
-buffers, which count against the gate limit.
+then spliced into the layout. Timing is repaired in metal alone, by the choice of spare and by
+spare buffers, as described after the table below.
 
 .. table:: Late changes
 
@@ -729,6 +729,46 @@ buffers, which count against the gate limit.
    eco2     Combine rounds to nearest and saturates in place      The algorithm owner's fixed-point sign-off
             of the 12-bit truncation
    =======  ====================================================  =========================================
+
+The stage times each change on its extracted layout, setup at SS and hold at FF, over every path
+through the spares that the change took. A change whose paths all meet both is finished as it
+stands, and the repair leaves its layout, netlist and parasitics untouched. Otherwise the change is
+repaired in passes, each of which edits the connections, routes the nets that it touched on M2 to M5
+in a session of its own, splices them in and times the layout again.
+
+Repair keeps to the rules of a change in metal. No cell is added, moved, removed or resized, and a
+spare that is given back has its inputs tied low again and its output left open. Each pass applies
+the rules below, in this order.
+
+1. A cone cell on a failing setup path moves to the free spare of its master nearest the drivers of
+   its inputs and the sinks of its output, if that spare is nearer by the gain below. The cells of
+   one path are moved in up to three rounds, so that a cell can follow a neighbour that moved.
+2. On a failing setup path where no cell can move, the change's longest net on the path is split by
+   the free spare buffer nearest the middle of its far sinks, if the net spans more than the wire
+   length below.
+3. A failing hold endpoint takes the free spare buffer nearest to it in front of its input, if its
+   setup slack leaves room for the buffer.
+
+The settings of the repair are listed below.
+
+.. table:: Repair settings
+
+   ===========================  ========  ===============================================
+   Setting                      Value     Use
+   ===========================  ========  ===============================================
+   Passes                       3         The stage fails after the last one
+   Setup and hold margin        0 ps      Slack that the change's paths must reach
+   Gain                         2 um      Least saving in distance for a cell to move
+   Wire length                  40 um     Half perimeter above which a net is split
+   Setup room of a hold buffer  40 ps     Setup slack that an endpoint must keep
+   Buffer                       BUFx2     Master of the spares taken for buffering
+   Gate limit                   149       Spares that a change may take, buffers included
+   ===========================  ========  ===============================================
+
+Every spare that a change takes counts against its gate limit, and a buffer is not taken beyond it.
+The stage also fails when no repair applies to the failing paths, and when a pass leaves a failing
+setup or hold figure worse than it found it. Both changes of release 1.1 met timing on their first
+choice of spares and took no repair.
 
 9.1 Priority issue
 ------------------

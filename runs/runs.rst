@@ -39,6 +39,7 @@ standard-cell area without taps, fill and SRAMs.
    17   17_release_1_1 (base)       release, PASS      +64.7      0        +7.4      0 (1)       0 (3)     8,883.2
    17   17_release_1_1 (eco1)       release, PASS      +58.6      0        +7.4      0 (1)       0 (3)     8,883.2
    17   17_release_1_1 (eco2)       release, PASS      +58.1      0        +7.4      0 (1)       0 (3)     8,883.2
+   18   18_eco_repair_case          eco stage (case)   +51.6      0        +6.9      not read    28 (2)    8,883.2
    ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
 
 Notes to the table:
@@ -64,4 +65,6 @@ after the release and signs off commit f6ce727 in the same way, on the same layo
 1.1, with spare cells, decap and spaced banks, and runs 15 and 16 are the late changes made on its
 spares in metal only, so their cell area is the base's. Area includes the spares and leaves out the
 decap. Run 17 is release 1.1: a clean ``make signoff`` of commit 8b74b29 with the release bars, whose
-layouts are byte for byte those of runs 14 to 16.
+layouts are byte for byte those of runs 14 to 16. Run 18 is the timing repair of the late-change
+stage, shown on a copy of the first change with two cells on distant spares. Its figures are the
+stage's own after the repair, and it is not handed off.
