@@ -782,3 +782,28 @@ A change must leave every other net's wiring as it was.
                count was lowered by 1,000 and when another revision's per-instance table was paired
                with the base's report.
    ==========  ========================================================================================
+
+7.5 H5 No timing repair in the late-change stage
+------------------------------------------------
+
+.. table:: H5
+
+   ==========  ========================================================================================
+   Case        A late change whose spares miss setup or hold had no repair in the stage. With two cells
+               of the first change on cluster c13_00, 87 um from the scheduler's bank, the path from
+               ``u_scheduler.entry_started[2]`` to ``u_scheduler.plan_split[0]`` missed setup by
+               87.3 ps at SS, and only edits by hand could have mended it.
+   Severity    Serious (a missed target)
+   Fix         The stage times each change's paths at SS and FF on its extracted layout. A change that
+               misses is repaired in metal alone, in up to three passes: a cone cell on a failing
+               path moves to a nearer free spare of its master, a long net takes a spare buffer
+               halfway, and a failing hold endpoint takes the nearest spare buffer. Every spare taken
+               counts against the gate limit, each pass's nets are routed on M2 to M5 and spliced in,
+               and the stage fails if the change still misses after the last pass, if no rule
+               applies, or if a pass makes a failing figure worse. A change that meets timing is left
+               as it was.
+   Covered by  Run 19 (``make eco-repair-case``): setup went from -87.3 to +51.6 ps in one pass, hold
+               stayed at +68.9 ps on the change, and 130 spares were taken. Both real changes met
+               timing before repair and are byte for byte those of run 17. The long-wire rule has not
+               improved a path in any trial (run 19, section 4).
+   ==========  ========================================================================================
