@@ -1434,6 +1434,20 @@ module elster_prach_tb;
     run_occasion(next, 1, 0, "long occasion");
     check_status("long occasion");
 
+    // one beat in all, so the zero fill must clear every word of the long
+    // occasion from address 0
+    next = make_occasion(root0, root1, 2, 1, -1);
+    stream = random_range(0, STREAMS - 1);
+    for (int s = 0; s < STREAMS; s++) begin
+      while (next.sample[s].size() > ((s == stream) ? 1 : 0)) begin
+        void'(next.sample[s].pop_back());
+      end
+    end
+    next.compute();
+    configure(next);
+    run_occasion(next, 1, 0, "occasion of one beat");
+    check_status("occasion of one beat");
+
     ring_during_core_reset();
     test_scan_resets();
   endtask
