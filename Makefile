@@ -81,6 +81,7 @@ include tools/tools.mk
 
 -include flow/flow.mk
 -include tools/eco.mk
+-include tools/mutant_proofs.mk
 -include flow/eco.mk
 include scripts/checks.mk
 
