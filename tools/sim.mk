@@ -44,9 +44,10 @@ $(TB_RANDOM_BIN): $(TB_MODELS) $(RTL_FILES) $(TB_FILES) design.json
 	  $(TB_MODELS) $(RTL_FILES) $(TB_FILES) > $(TB_DIR)/build_random.log 2>&1 \
 	  || { tail -40 $(TB_DIR)/build_random.log; exit 1; }
 
-# A run passes when its last line, Verilator's own report aside, is
-# BENCH PASS and no line reports a failure. A run cut off by the time
-# limit has no such line and fails.
+# A run passes when it exits with 0, its last line, Verilator's own report
+# aside, is BENCH PASS and no line reports a failure. A run cut off by the
+# time limit fails. Poppy reports a failed assertion and goes on, so only
+# its exit status shows it.
 TB_RUN_LIMIT ?= 300
 
 define tb_run_all
@@ -54,12 +55,13 @@ mkdir -p $(TB_DIR); passed=0; failed=0; \
 for run in $(TB_RUNS); do \
   log=$(TB_DIR)/$(3)$$run.log; \
   start=$$(date +%s.%N); \
-  timeout $(TB_RUN_LIMIT) $(1) $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=1 $(2) > $$log 2>&1 || true; \
+  status=0; \
+  timeout $(TB_RUN_LIMIT) $(1) $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=1 $(2) > $$log 2>&1 || status=$$?; \
   seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
-  if grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log \
+  if [ $$status -ne 0 ] || grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log \
      || [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ]; then \
     failed=$$((failed + 1)); \
-    echo "FAIL $$run ($$seconds s): $$(grep -m1 -e 'BENCH ERROR' -e '%Error' -e 'BENCH FAIL' $$log)"; \
+    echo "FAIL $$run ($$seconds s, exit $$status): $$(grep -m1 -e 'BENCH ERROR' -e '%Error' -e 'ERROR:' -e 'BENCH FAIL' $$log)"; \
   else \
     passed=$$((passed + 1)); \
     echo "PASS $$run ($$seconds s) $$(grep -m1 '^FIGURE' $$log)"; \
@@ -69,13 +71,25 @@ echo "$(4): $$passed passed, $$failed failed"; \
 test $$failed -eq 0
 endef
 
-.PHONY: bench bench-random bench-lint xcheck
+.PHONY: bench bench-random bench-4state bench-lint xcheck
 
 bench: $(TB_BIN)
 	@$(call tb_run_all,$(TB_BIN),,,bench)
 
 bench-random: $(TB_RANDOM_BIN)
 	@$(call tb_run_all,$(TB_RANDOM_BIN),+verilator+rand+reset+2 +verilator+seed+7,random_,bench-random)
+
+# ----------------------------------------------------------------------
+# Four-state runs of the testbench
+# ----------------------------------------------------------------------
+
+# Every run of the testbench in Poppy, from unknown register contents.
+# Poppy compiles the sources again for each run.
+TB_4STATE_SIM   := poppy
+TB_4STATE_FILES  = $(TB_MODELS) $(RTL_FILES) $(TB_FILES)
+
+bench-4state: $(TB_4STATE_FILES) design.json
+	@$(call tb_run_all,$(TB_4STATE_SIM) sim --timescale 1ns/1ps --top $(TB_TOP) --seed 1 --threads $(TB_THREADS) $(TB_4STATE_FILES),,4state_,bench-4state)
 
 bench-lint:
 	$(TB_VERILATOR) $(TB_LINT) --top-module $(TB_TOP) $(TB_MODELS) $(RTL_FILES) $(TB_FILES)
