@@ -60,6 +60,7 @@ module elster_prach_tb;
   real         clk_period = 1.0;
   real         ring_phase = 0.0;
   int unsigned seed = 1;
+  int unsigned random_state = 32'h1;
   string       test_name = "basic";
 
   initial begin
@@ -197,7 +198,6 @@ module elster_prach_tb;
   // ------------------------------------------------------------------
 
   int          errors = 0;
-  int unsigned random_state = 32'h1;
 
   function automatic int total_errors();
     return errors + u_ring.errors + u_results.errors;
@@ -217,6 +217,25 @@ module elster_prach_tb;
 
   function automatic int random_range(int low, int high);
     return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  // Draws that feed one expression are taken in separate statements,
+  // because the order in which a simulator evaluates arguments and operands
+  // is free. Roots are drawn second root first, which keeps the occasions
+  // of the runs as they were.
+  function automatic logic [43:0] random_payload();
+    logic [11:0] address;
+    address = 12'(random_next());
+    return {address, random_next()};
+  endfunction
+
+  // ring word of random kind and hop
+  function automatic logic [50:0] random_word(int kind_low, int kind_high, int hop_low, int hop_high);
+    logic [2:0] kind;
+    logic [3:0] hop;
+    kind = 3'(random_range(kind_low, kind_high));
+    hop = 4'(random_range(hop_low, hop_high));
+    return {kind, hop, random_payload()};
   endfunction
 
   task automatic finish_bench();
@@ -842,8 +861,12 @@ module elster_prach_tb;
     occasion occ;
     longint  first;
     longint  last;
+    int      root0;
+    int      root1;
 
-    occ = make_occasion(random_root(), random_root(), 8, CANDIDATES, -1);
+    root1 = random_root();
+    root0 = random_root();
+    occ = make_occasion(root0, root1, 8, CANDIDATES, -1);
     read_lanes();
     load_table();
     configure(occ);
@@ -1159,10 +1182,10 @@ module elster_prach_tb;
     u_ring.wait_idle();
     u_ring.issue(KIND_WRITE, REG_SNAP_SEL, 32'h35, id);
     for (int index = 0; index < 64; index++) begin
-      u_ring.issue_word({3'(index % 8), 4'((index / 8) + 1 + (index % 2) * 7), 12'(random_next()), random_next()}, polls);
+      u_ring.issue_word({3'(index % 8), 4'((index / 8) + 1 + (index % 2) * 7), random_payload()}, polls);
     end
     for (int index = 0; index < 8; index++) begin
-      u_ring.issue_word({3'(4 + index % 4), 4'd0, 12'(random_next()), random_next()}, polls);
+      u_ring.issue_word({3'(4 + index % 4), 4'd0, random_payload()}, polls);
     end
     u_ring.wait_idle();
     u_ring.expect_read(REG_SNAP_SEL, 32'h35, "SNAP_SEL written among passing words");
@@ -1461,11 +1484,11 @@ module elster_prach_tb;
           ids.push_back(id);
         end
         1: begin
-          word = {3'(random_range(0, 3)), 4'(random_range(1, 15)), 12'(random_next()), random_next()};
+          word = random_word(0, 3, 1, 15);
           u_ring.issue_word(word, id);
         end
         2: begin
-          word = {3'(random_range(4, 7)), 4'(random_range(0, 15)), 12'(random_next()), random_next()};
+          word = random_word(4, 7, 0, 15);
           u_ring.issue_word(word, id);
         end
         default: begin
@@ -1511,7 +1534,7 @@ module elster_prach_tb;
     u_ring.write(REG_WINDOW, 32'd13);
     u_ring.expect_read(REG_WINDOW, 32'd13, "WINDOW in scan mode");
     for (int index = 0; index < 8; index++) begin
-      u_ring.issue_word({3'(random_range(0, 7)), 4'(random_range(1, 15)), 12'(random_next()), random_next()}, id);
+      u_ring.issue_word(random_word(0, 7, 1, 15), id);
     end
     u_ring.wait_idle();
 
@@ -1680,7 +1703,11 @@ module elster_prach_tb;
     // ring resets in mid-traffic leave the occasion alone
     begin
       occasion occ;
-      occ = make_occasion(random_root(), random_root(), 2, 2, -1);
+      int      root0;
+      int      root1;
+      root1 = random_root();
+      root0 = random_root();
+      occ = make_occasion(root0, root1, 2, 2, -1);
       configure(occ);
       expect_occasion(occ);
       queue_samples(occ, 1, 20);
@@ -1709,7 +1736,7 @@ module elster_prach_tb;
       if (index % 3 == 0) begin
         u_ring.issue(KIND_READ, REG_STATUS + 12'(index % 2), 32'd0, id);
       end else begin
-        u_ring.issue_word({3'(random_range(0, 7)), 4'(random_range(1, 15)), 12'(random_next()), random_next()}, id);
+        u_ring.issue_word(random_word(0, 7, 1, 15), id);
       end
     end
     wait_ring(random_range(3, 20));
@@ -2034,10 +2061,14 @@ module elster_prach_tb;
     int          target;
     int          seen[4];
     longint      span;
+    int          root0;
+    int          root1;
 
     read_lanes();
     load_table();
-    occ = make_occasion(random_root(), random_root(), 2, 1, -1);
+    root1 = random_root();
+    root0 = random_root();
+    occ = make_occasion(root0, root1, 2, 1, -1);
     if (occ.window > 29 || occ.overflow) begin
       fail($sformatf("window %0d leaves no room for a larger one", occ.window));
       return;
