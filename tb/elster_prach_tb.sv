@@ -2008,6 +2008,87 @@ module elster_prach_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Result held across rounds
+  // ------------------------------------------------------------------
+
+  // The first beat of an occasion is held for as long as two more
+  // candidates take. If rounds went on meanwhile, the next beat would fill
+  // the CORDIC registers behind the result register and the split-band
+  // result after it would find no room. Since no round starts while a beat
+  // waits, only the round in flight can finish a beat during the hold, and
+  // every beat after the second leaves later than in the same occasion
+  // taken at once by the hold, less one round and one wait for a peak.
+  task automatic test_held_result();
+    occasion occ;
+    int      root0;
+    int      root1;
+    int      hold;
+    int      rounds;
+    int      target;
+    longint  limit;
+    longint  taken[2][$];
+    longint  delay;
+    longint  least;
+
+    root0 = random_root();
+    root1 = random_root();
+    occ = make_occasion(root0, root1, 3, 5, -1);
+    hold = (2 * ((JOBS + lanes - 1) / lanes) + 2) * ROUND_CYCLES;
+    rounds = (JOBS * occ.stored.size() - 1 + lanes - 1) / lanes + 1;
+    configure(occ);
+
+    // Taken at once, then held. A lost beat would leave the occasion open,
+    // so each pass has a time limit of its own: the ingest, the rounds and
+    // two rounds more, and the hold.
+    for (int pass = 0; pass < 2; pass++) begin
+      target = occasions_ended + 1;
+      limit = clk_edges + longint'((rounds + 3) * ROUND_CYCLES + pass * hold);
+      u_candidates.clear_log();
+      u_results.beat_edge.delete();
+      if (pass == 1) begin
+        u_results.set_mode(READY_DELAY, 0, hold);
+      end
+      expect_occasion(occ);
+      queue_samples(occ, 0, 0);
+      queue_candidates(occ, 0, 0, 0);
+      while (u_results.beat_edge.size() == 0 && clk_edges < limit) begin
+        @(posedge clk);
+      end
+      u_results.set_mode(READY_ALWAYS, 100, 0);
+      while (occasions_ended < target && clk_edges < limit) begin
+        @(posedge clk);
+      end
+      if (occasions_ended < target) begin
+        fail($sformatf("held result, pass %0d: occasion still open after %0d cycles", pass,
+                       (rounds + 3) * ROUND_CYCLES + pass * hold));
+      end
+      foreach (u_results.beat_edge[index]) begin
+        taken[pass].push_back(u_results.beat_edge[index] - u_candidates.accepted_edge[0]);
+      end
+    end
+
+    if (taken[0].size() == 0 || taken[1].size() == 0 || taken[1][0] - taken[0][0] < longint'(hold)) begin
+      fail("first result not held");
+    end
+    least = longint'(hold);
+    for (int index = 2; index < taken[0].size() && index < taken[1].size(); index++) begin
+      delay = taken[1][index] - taken[0][index];
+      if (delay < longint'(hold - ROUND_CYCLES - PEAK_WAIT_LIMIT)) begin
+        fail($sformatf("result %0d of the held occasion leaves %0d cycles later than taken at once, expected %0d or more",
+                       index, delay, hold - ROUND_CYCLES - PEAK_WAIT_LIMIT));
+      end
+      if (delay < least) begin
+        least = delay;
+      end
+    end
+    if (taken[1].size() > 0) begin
+      $display("held result: first beat held %0d cycles, beats from the third delayed %0d cycles or more",
+               taken[1][0] - taken[0][0], least);
+    end
+    check_status("held result");
+  endtask
+
+  // ------------------------------------------------------------------
   // Window written during the last dump
   // ------------------------------------------------------------------
 
@@ -2126,7 +2207,7 @@ module elster_prach_tb;
     case (test_name)
       "workload":     edge_limit = 420000 + 32 * 12000;
       "candidates":   edge_limit = 1100000 + 400000;
-      "backpressure": edge_limit = 220000 + 200000;
+      "backpressure": edge_limit = 220000 + 200000 + 200000;
       "slow":         edge_limit = 250000;
       "window":       edge_limit = 300000 + 900000;
       default:        edge_limit = 300000;
@@ -2145,6 +2226,7 @@ module elster_prach_tb;
       "backpressure": begin
         test_backpressure();
         test_lanes_late_start();
+        test_held_result();
       end
       "phases":       test_phases();
       "core_reset":   test_core_reset();

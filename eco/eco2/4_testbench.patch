@@ -16,10 +16,10 @@ index c9ea06c..8cbd9d8 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/elster_prach_tb.sv b/tb/elster_prach_tb.sv
-index f76669a..97c6e7d 100644
+index caacbcb..23c02cc 100644
 --- a/tb/elster_prach_tb.sv
 +++ b/tb/elster_prach_tb.sv
-@@ -2181,6 +2181,122 @@ module elster_prach_tb;
+@@ -2293,6 +2293,122 @@ module elster_prach_tb;
      check_status("window steps");
    endtask
  
@@ -142,7 +142,7 @@ index f76669a..97c6e7d 100644
    // ------------------------------------------------------------------
    // Main
    // ------------------------------------------------------------------
-@@ -2220,6 +2336,7 @@ module elster_prach_tb;
+@@ -2333,6 +2449,7 @@ module elster_prach_tb;
          test_combine_window();
        end
        "priority":     test_priority();
