@@ -60,6 +60,7 @@ module elster_prach_tb;
   real         clk_period = 1.0;
   real         ring_phase = 0.0;
   int unsigned seed = 1;
+  int unsigned random_state = 32'h1;
   string       test_name = "basic";
 
   initial begin
@@ -197,7 +198,6 @@ module elster_prach_tb;
   // ------------------------------------------------------------------
 
   int          errors = 0;
-  int unsigned random_state = 32'h1;
 
   function automatic int total_errors();
     return errors + u_ring.errors + u_results.errors;
@@ -217,6 +217,25 @@ module elster_prach_tb;
 
   function automatic int random_range(int low, int high);
     return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  // Draws that feed one expression are taken in separate statements,
+  // because the order in which a simulator evaluates arguments and operands
+  // is free. Roots are drawn second root first, which keeps the occasions
+  // of the runs as they were.
+  function automatic logic [43:0] random_payload();
+    logic [11:0] address;
+    address = 12'(random_next());
+    return {address, random_next()};
+  endfunction
+
+  // ring word of random kind and hop
+  function automatic logic [50:0] random_word(int kind_low, int kind_high, int hop_low, int hop_high);
+    logic [2:0] kind;
+    logic [3:0] hop;
+    kind = 3'(random_range(kind_low, kind_high));
+    hop = 4'(random_range(hop_low, hop_high));
+    return {kind, hop, random_payload()};
   endfunction
 
   task automatic finish_bench();
@@ -842,8 +861,12 @@ module elster_prach_tb;
     occasion occ;
     longint  first;
     longint  last;
+    int      root0;
+    int      root1;
 
-    occ = make_occasion(random_root(), random_root(), 8, CANDIDATES, -1);
+    root1 = random_root();
+    root0 = random_root();
+    occ = make_occasion(root0, root1, 8, CANDIDATES, -1);
     read_lanes();
     load_table();
     configure(occ);
@@ -1159,10 +1182,10 @@ module elster_prach_tb;
     u_ring.wait_idle();
     u_ring.issue(KIND_WRITE, REG_SNAP_SEL, 32'h35, id);
     for (int index = 0; index < 64; index++) begin
-      u_ring.issue_word({3'(index % 8), 4'((index / 8) + 1 + (index % 2) * 7), 12'(random_next()), random_next()}, polls);
+      u_ring.issue_word({3'(index % 8), 4'((index / 8) + 1 + (index % 2) * 7), random_payload()}, polls);
     end
     for (int index = 0; index < 8; index++) begin
-      u_ring.issue_word({3'(4 + index % 4), 4'd0, 12'(random_next()), random_next()}, polls);
+      u_ring.issue_word({3'(4 + index % 4), 4'd0, random_payload()}, polls);
     end
     u_ring.wait_idle();
     u_ring.expect_read(REG_SNAP_SEL, 32'h35, "SNAP_SEL written among passing words");
@@ -1475,11 +1498,11 @@ module elster_prach_tb;
           ids.push_back(id);
         end
         1: begin
-          word = {3'(random_range(0, 3)), 4'(random_range(1, 15)), 12'(random_next()), random_next()};
+          word = random_word(0, 3, 1, 15);
           u_ring.issue_word(word, id);
         end
         2: begin
-          word = {3'(random_range(4, 7)), 4'(random_range(0, 15)), 12'(random_next()), random_next()};
+          word = random_word(4, 7, 0, 15);
           u_ring.issue_word(word, id);
         end
         default: begin
@@ -1525,7 +1548,7 @@ module elster_prach_tb;
     u_ring.write(REG_WINDOW, 32'd13);
     u_ring.expect_read(REG_WINDOW, 32'd13, "WINDOW in scan mode");
     for (int index = 0; index < 8; index++) begin
-      u_ring.issue_word({3'(random_range(0, 7)), 4'(random_range(1, 15)), 12'(random_next()), random_next()}, id);
+      u_ring.issue_word(random_word(0, 7, 1, 15), id);
     end
     u_ring.wait_idle();
 
@@ -1694,7 +1717,11 @@ module elster_prach_tb;
     // ring resets in mid-traffic leave the occasion alone
     begin
       occasion occ;
-      occ = make_occasion(random_root(), random_root(), 2, 2, -1);
+      int      root0;
+      int      root1;
+      root1 = random_root();
+      root0 = random_root();
+      occ = make_occasion(root0, root1, 2, 2, -1);
       configure(occ);
       expect_occasion(occ);
       queue_samples(occ, 1, 20);
@@ -1723,7 +1750,7 @@ module elster_prach_tb;
       if (index % 3 == 0) begin
         u_ring.issue(KIND_READ, REG_STATUS + 12'(index % 2), 32'd0, id);
       end else begin
-        u_ring.issue_word({3'(random_range(0, 7)), 4'(random_range(1, 15)), 12'(random_next()), random_next()}, id);
+        u_ring.issue_word(random_word(0, 7, 1, 15), id);
       end
     end
     wait_ring(random_range(3, 20));
@@ -1995,6 +2022,87 @@ module elster_prach_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Result held across rounds
+  // ------------------------------------------------------------------
+
+  // The first beat of an occasion is held for as long as two more
+  // candidates take. If rounds went on meanwhile, the next beat would fill
+  // the CORDIC registers behind the result register and the split-band
+  // result after it would find no room. Since no round starts while a beat
+  // waits, only the round in flight can finish a beat during the hold, and
+  // every beat after the second leaves later than in the same occasion
+  // taken at once by the hold, less one round and one wait for a peak.
+  task automatic test_held_result();
+    occasion occ;
+    int      root0;
+    int      root1;
+    int      hold;
+    int      rounds;
+    int      target;
+    longint  limit;
+    longint  taken[2][$];
+    longint  delay;
+    longint  least;
+
+    root0 = random_root();
+    root1 = random_root();
+    occ = make_occasion(root0, root1, 3, 5, -1);
+    hold = (2 * ((JOBS + lanes - 1) / lanes) + 2) * ROUND_CYCLES;
+    rounds = (JOBS * occ.stored.size() - 1 + lanes - 1) / lanes + 1;
+    configure(occ);
+
+    // Taken at once, then held. A lost beat would leave the occasion open,
+    // so each pass has a time limit of its own: the ingest, the rounds and
+    // two rounds more, and the hold.
+    for (int pass = 0; pass < 2; pass++) begin
+      target = occasions_ended + 1;
+      limit = clk_edges + longint'((rounds + 3) * ROUND_CYCLES + pass * hold);
+      u_candidates.clear_log();
+      u_results.beat_edge.delete();
+      if (pass == 1) begin
+        u_results.set_mode(READY_DELAY, 0, hold);
+      end
+      expect_occasion(occ);
+      queue_samples(occ, 0, 0);
+      queue_candidates(occ, 0, 0, 0);
+      while (u_results.beat_edge.size() == 0 && clk_edges < limit) begin
+        @(posedge clk);
+      end
+      u_results.set_mode(READY_ALWAYS, 100, 0);
+      while (occasions_ended < target && clk_edges < limit) begin
+        @(posedge clk);
+      end
+      if (occasions_ended < target) begin
+        fail($sformatf("held result, pass %0d: occasion still open after %0d cycles", pass,
+                       (rounds + 3) * ROUND_CYCLES + pass * hold));
+      end
+      foreach (u_results.beat_edge[index]) begin
+        taken[pass].push_back(u_results.beat_edge[index] - u_candidates.accepted_edge[0]);
+      end
+    end
+
+    if (taken[0].size() == 0 || taken[1].size() == 0 || taken[1][0] - taken[0][0] < longint'(hold)) begin
+      fail("first result not held");
+    end
+    least = longint'(hold);
+    for (int index = 2; index < taken[0].size() && index < taken[1].size(); index++) begin
+      delay = taken[1][index] - taken[0][index];
+      if (delay < longint'(hold - ROUND_CYCLES - PEAK_WAIT_LIMIT)) begin
+        fail($sformatf("result %0d of the held occasion leaves %0d cycles later than taken at once, expected %0d or more",
+                       index, delay, hold - ROUND_CYCLES - PEAK_WAIT_LIMIT));
+      end
+      if (delay < least) begin
+        least = delay;
+      end
+    end
+    if (taken[1].size() > 0) begin
+      $display("held result: first beat held %0d cycles, beats from the third delayed %0d cycles or more",
+               taken[1][0] - taken[0][0], least);
+    end
+    check_status("held result");
+  endtask
+
+  // ------------------------------------------------------------------
   // Window written during the last dump
   // ------------------------------------------------------------------
 
@@ -2048,10 +2156,14 @@ module elster_prach_tb;
     int          target;
     int          seen[4];
     longint      span;
+    int          root0;
+    int          root1;
 
     read_lanes();
     load_table();
-    occ = make_occasion(random_root(), random_root(), 2, 1, -1);
+    root1 = random_root();
+    root0 = random_root();
+    occ = make_occasion(root0, root1, 2, 1, -1);
     if (occ.window > 29 || occ.overflow) begin
       fail($sformatf("window %0d leaves no room for a larger one", occ.window));
       return;
@@ -2109,7 +2221,7 @@ module elster_prach_tb;
     case (test_name)
       "workload":     edge_limit = 420000 + 32 * 12000;
       "candidates":   edge_limit = 1100000 + 400000;
-      "backpressure": edge_limit = 220000 + 200000;
+      "backpressure": edge_limit = 220000 + 200000 + 200000;
       "slow":         edge_limit = 250000;
       "window":       edge_limit = 300000 + 900000;
       default:        edge_limit = 300000;
@@ -2128,6 +2240,7 @@ module elster_prach_tb;
       "backpressure": begin
         test_backpressure();
         test_lanes_late_start();
+        test_held_result();
       end
       "phases":       test_phases();
       "core_reset":   test_core_reset();
