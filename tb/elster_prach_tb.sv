@@ -619,6 +619,7 @@ module elster_prach_tb;
   // window below zero to take the model's suggestion.
   function automatic occasion make_occasion(int root0, int root1, int paths, int candidates, int window);
     preamble_generator generator;
+    int unsigned       generator_seed;
     occasion           occ;
     int                delay[$];
     int                path_root[$];
@@ -628,7 +629,11 @@ module elster_prach_tb;
     occ = new();
     occ.root[0] = root0;
     occ.root[1] = root1;
-    generator = new(random_next(), 20);
+
+    // The seed is drawn before the call, because Verilator passes 0 to a
+    // constructor for an argument that is a function call.
+    generator_seed = random_next();
+    generator = new(generator_seed, 20);
     for (int path = 0; path < paths; path++) begin
       root = path % 2;
       delay.push_back(random_range(0, ADVANCES - 1));
@@ -895,6 +900,7 @@ module elster_prach_tb;
     occasion           second;
     occasion           third;
     preamble_generator generator;
+    int unsigned       generator_seed;
     int                root0;
     int                root1;
 
@@ -924,7 +930,8 @@ module elster_prach_tb;
     third = new();
     third.root[0] = root0;
     third.root[1] = root0 % 138 + 1;
-    generator = new(random_next(), 20);
+    generator_seed = random_next();
+    generator = new(generator_seed, 20);
     generator.add_path(third.root[0], ADVANCES - 8, 5000);
     generator.add_path(third.root[1], 0, 5000);
     generator.fill(third);

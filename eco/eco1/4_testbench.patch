@@ -16,10 +16,10 @@ index bc85b24..c9ea06c 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/elster_prach_tb.sv b/tb/elster_prach_tb.sv
-index 8f50148..caacbcb 100644
+index 784dd25..55f5a1d 100644
 --- a/tb/elster_prach_tb.sv
 +++ b/tb/elster_prach_tb.sv
-@@ -965,7 +965,7 @@ module elster_prach_tb;
+@@ -972,7 +972,7 @@ module elster_prach_tb;
  
      // empty beats that do not close, then an empty closing beat after two candidates
      occ = make_occasion(root0, root1, 2, 0, window);
@@ -28,7 +28,7 @@ index 8f50148..caacbcb 100644
      occ.add_candidate(candidate_beat(17, 0, 1'b0, 1'b0, 1'b1));
      occ.add_candidate(candidate_beat(coarse_bin(random_range(0, 2223)), 0, 1'b1, 1'b0, 1'b0));
      occ.add_candidate(candidate_beat(200, 1, 1'b0, 1'b0, 1'b1));
-@@ -977,7 +977,7 @@ module elster_prach_tb;
+@@ -984,7 +984,7 @@ module elster_prach_tb;
  
      // DROPPED saturates
      occ = make_occasion(root0, root1, 1, 0, window);
@@ -37,7 +37,7 @@ index 8f50148..caacbcb 100644
      for (int index = 0; index < 260; index++) begin
        occ.add_candidate(candidate_beat(index % 139, 0, 1'b0, 1'b0, 1'b1));
      end
-@@ -1776,6 +1776,12 @@ module elster_prach_tb;
+@@ -1783,6 +1783,12 @@ module elster_prach_tb;
      load_table();
      configure(first);
  
@@ -50,7 +50,7 @@ index 8f50148..caacbcb 100644
      // the banks hold while candidates trickle in
      expect_occasion(first);
      expect_occasion(second);
-@@ -1801,6 +1807,95 @@ module elster_prach_tb;
+@@ -1808,6 +1814,95 @@ module elster_prach_tb;
      check_status("slow candidates");
    endtask
  
@@ -146,7 +146,7 @@ index 8f50148..caacbcb 100644
    // ------------------------------------------------------------------
    // Window overflow and snapshot
    // ------------------------------------------------------------------
-@@ -2210,6 +2305,7 @@ module elster_prach_tb;
+@@ -2217,6 +2312,7 @@ module elster_prach_tb;
        "backpressure": edge_limit = 220000 + 200000 + 200000;
        "slow":         edge_limit = 250000;
        "window":       edge_limit = 300000 + 900000;
@@ -154,7 +154,7 @@ index 8f50148..caacbcb 100644
        default:        edge_limit = 300000;
      endcase
  
-@@ -2236,6 +2332,7 @@ module elster_prach_tb;
+@@ -2243,6 +2339,7 @@ module elster_prach_tb;
          test_window();
          test_combine_window();
        end

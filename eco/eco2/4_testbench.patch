@@ -16,10 +16,10 @@ index c9ea06c..8cbd9d8 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/elster_prach_tb.sv b/tb/elster_prach_tb.sv
-index caacbcb..23c02cc 100644
+index 55f5a1d..9574e8b 100644
 --- a/tb/elster_prach_tb.sv
 +++ b/tb/elster_prach_tb.sv
-@@ -2293,6 +2293,122 @@ module elster_prach_tb;
+@@ -2300,6 +2300,122 @@ module elster_prach_tb;
      check_status("window steps");
    endtask
  
@@ -142,7 +142,7 @@ index caacbcb..23c02cc 100644
    // ------------------------------------------------------------------
    // Main
    // ------------------------------------------------------------------
-@@ -2333,6 +2449,7 @@ module elster_prach_tb;
+@@ -2340,6 +2456,7 @@ module elster_prach_tb;
          test_combine_window();
        end
        "priority":     test_priority();
