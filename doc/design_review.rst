@@ -738,6 +738,61 @@ A change must leave every other net's wiring as it was.
 7 Findings on release 1.1
 =========================
 
+A review of release 1.1 against its README, run records and documents found the six cases below,
+which release 1.2 closes or lists.
+
+7.1 H1 Window run fails in the four-state simulator
+---------------------------------------------------
+
+.. table:: H1
+
+   ==========  ========================================================================================
+   Case        The ``window`` run passed in Verilator and failed in Poppy: the second window left the
+               slope unchanged, and the writes of WINDOW did not cross the last dump. The block
+               returned the model's beat for all 43 result beats, so the bench's own precondition
+               failed, not the RTL.
+   Severity    Minor. The block was right, and the bench drew a different occasion in each
+               simulator.
+   Fix         A testbench fault. ``make_occasion(random_root(), random_root(), ...)`` left the order
+               of the two draws to the simulator: Verilator evaluates call arguments from the right,
+               Poppy from the left, so the roots came out as 73 and 116 in one and 116 and 73 in the
+               other. That occasion (one candidate, two paths, window 19) gives slope 128 at windows
+               19 and 21, so the sweep had nothing to tell apart. The smallest case is
+               ``pair(next(), next())``, which receives 1 and 2 in Poppy and 2 and 1 in Verilator.
+               Every draw now stands in a statement of its own. Verilator also passed 0 for a call
+               given as a constructor argument, so every occasion's preamble generator started from
+               the same state there; the seed is now drawn into a variable first, which changed the
+               workload's samples (run 18).
+   Covered by  The ``window`` run, kept as the test of the fix, and ``make bench-4state``, which runs
+               every run in Poppy from unknown register contents: 10 of 10 pass, and 11 and 12 on the
+               late changes' sources. A Verilator build with the draws forced into Poppy's order
+               failed with the same two errors at the same times before the fix.
+   ==========  ========================================================================================
+
+7.2 H2 No port test of the round start's result term
+-----------------------------------------------------
+
+.. table:: H2
+
+   ==========  ========================================================================================
+   Case        With ``!result_full`` removed from the scheduler's round start every run passed. The
+               old case held each result beat 5,000 cycles, while beats come about 6,672 cycles apart
+               with six lanes, so no more than one beat ever waited. Behind the result register only
+               the CORDIC registers can hold a beat (specification, section 4.7), so a round started
+               while both are full loses a split-band result.
+   Severity    Serious (a lost result), had the term been lost. The RTL was right.
+   Fix         The ``backpressure`` run ends with one occasion of five candidates taken twice: first
+               with results accepted at once, then with the first beat held for
+               2 x ceil(18 / LANES) + 2 rounds (17,792 cycles with six lanes), long enough for two
+               more candidates to finish. Every beat is compared with the model and must stay stable
+               while it waits, and every beat from the third on must leave at least the hold less a
+               round and the peak wait later than in the first pass (interface, section 4).
+   Covered by  The ``backpressure`` run. On a copy with the term removed it fails at the ports with
+               the fit's assertions left out, as sign-off simulates mutants: beat 26 carries index 3
+               for 2, one beat never comes, and the held occasion stays open. It passes on the RTL in
+               Verilator, with a random start state and in Poppy, and with 20 more seeds in Poppy.
+   ==========  ========================================================================================
+
 7.3 H3 Lint warnings outside continuous integration
 ---------------------------------------------------
 
@@ -761,26 +816,28 @@ A change must leave every other net's wiring as it was.
                failed the lint (``Signal is not driven, nor used``).
    ==========  ========================================================================================
 
-7.6 H6 No measured starting point for power recovery
-----------------------------------------------------
+7.4 H4 Mutant survivors judged by reading
+------------------------------------------
 
-.. table:: H6
+.. table:: H4
 
    ==========  ========================================================================================
-   Case        The power recovery that follows release 1.2 had no measured starting point. Sign-off
-               gives the total of 95.66 mW and its parts only. Each SRAM view charges 2.69 mW on its
-               clock pin whatever ``ce_in`` does, so the 22 SRAMs take 59.18 mW of it although they
-               are idle in 8.8% to 10.6% of the run, and gating their enables alone would show no
-               saving. The figure averages the whole run of 236,709 cycles, of which the occasion is
-               215,946 and the ring loads 18,278.
-   Severity    Minor
-   Fix         No design change. Run 18 records base 1.1's power by unit, SRAM and buffer class, each
-               SRAM's read and write share and the workload's phases. Monitors bound in from files
-               outside the testbench's list measure them, and the enable counts are checked against
-               sign-off's own activity of the final netlist.
-   Covered by  Run 18 and ``make power-breakdown``, which stopped with an error when one table's read
-               count was lowered by 1,000 and when another revision's per-instance table was paired
-               with the base's report.
+   Case        Sign-off's mutant check left five survivors in the default draw and nine in a second
+               draw (``--seed 2``, 22 of 30 caught, below the bar), each judged unobservable by reading
+               and random runs only. A third draw (``--seed 3``) left four: its control mutant 90
+               starts the zero fill at address 8, and no run had an occasion short enough to read the
+               stale words that this leaves.
+   Severity    Minor for every survivor but the third draw's 90 and 31, which the bench missed.
+   Fix         No RTL change. The ``core_reset`` run ends with an occasion of one sample beat after a
+               full one, which catches mutants 31 and 90 of the third draw. Mutants 3 and 30 of the
+               second draw are proved equal to the design by the equivalence tool, from reset for the
+               block and settled for ``scheduler_step`` (``make mutant-proofs``). The proofs of the
+               rest gave no answer within their budget, and mutant 98 of the second draw differs only
+               at a twiddle SRAM's write data while writes are off. Those stay listed as uncaught
+               with their reasons (README).
+   Covered by  The ``core_reset`` run, ``make mutant-proofs`` (which reports ``differs`` for a caught
+               ring mutant, so it fails on an observable patch), and the three draws: default 29 of 30
+               and 17 of 20, second 22 of 30 and 19 of 20, third 28 of 30 and 20 of 20.
    ==========  ========================================================================================
 
 7.5 H5 No timing repair in the late-change stage
@@ -807,3 +864,25 @@ A change must leave every other net's wiring as it was.
                timing before repair and are byte for byte those of run 17. The long-wire rule has not
                improved a path in any trial (run 19, section 4).
    ==========  ========================================================================================
+7.6 H6 No measured starting point for power recovery
+----------------------------------------------------
+
+.. table:: H6
+
+   ==========  ========================================================================================
+   Case        The power recovery that follows release 1.2 had no measured starting point. Sign-off
+               gives the total of 95.66 mW and its parts only. Each SRAM view charges 2.69 mW on its
+               clock pin whatever ``ce_in`` does, so the 22 SRAMs take 59.18 mW of it although they
+               are idle in 8.8% to 10.6% of the run, and gating their enables alone would show no
+               saving. The figure averages the whole run of 236,709 cycles, of which the occasion is
+               215,946 and the ring loads 18,278.
+   Severity    Minor
+   Fix         No design change. Run 18 records base 1.1's power by unit, SRAM and buffer class, each
+               SRAM's read and write share and the workload's phases. Monitors bound in from files
+               outside the testbench's list measure them, and the enable counts are checked against
+               sign-off's own activity of the final netlist.
+   Covered by  Run 18 and ``make power-breakdown``, which stopped with an error when one table's read
+               count was lowered by 1,000 and when another revision's per-instance table was paired
+               with the base's report.
+   ==========  ========================================================================================
+
