@@ -864,6 +864,7 @@ which release 1.2 closes or lists.
                timing before repair and are byte for byte those of run 17. The long-wire rule has not
                improved a path in any trial (run 19, section 4).
    ==========  ========================================================================================
+
 7.6 H6 No measured starting point for power recovery
 ----------------------------------------------------
 
