@@ -88,12 +88,12 @@ include scripts/checks.mk
 # Hooks for the layout include: what continuous integration lays out, which
 # netlist and database it proves and checks early, and what sign-off rebuilds.
 CI_LAYOUT      ?= place
-CI_CHECKS      ?= check-floorplan scan-flush slvt-share
+CI_CHECKS      ?= check-floorplan scan-flush slvt-share bench-4state mutant-proofs
 CI_SIGNOFF     ?= lock,design,bench,mutants,coverage
 CI_ECO_SIGNOFF ?= design,bench
 EQ_NETLIST     ?= $(SYNTH_NETLIST)
 EARLY_INPUT    ?= $(SYNTH_NETLIST)
-SIGNOFF_DEPS   ?= final gds views check-floorplan scan-flush slvt-share xcheck base-handoff-check
+SIGNOFF_DEPS   ?= final gds views check-floorplan scan-flush slvt-share xcheck bench-4state base-handoff-check
 
 # ----------------------------------------------------------------------
 # Targets
