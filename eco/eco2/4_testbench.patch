@@ -19,7 +19,7 @@ diff --git a/tb/elster_prach_tb.sv b/tb/elster_prach_tb.sv
 index 55f5a1d..9574e8b 100644
 --- a/tb/elster_prach_tb.sv
 +++ b/tb/elster_prach_tb.sv
-@@ -2300,6 +2300,122 @@ module elster_prach_tb;
+@@ -2300,6 +2300,126 @@ module elster_prach_tb;
      check_status("window steps");
    endtask
  
@@ -52,6 +52,8 @@ index 55f5a1d..9574e8b 100644
 +    longint      re;
 +    longint      im;
 +    int          stream;
++    int          bin;
++    int          root_choice;
 +
 +    occ = new();
 +    occ.root[0] = random_root();
@@ -64,7 +66,9 @@ index 55f5a1d..9574e8b 100644
 +        occ.add_sample(stream, (k == 0) ? {sample_im, sample_re} : 32'd0);
 +      end
 +    end
-+    occ.add_candidate(candidate_beat(random_range(0, 138), random_range(0, 1), 1'b0, 1'b1, 1'b0));
++    root_choice = random_range(0, 1);
++    bin = random_range(0, 138);
++    occ.add_candidate(candidate_beat(bin, root_choice, 1'b0, 1'b1, 1'b0));
 +    occ.window = shift;
 +    occ.compute();
 +
@@ -142,7 +146,7 @@ index 55f5a1d..9574e8b 100644
    // ------------------------------------------------------------------
    // Main
    // ------------------------------------------------------------------
-@@ -2340,6 +2456,7 @@ module elster_prach_tb;
+@@ -2340,6 +2460,7 @@ module elster_prach_tb;
          test_combine_window();
        end
        "priority":     test_priority();
