@@ -46,7 +46,6 @@ package prach_model_pkg;
   localparam int JOBS            = 18;
   localparam int CANDIDATES      = 32;
   localparam int TABLE_ENTRIES   = 256;
-  localparam int BANK_WORDS      = 256;
   localparam int SPLIT_FIRST     = 70;
   localparam int FREQUENCIES     = 1112;
   localparam int ADVANCES        = 2224;

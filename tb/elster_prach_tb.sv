@@ -2063,7 +2063,7 @@ module elster_prach_tb;
     // two rounds more, and the hold.
     for (int pass = 0; pass < 2; pass++) begin
       target = occasions_ended + 1;
-      limit = clk_edges + longint'((rounds + 3) * ROUND_CYCLES + pass * hold);
+      limit = clk_edges + (longint'(rounds) + 3) * longint'(ROUND_CYCLES) + longint'(pass) * longint'(hold);
       u_candidates.clear_log();
       u_results.beat_edge.delete();
       if (pass == 1) begin
@@ -2094,7 +2094,7 @@ module elster_prach_tb;
     least = longint'(hold);
     for (int index = 2; index < taken[0].size() && index < taken[1].size(); index++) begin
       delay = taken[1][index] - taken[0][index];
-      if (delay < longint'(hold - ROUND_CYCLES - PEAK_WAIT_LIMIT)) begin
+      if (delay < longint'(hold) - longint'(ROUND_CYCLES) - longint'(PEAK_WAIT_LIMIT)) begin
         fail($sformatf("result %0d of the held occasion leaves %0d cycles later than taken at once, expected %0d or more",
                        index, delay, hold - ROUND_CYCLES - PEAK_WAIT_LIMIT));
       end

@@ -136,7 +136,7 @@ It runs the RTL lint, sign-off's lock, design, bench, mutant and coverage checks
 each late change on its patched RTL, synthesis, the layout flow through detailed placement, the
 floorplan check, the equivalence proof of the placed netlist, the early sign-off on the placed DEF,
 the scan flush of every chain, the SLVT share check, every testbench run in the four-state
-simulator (`make bench-4state`) and the proofs of the mutants listed as proved (`make
+simulator (`make bench-4state`), the lint of the testbench (`make bench-lint`) and the proofs of the mutants listed as proved (`make
 mutant-proofs`). `make signoff` rebuilds the base to GDS and
 views, then each late change on the previous revision's database (`make eco1`, `make eco2`), runs the
 project's checks of each revision (`make ecoN-checks`, `make base-handoff-check`) and the whole
