@@ -66,7 +66,8 @@ after the release and signs off commit f6ce727 in the same way, on the same layo
 1.1, with spare cells, decap and spaced banks, and runs 15 and 16 are the late changes made on its
 spares in metal only, so their cell area is the base's. Area includes the spares and leaves out the
 decap. Run 17 is release 1.1: a clean ``make signoff`` of commit 8b74b29 with the release bars, whose
-layouts are byte for byte those of runs 14 to 16. Run 18 runs sign-off's power check alone on base
-1.1's layout and splits its 95.66 mW by unit, SRAM and phase of the workload. Run 19 is the timing
-repair of the late-change stage, shown on a copy of the first change with two cells on distant
-spares. Its figures are the stage's own after the repair, and it is not handed off.
+layouts are byte for byte those of runs 14 to 16. Run 18 runs sign-off's power check on base 1.1's
+layout with the testbench of commit f98db25 and splits its 95.62 mW by unit, SRAM and phase of the
+workload. Run 19 is the timing repair of the late-change stage, shown on a copy of the first change
+with two cells on distant spares. Its figures are the stage's own after the repair, and it is not
+handed off.
