@@ -879,7 +879,8 @@ which release 1.2 closes or lists.
                215,946 and the ring loads 18,278.
    Severity    Minor
    Fix         No design change. Run 18 records base 1.1's power by unit, SRAM and buffer class, each
-               SRAM's read and write share and the workload's phases. Monitors bound in from files
+               SRAM's read and write share and the workload's phases, on release 1.2's testbench
+               (95.62 mW, since the workload's samples changed with H1). Monitors bound in from files
                outside the testbench's list measure them, and the enable counts are checked against
                sign-off's own activity of the final netlist.
    Covered by  Run 18 and ``make power-breakdown``, which stopped with an error when one table's read

@@ -8,7 +8,7 @@ elster_prach-base,exceptions,10
 elster_prach-base,hold_slack_ns,0.007375
 elster_prach-base,max_delays_ns,1
 elster_prach-base,period_ns,1
-elster_prach-base,power_mw,95.6582
+elster_prach-base,power_mw,95.6196
 elster_prach-base,setup_slack_ns,0.064745
 elster_prach-base,synth_cells,48086
 elster_prach-base,timed_endpoints,41630
@@ -22,7 +22,7 @@ elster_prach-eco1,exceptions,10
 elster_prach-eco1,hold_slack_ns,0.007375
 elster_prach-eco1,max_delays_ns,1
 elster_prach-eco1,period_ns,1
-elster_prach-eco1,power_mw,95.6602
+elster_prach-eco1,power_mw,95.6214
 elster_prach-eco1,setup_slack_ns,0.058592
 elster_prach-eco1,synth_cells,48855
 elster_prach-eco1,timed_endpoints,41630
