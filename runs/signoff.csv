@@ -36,7 +36,7 @@ elster_prach-eco2,exceptions,10
 elster_prach-eco2,hold_slack_ns,0.007375
 elster_prach-eco2,max_delays_ns,1
 elster_prach-eco2,period_ns,1
-elster_prach-eco2,power_mw,95.6658
+elster_prach-eco2,power_mw,95.627
 elster_prach-eco2,setup_slack_ns,0.058103
 elster_prach-eco2,synth_cells,48364
 elster_prach-eco2,timed_endpoints,41630
