@@ -832,9 +832,10 @@ which release 1.2 closes or lists.
                full one, which catches mutants 31 and 90 of the third draw. Mutants 3 and 30 of the
                second draw are proved equal to the design by the equivalence tool, from reset for the
                block and settled for ``scheduler_step`` (``make mutant-proofs``). The proofs of the
-               rest gave no answer within their budget, and mutant 98 of the second draw differs only
-               at a twiddle SRAM's write data while writes are off. Those stay listed as uncaught
-               with their reasons (README).
+               rest gave no answer in 19 to 24 minutes, but for mutant 98 of the second draw, which
+               differs only at a twiddle SRAM's write data while writes are off, and mutant 9 of the
+               third, which differs only at lane 4's table enable while the table is idle. Those
+               fourteen stay listed as uncaught with their reasons (run 20, README).
    Covered by  The ``core_reset`` run, ``make mutant-proofs`` (which reports ``differs`` for a caught
                ring mutant, so it fails on an observable patch), and the three draws: default 29 of 30
                and 17 of 20, second 22 of 30 and 19 of 20, third 28 of 30 and 20 of 20.

@@ -20,58 +20,77 @@ revisions differ from it on M1 to M5 only, and look the same at this scale.
 ## Revisions
 
 Three revisions ship. The late changes are taken after netlist freeze as patches in `eco/` and as a
-layout stage on the routed database of the revision before. In release 1.1 each change is made in
-metal alone, on spare cells that the base carries, so the base layers can be released before
+layout stage on the routed database of the revision before. Since release 1.1 each change is made
+in metal alone, on spare cells that the base carries, so the base layers can be released before
 either change is approved (Elster-PRACH specification, sections 6.5 and 9, and integration notes,
 sections 9 and 10).
 
 | Revision | Change | Start | Runs |
 |---|---|---|---|
-| base | none | RTL | `runs/14_base_1_1.rst`, release `runs/17_release_1_1.rst` |
-| eco1 | candidates with the priority flag start first, on 130 spares | base's final database | `runs/15_eco1_metal.rst`, release `runs/17_release_1_1.rst` |
-| eco2 | the combine rounds to nearest and saturates, on 106 spares | eco1's final database | `runs/16_eco2_metal.rst`, release `runs/17_release_1_1.rst` |
+| base | none | RTL | `runs/14_base_1_1.rst`, release `runs/21_release_1_2.rst` |
+| eco1 | candidates with the priority flag start first, on 130 spares | base's final database | `runs/15_eco1_metal.rst`, release `runs/21_release_1_2.rst` |
+| eco2 | the combine rounds to nearest and saturates, on 106 spares | eco1's final database | `runs/16_eco2_metal.rst`, release `runs/21_release_1_2.rst` |
 
-Release 1.1 is the tag `v1.1` on commit 8b74b29. Release 1.0 is the tag `v1.0` on commit
+Release 1.2 is the tag `v1.2` on commit 4f4fcb4. Release 1.1 is the tag `v1.1` on commit 8b74b29,
+with the same layouts and release 1.1's testbench (run 17). Release 1.0 is the tag `v1.0` on commit
 7709fd1: its base has no spare cells and its late changes add cells on every layer (runs 9 to 13).
-To build it, clone the repository, check out `v1.0` (or commit 7709fd1), make `build/` a link to a
-folder of its own and run `make signoff`. That commit still runs its three sign-offs side by side,
-so on a host of 48 GB it must be run as `make -j3 signoff SIGNOFF_REVISIONS=base`, then with
-`eco1` and with `eco2` in turn.
+To build an earlier release, clone the repository, check out its tag (or commit), make `build/` a
+link to a folder of its own and run `make -j3 signoff`. Release 1.1 runs two sign-offs at a time,
+as release 1.2 does. Release 1.0 still runs its three sign-offs side by side, so on a host of 48 GB
+it must be run as `make -j3 signoff SIGNOFF_REVISIONS=base`, then with `eco1` and with `eco2` in
+turn.
 
 ## Status
 
-Release 1.1 is made and all three revisions are signed off. A clean clone of commit 8b74b29
-ran `make -j3 signoff` with the release bars (run 17): it built base 1.1, eco1 and eco2 from the
-RTL and the patches to GDS and views, ran the project's own checks of each revision and the whole
-sign-off of each, and each ended in SIGNOFF PASS with every figure equal to the record of runs 14 to
-16. Both late changes take spare cells alone: no cell is added, removed, moved or resized, the
-base layers and every layer from V5 (eco1) or V6 (eco2) up are unchanged, and only the touched nets
-are routed again. RTL freeze is at commit 2b47110; the fit's assertion was split into two labelled
-ones since, with the same netlist.
+Release 1.2 is made and all three revisions are signed off. A clean clone of commit 4f4fcb4 ran
+`make -j3 signoff` with the release bars (run 21): it built base 1.1, eco1 and eco2 from the RTL and
+the patches to GDS and views, ran the project's own checks of each revision and the whole sign-off
+of each, and each ended in SIGNOFF PASS with every figure within the record. The RTL and the base's
+layout scripts are those of release 1.1, so the three layouts are byte for byte those of run 17.
+Both late changes take spare cells alone: no cell is added, removed, moved or resized, the base
+layers and every layer from V5 (eco1) or V6 (eco2) up are unchanged, and only the touched nets are
+routed again. RTL freeze is at commit 2b47110; the fit's assertion was split into two labelled ones
+since, with the same netlist.
+
+Release 1.2 changes the testbench, the late-change stage and the checks, and records where the power
+recovery starts (design review, section 7):
+
+- The testbench takes every random draw in a statement of its own, so that Verilator and the
+  four-state simulator build the same occasions, and the `window` run, which failed in the
+  four-state simulator on that account, passes in both. `make bench-4state` runs every run in the
+  four-state simulator from unknown register contents (H1).
+- The `backpressure` run holds a result beat across two rounds, so that a round start that ignored
+  the waiting beat loses a result at the ports (H2).
+- `make lint` runs in continuous integration with three waivers, each with its reason
+  (`lint/waivers.vlt`), and fails on any other warning (H3).
+- The `core_reset` run ends with an occasion of one sample beat, which catches two survivors of a
+  third mutant draw. Two survivors of the second draw are proved equal to the design
+  (`make mutant-proofs`), and the others stay listed below (H4).
+- The late-change stage times each change at SS and FF and repairs a miss in metal alone, by moving
+  cone cells to nearer free spares or taking spare buffers. A deliberate case went from -87.3 ps to
+  +51.6 ps of setup in one pass (`make eco-repair-case`, run 19). Both real changes met timing before
+  repair and are unchanged (H5).
+- Run 18 splits base 1.1's power on the workload by unit, SRAM and buffer class, with each SRAM's
+  enable share and the workload's phases (`make power-breakdown`, H6). The testbench is held
+  unchanged from this release on, for the power recovery that follows.
 
 Still open:
 
 - The abstract states the L through an OVERLAP layer that a supplementary LEF declares. The flow's
   router reads it, OpenROAD 26Q2 does not (integration notes, section 8), so an integrator on such a
   reader needs a placement blockage of its own over the L.
-- Five mutants survive that no test at the ports can catch, though the mutant bars are met: a stuck
-  bit on the hold path of lane 5's table read register, `dump_stream` loaded one cycle early in lanes
-  4 and 5, the split-due term of the round-start rule, and the fit's idle term where a split-band
-  result loads `beat_root`. The last cannot occur (specification, section 4.7), and the fit's
-  assertion `split_idle` checks it in every RTL run, but sign-off simulates mutants without
-  assertions (design review, G4).
-- With a second mutant draw (`--seed 2`) the bench catches 22 of 30 mutants of all logic, below the bar
-  of 85% (`runs/13_bench_additions.rst`, section 3). The eight survivors change nothing at a port by
-  reading and random counts, not by proof.
-- The bench does not notice when the scheduler's round start ignores a waiting result beat: with that
-  term removed every run still passed. The rule that no round starts while a result waits has no
-  test of its own at the ports.
-- The `window` run passes in Verilator, which sign-off uses, and fails in the simulator named in
-  `tools/README.rst` on the second window's slope.
+- With the second mutant draw (`--seed 2`) the bench catches 22 of 30 mutants of all logic, below the
+  bar of 85%. Fourteen survivors of the three draws are neither caught nor proved: 24, 90, 105 and
+  107 of the default draw and the fit's idle term (design review, G4), 2, 4, 8, 10, 21, 27 and 98 of
+  the second, and 9 and 21 of the third. Their proofs gave no answer within 19 to 24 minutes, but for two
+  that differ only at an SRAM pin: 98 at a twiddle SRAM's write data while writes are off, and 9 of
+  the third draw at lane 4's table enable while the table is idle.
+  Each has a reason by reading in `runs/20_bench_and_mutants.rst`, section 4, which is not a proof.
 - The direct proof of a changed netlist against its patched RTL ends with no answer, so each change
   is proved in two steps (`tools/README.rst`, section 6).
-- A late change has no timing repair of its own: both met timing on their choice of spares, and a
-  change that missed would need spare buffers placed by hand in the stage.
+- The repair's long-wire rule has not improved a path in any trial: on the case, with cell moves
+  turned off, its buffer added more delay than the wire it split (run 19, section 4). Neither real
+  change needed it.
 - Figures that touch the SRAMs (their timing paths, power and the IR drop) rest on typical-only
   views and are estimates. The decap's leakage comes from a SPICE model, since the kit has no
   Liberty for decap. DRC ran on the sample of windows that sign-off draws.
