@@ -41,6 +41,7 @@ standard-cell area without taps, fill and SRAMs.
    17   17_release_1_1 (eco2)       release, PASS      +58.1      0        +7.4      0 (1)       0 (3)     8,883.2
    18   18_power_breakdown          sign-off, power    not run    not run  not run   not run     not run   8,883.2
    19   19_eco_repair_case          eco stage (case)   +51.6      0        +6.9      not read    28 (2)    8,883.2
+   20   20_bench_and_mutants        sign-off, checks   not run    not run  not run   not run     not run   8,883.2
    ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
 
 Notes to the table:
@@ -70,4 +71,5 @@ layouts are byte for byte those of runs 14 to 16. Run 18 runs sign-off's power c
 layout with the testbench of commit f98db25 and splits its 95.62 mW by unit, SRAM and phase of the
 workload. Run 19 is the timing repair of the late-change stage, shown on a copy of the first change
 with two cells on distant spares. Its figures are the stage's own after the repair, and it is not
-handed off.
+handed off. Run 20 changes the testbench and settles the mutant survivors of three draws, on the
+same RTL and layouts.
