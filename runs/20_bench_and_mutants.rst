@@ -144,21 +144,22 @@ which is one reading of sign-off's description.
 5 Results
 =========
 
-The mutant counts below are sign-off's, with the draw as drawn before the ``core_reset`` case and
-after all of release 1.2's testbench changes.
+The mutant counts below are sign-off's on the base, before release 1.2's testbench changes and
+after all of them: the default draw and coverage from the release run 21, the second and third
+draws from ``--only mutants --seed 2`` and ``--seed 3`` on commit 4f4fcb4.
 
 .. table:: Mutants caught
 
    ==========================  ==================  ==================
    Draw                        Release 1.1         Release 1.2
    ==========================  ==================  ==================
-   Default, all logic          29 of 30            DEF_ALL
-   Default, control logic      17 of 20            DEF_CTL
+   Default, all logic          29 of 30            29 of 30
+   Default, control logic      17 of 20            17 of 20
    Second, all logic           22 of 30 (FAIL)     22 of 30 (FAIL)
    Second, control logic       19 of 20            19 of 20
    Third, all logic            27 of 30            28 of 30
    Third, control logic        19 of 20            20 of 20
-   Lines, branches (base)      99.6%, 99.4%        COVERAGE
+   Lines, branches (base)      99.6%, 99.4%        99.6%, 99.6%
    ==========================  ==================  ==================
 
 The workload's occasion still takes 215,946 cycles. The ten runs of the base take 11.6 s of RTL

@@ -42,6 +42,9 @@ standard-cell area without taps, fill and SRAMs.
    18   18_power_breakdown          sign-off, power    not run    not run  not run   not run     not run   8,883.2
    19   19_eco_repair_case          eco stage (case)   +51.6      0        +6.9      not read    28 (2)    8,883.2
    20   20_bench_and_mutants        sign-off, checks   not run    not run  not run   not run     not run   8,883.2
+   21   21_release_1_2 (base)       release, PASS      +64.7      0        +7.4      0 (1)       0 (3)     8,883.2
+   21   21_release_1_2 (eco1)       release, PASS      +58.6      0        +7.4      0 (1)       0 (3)     8,883.2
+   21   21_release_1_2 (eco2)       release, PASS      +58.1      0        +7.4      0 (1)       0 (3)     8,883.2
    ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
 
 Notes to the table:
@@ -72,4 +75,5 @@ layout with the testbench of commit f98db25 and splits its 95.62 mW by unit, SRA
 workload. Run 19 is the timing repair of the late-change stage, shown on a copy of the first change
 with two cells on distant spares. Its figures are the stage's own after the repair, and it is not
 handed off. Run 20 changes the testbench and settles the mutant survivors of three draws, on the
-same RTL and layouts.
+same RTL and layouts. Run 21 is release 1.2: a clean ``make signoff`` of commit 4f4fcb4 with the
+release bars, whose layouts are byte for byte those of run 17.

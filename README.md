@@ -58,14 +58,14 @@ recovery starts (design review, section 7):
 - The testbench takes every random draw in a statement of its own, so that Verilator and the
   four-state simulator build the same occasions, and the `window` run, which failed in the
   four-state simulator on that account, passes in both. `make bench-4state` runs every run in the
-  four-state simulator from unknown register contents (H1).
+  four-state simulator from unknown register contents (H1, run 20).
 - The `backpressure` run holds a result beat across two rounds, so that a round start that ignored
-  the waiting beat loses a result at the ports (H2).
+  the waiting beat loses a result at the ports (H2, run 20).
 - `make lint` runs in continuous integration with three waivers, each with its reason
   (`lint/waivers.vlt`), and fails on any other warning (H3).
 - The `core_reset` run ends with an occasion of one sample beat, which catches two survivors of a
   third mutant draw. Two survivors of the second draw are proved equal to the design
-  (`make mutant-proofs`), and the others stay listed below (H4).
+  (`make mutant-proofs`), and the others stay listed below (H4, run 20).
 - The late-change stage times each change at SS and FF and repairs a miss in metal alone, by moving
   cone cells to nearer free spares or taking spare buffers. A deliberate case went from -87.3 ps to
   +51.6 ps of setup in one pass (`make eco-repair-case`, run 19). Both real changes met timing before
@@ -86,6 +86,8 @@ Still open:
   that differ only at an SRAM pin: 98 at a twiddle SRAM's write data while writes are off, and 9 of
   the third draw at lane 4's table enable while the table is idle.
   Each has a reason by reading in `runs/20_bench_and_mutants.rst`, section 4, which is not a proof.
+  In run 21 eco1's control draw held the fit's idle term in place of a caught mutant, so it gave 16
+  of 20 against 17 on the base and eco2, above the bar of 70%.
 - The direct proof of a changed netlist against its patched RTL ends with no answer, so each change
   is proved in two steps (`tools/README.rst`, section 6).
 - The repair's long-wire rule has not improved a path in any trial: on the case, with cell moves
@@ -96,29 +98,30 @@ Still open:
   Liberty for decap. DRC ran on the sample of windows that sign-off draws.
 
 The targets below are the specification's. Each figure names the sign-off run that measured it.
-Runs 14 to 16 ran at commit 6268196 and run 17 at commit 8b74b29, on the same layouts.
+Runs 14 to 16 ran at commit 6268196, run 17 at commit 8b74b29 and run 21 at commit 4f4fcb4, on the
+same layouts.
 
 | Target | Limit | base | eco1 | eco2 |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | 1.0 ns | +64.7 ps (run 17) | +58.6 ps (run 17) | +58.1 ps (run 17) |
-| Hold at FF, 10 ps uncertainty | 0 ps | +7.4 ps (run 17) | +7.4 ps (run 17) | +7.4 ps (run 17) |
-| Scan shift mode, 100 MHz | 10 ns | +601.8 / +7.4 ps (run 17) | +601.8 / +7.4 ps (run 17) | +601.8 / +7.4 ps (run 17) |
-| Occasion of 32 candidates | 450,000 cycles | 215,946 (run 17) | 215,946 (run 17) | 215,946 (run 17) |
-| Cells | about 50,000 | 48,086 synthesized, 61,243 placed with 1,653 spares (run 17) | 61,243 placed (run 17) | 61,243 placed (run 17) |
-| Late change size | under 150 gates, a few flops, 300 instances | | 130 spare gates, 0 flops, 0 added or moved (run 17, `make eco1-compare`) | 106 spare gates, 0 flops, 0 added or moved (run 17, `make eco2-compare`) |
-| Nets routed again | the touched nets alone | | 233 of 233 (run 17) | 157 of 157 (run 17) |
+| Core clock at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | 1.0 ns | +64.7 ps (run 21) | +58.6 ps (run 21) | +58.1 ps (run 21) |
+| Hold at FF, 10 ps uncertainty | 0 ps | +7.4 ps (run 21) | +7.4 ps (run 21) | +7.4 ps (run 21) |
+| Scan shift mode, 100 MHz | 10 ns | +601.8 / +7.4 ps (run 21) | +601.8 / +7.4 ps (run 21) | +601.8 / +7.4 ps (run 21) |
+| Occasion of 32 candidates | 450,000 cycles | 215,946 (run 21) | 215,946 (run 21) | 215,946 (run 21) |
+| Cells | about 50,000 | 48,086 synthesized, 61,243 placed with 1,653 spares (run 21) | 61,243 placed (run 21) | 61,243 placed (run 21) |
+| Late change size | under 150 gates, a few flops, 300 instances | | 130 spare gates, 0 flops, 0 added or moved (run 21, `make eco1-compare`) | 106 spare gates, 0 flops, 0 added or moved (run 21, `make eco2-compare`) |
+| Nets routed again | the touched nets alone | | 233 of 233 (run 21) | 157 of 157 (run 21) |
 | Spares | about 2% of cells, within about 20 um of every cell | 1,411 gates, 160 flops, 82 ties, 229.5 um2, 1.12 uW at TT, farthest cell 20.2 um (`make spare-list`, run 14) | 130 taken, within 2.6 um of the cone's registers | 106 taken, within 3.5 um |
 | Decap | half of each free gap | 45.8% of the free row area, 152.9 pF, 0.66 uW at TT (`make spare-list`, run 14) | unchanged | unchanged |
 | Lanes | 3 to 6 | 6 (`runs/synthesis_lanes.rst`) | 6 | 6 |
-| SLVT share | at most 35% of cells | 10.6% (`make slvt-share`, run 17) | no cell added | no cell added |
-| Outline, starting utilization 46% | die area at most 60,845 um2 | 60,844.7 um2 (run 17), 45.8% over the L | frozen | frozen |
-| Static IR drop per rail | 3% | 2.85% (run 17) | 2.85% (run 17) | 2.85% (run 17) |
-| Signals on M1 to M7, power on M8 and M9 | layers | met (run 17) | met (run 17) | met (run 17) |
-| Port skew at SS, clock skew, clock-pin slew | 50 ps port skew, 60 ps slew | 34.4, 64.0, 45.9 ps (run 17) | 34.3, 63.8, 45.9 ps (run 17) | 34.0, 63.4, 45.9 ps (run 17) |
-| Power at TT on the workload | estimate | 95.66 mW, decap included (run 17) | 95.66 mW (run 17) | 95.67 mW (run 17) |
-| DRC, LVS | no marker | 0, pass (run 17) | 0, pass (run 17) | 0, pass (run 17) |
-| Lines, branches, mutants, control mutants | sign-off bars | 99.6%, 99.4%, 29/30, 17/20 (run 17) | 99.6%, 99.4%, 29/30, 17/20 (run 17) | 99.6%, 99.5%, 29/30, 17/20 (run 17) |
-| Whole sign-off | SIGNOFF PASS | PASS (run 14 `--record`, run 17 `--release`) | PASS (run 15, run 17) | PASS (run 16, run 17) |
+| SLVT share | at most 35% of cells | 10.6% (`make slvt-share`, run 21) | no cell added | no cell added |
+| Outline, starting utilization 46% | die area at most 60,845 um2 | 60,844.7 um2 (run 21), 45.8% over the L | frozen | frozen |
+| Static IR drop per rail | 3% | 2.84% (run 21) | 2.84% (run 21) | 2.84% (run 21) |
+| Signals on M1 to M7, power on M8 and M9 | layers | met (run 21) | met (run 21) | met (run 21) |
+| Port skew at SS, clock skew, clock-pin slew | 50 ps port skew, 60 ps slew | 34.4, 64.0, 45.9 ps (run 21) | 34.3, 63.8, 45.9 ps (run 21) | 34.0, 63.4, 45.9 ps (run 21) |
+| Power at TT on the workload | estimate | 95.62 mW, decap included (run 21) | 95.62 mW (run 21) | 95.63 mW (run 21) |
+| DRC, LVS | no marker | 0, pass (run 21) | 0, pass (run 21) | 0, pass (run 21) |
+| Lines, branches, mutants, control mutants | sign-off bars | 99.6%, 99.6%, 29/30, 17/20 (run 21) | 99.6%, 99.6%, 29/30, 16/20 (run 21) | 99.6%, 99.6%, 29/30, 17/20 (run 21) |
+| Whole sign-off | SIGNOFF PASS | PASS (run 14 `--record`, run 21 `--release`) | PASS (run 15, run 21) | PASS (run 16, run 21) |
 
 Release 1.0's figures are in `runs/12_release.rst` and run 14 sets them beside base 1.1's.
 
@@ -164,8 +167,8 @@ sign-off of each. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.c
 of the two at a time. Other targets are `make synth`, `make place`, `make final gds views`, `make
 views-REVISION`, `make equivalence`, `make early`, `make bench` and `make xcheck`.
 
-A whole sign-off of one revision takes 30 to 40 minutes at four jobs, and the release run of all
-three took 83 minutes from an empty build folder (run 17). `make signoff` runs at most two at once (`SIGNOFF_SLOTS`), whatever `-j` says: the
+A whole sign-off of one revision takes 30 to 60 minutes at four jobs, and the release run of all
+three took 83 minutes from an empty build folder (run 17), and 97 with other work on the host (run 21). `make signoff` runs at most two at once (`SIGNOFF_SLOTS`), whatever `-j` says: the
 host's used memory peaked at 17.3 GB with one sign-off running and 30.8 GB with two, so a host of
 48 GB is enough at any `-j` and three at once are not. `make spare-list` writes the spare list of the
 integration notes and `make decap-cells` the decap table.
