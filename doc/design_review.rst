@@ -747,7 +747,7 @@ which release 1.2 closes or lists.
 .. table:: H1
 
    ==========  ========================================================================================
-   Case        The ``window`` run passed in Verilator and failed in Poppy: the second window left the
+   Case        The ``window`` run passed in Verilator and failed in the four-state simulator: the second window left the
                slope unchanged, and the writes of WINDOW did not cross the last dump. The block
                returned the model's beat for all 43 result beats, so the bench's own precondition
                failed, not the RTL.
@@ -755,17 +755,17 @@ which release 1.2 closes or lists.
                simulator.
    Fix         A testbench fault. ``make_occasion(random_root(), random_root(), ...)`` left the order
                of the two draws to the simulator: Verilator evaluates call arguments from the right,
-               Poppy from the left, so the roots came out as 73 and 116 in one and 116 and 73 in the
+               the four-state simulator from the left, so the roots came out as 73 and 116 in one and 116 and 73 in the
                other. That occasion (one candidate, two paths, window 19) gives slope 128 at windows
                19 and 21, so the sweep had nothing to tell apart. The smallest case is
-               ``pair(next(), next())``, which receives 1 and 2 in Poppy and 2 and 1 in Verilator.
+               ``pair(next(), next())``, which receives 1 and 2 in the four-state simulator and 2 and 1 in Verilator.
                Every draw now stands in a statement of its own. Verilator also passed 0 for a call
                given as a constructor argument, so every occasion's preamble generator started from
                the same state there; the seed is now drawn into a variable first, which changed the
                workload's samples (run 18).
    Covered by  The ``window`` run, kept as the test of the fix, and ``make bench-4state``, which runs
-               every run in Poppy from unknown register contents: 10 of 10 pass, and 11 and 12 on the
-               late changes' sources. A Verilator build with the draws forced into Poppy's order
+               every run in the four-state simulator from unknown register contents: 10 of 10 pass, and 11 and 12 on the
+               late changes' sources. A Verilator build with the draws forced into the four-state simulator's order
                failed with the same two errors at the same times before the fix.
    ==========  ========================================================================================
 
@@ -790,7 +790,7 @@ which release 1.2 closes or lists.
    Covered by  The ``backpressure`` run. On a copy with the term removed it fails at the ports with
                the fit's assertions left out, as sign-off simulates mutants: beat 26 carries index 3
                for 2, one beat never comes, and the held occasion stays open. It passes on the RTL in
-               Verilator, with a random start state and in Poppy, and with 20 more seeds in Poppy.
+               Verilator, with a random start state and in the four-state simulator, and with 20 more seeds in the four-state simulator.
    ==========  ========================================================================================
 
 7.3 H3 Lint warnings outside continuous integration

@@ -15,7 +15,7 @@ with ``--seed 2`` and ``--seed 3`` for the other draws), on the commits named wi
 2 Window run in the four-state simulator
 ========================================
 
-The ``window`` run passed in Verilator and failed in Poppy:
+The ``window`` run passed in Verilator and failed in the four-state simulator:
 
 .. code-block:: text
 
@@ -26,24 +26,24 @@ The ``window`` run passed in Verilator and failed in Poppy:
 The block returned the model's beat for all 43 result beats, so no unknown value reached the slope
 and the RTL was right. The run's own precondition failed. The case was built by
 ``make_occasion(random_root(), random_root(), 2, 1, -1)``, whose argument order SystemVerilog leaves
-open: Verilator 5.046 evaluates call arguments from the right and drew roots 73 and 116, Poppy from
+open: Verilator 5.046 evaluates call arguments from the right and drew roots 73 and 116, the four-state simulator from
 the left and drew 116 and 73. The smallest input that shows it is one occasion with roots 116 and
 73, two paths, one candidate (bin 119, root 0) and window 19, whose last dump gives slope 128 at
-both windows 19 and 21. A Verilator build with the draws forced into Poppy's order failed with the
+both windows 19 and 21. A Verilator build with the draws forced into the four-state simulator's order failed with the
 same two errors at the same times.
 
 Every draw of the testbench now stands in a statement of its own, in the order that Verilator took
 them, so every Verilator log is unchanged by that part. Verilator also passed 0 for a call given as
 a constructor argument (``new(random_next(), 20)``), so every occasion's preamble generator started
-from the same state there and from its own state in Poppy. The seed is now drawn into a variable
+from the same state there and from its own state in the four-state simulator. The seed is now drawn into a variable
 first, which changes the samples of every run in Verilator (run 18 gives the power on the new
 workload). The second change's bench patch had one more shared draw, which now stands in two
-statements as well. ``make bench-4state`` runs every run in Poppy from unknown register contents.
+statements as well. ``make bench-4state`` runs every run in the four-state simulator from unknown register contents.
 
 .. table:: Window run before and after
 
    =============  ==============================  ===========================================
-   Testbench      Verilator                       Poppy (``make bench-4state``)
+   Testbench      Verilator                       Four-state simulator (``make bench-4state``)
    =============  ==============================  ===========================================
    Release 1.1    pass (7 old, 33 new)            window fails, 2 errors
    Release 1.2    pass                            10 of 10 pass; 11 and 12 on eco1 and eco2
