@@ -18,6 +18,7 @@ top_supply_layer = "M9"         # M8 and M9 carry power only
 # of its view, since nothing can be taken off.
 [power]
 macro_mw.fakeram_256x64 = 0.31
+workload                = "test=workload"
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -105,3 +106,12 @@ max    = 450000
 [[goal]]
 figure = "die_area_um2"
 max    = 60845
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# whole workload run at TT, every revision
+[[goal]]
+figure = "power_mw"
+max    = 66
