@@ -226,17 +226,36 @@ module elster_prach #(
   // ------------------------------------------------------------------
 
   logic [15:0][47:0] bank_rdata;
+  logic [15:0]       bank_returning;
+  logic [LANES-1:0]  lane_read_request;
+  logic [15:0]       bank_read;
+
+  // Lane L reads bank tick_slot + L, so at six lanes a bank is read in six
+  // consecutive slots modulo 16. Only the banks that a lane with a job
+  // reads at this tick are enabled, and their SRAMs alone are clocked.
+  always_comb begin
+    bank_read = '0;
+    for (int bank = 0; bank < 16; bank++) begin
+      for (int lane_index = 0; lane_index < LANES; lane_index++) begin
+        if (lane_read_request[lane_index] && tick_slot + 4'(lane_index) == 4'(bank)) begin
+          bank_read[bank] = bank_re;
+        end
+      end
+    end
+  end
 
   for (genvar pair = 0; pair < 8; pair++) begin : g_pair
     bank_pair u_pair (
-      .clk        (clk),
-      .rst        (core_rst),
-      .bank_re    (bank_re),
-      .bank_raddr (bank_raddr),
-      .bank_we    (bank_we[2*pair+1:2*pair]),
-      .bank_waddr (bank_waddr),
-      .bank_wdata (bank_wdata),
-      .bank_rdata (bank_rdata[2*pair+1:2*pair])
+      .clk            (clk),
+      .rst            (core_rst),
+      .scan_en        (scan_en),
+      .bank_re        (bank_read[2*pair+1:2*pair]),
+      .bank_raddr     (bank_raddr),
+      .bank_we        (bank_we[2*pair+1:2*pair]),
+      .bank_waddr     (bank_waddr),
+      .bank_wdata     (bank_wdata),
+      .bank_rdata     (bank_rdata[2*pair+1:2*pair]),
+      .bank_returning (bank_returning[2*pair+1:2*pair])
     );
   end
 
@@ -261,6 +280,7 @@ module elster_prach #(
       .rst              (core_rst),
       .scan_en          (scan_en),
       .bank_rdata       (bank_rdata),
+      .bank_returning   (bank_returning),
       .tick_valid       (tick_valid),
       .tick_first       (tick_first),
       .tick_mid         (tick_mid),
@@ -272,6 +292,7 @@ module elster_prach #(
       .job_split        (job_split[lane_index]),
       .job_step         (job_step[lane_index]),
       .job_tag          (job_tag[lane_index]),
+      .read_request     (lane_read_request[lane_index]),
       .tbl_we           (tbl_we),
       .tbl_re           (tbl_re && cfg_table_sel == 3'(lane_index)),
       .tbl_addr         (tbl_addr),

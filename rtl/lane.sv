@@ -10,6 +10,7 @@ module lane #(
   input  logic              scan_en,
 
   input  logic [15:0][47:0] bank_rdata,
+  input  logic [15:0]       bank_returning,
 
   input  logic              tick_valid,
   input  logic              tick_first,
@@ -23,6 +24,7 @@ module lane #(
   input  logic              job_split,
   input  logic [23:0]       job_step,
   input  logic [19:0]       job_tag,
+  output logic              read_request,
 
   input  logic              tbl_we,
   input  logic              tbl_re,
@@ -73,6 +75,10 @@ module lane #(
   assign round_start = tick_valid && tick_round_first;
   assign job_active  = tick_round_first ? job_valid : job_valid_q;
   assign tick_accept = tick_valid && job_active;
+
+  // The lane reads bank tick_slot + INDEX at this tick. The top level
+  // decodes each bank's read enable from these requests.
+  assign read_request = tick_accept;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -182,12 +188,13 @@ module lane #(
   assign table_addr = table_own ? table_address : tbl_addr;
 
   sram_twiddle u_table (
-    .clk   (clk),
-    .ce    (table_ce),
-    .we    (table_we),
-    .addr  (table_addr),
-    .wdata (tbl_wdata),
-    .rdata (table_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (table_ce),
+    .we          (table_we),
+    .addr        (table_addr),
+    .wdata       (tbl_wdata),
+    .rdata       (table_rdata)
   );
 
   always_ff @(posedge clk) begin
@@ -386,6 +393,17 @@ module lane #(
   // the scheduler's address register presented it. The check starts from
   // a tick rather than from the register, so that a simulation from a
   // random state cannot trip it before the reset has acted.
+  // The bank that the select register picks must have loaded its read
+  // register on the same edge: its SRAM was enabled and clocked on the edge
+  // before. Without it the input register takes an old word.
+  for (genvar bank = 0; bank < 16; bank++) begin : g_bank_loaded
+    bank_loaded : assert property (
+      @(posedge clk)
+      stage_valid[3] && (select[2*bank] || select[2*bank+1]) && !rst_q && !$past(rst_q, 1)
+      |-> $past(bank_returning[bank], 1)
+    );
+  end
+
   input_latency : assert property (
     @(posedge clk)
     $past(tick_accept, 4) && !$past(rst_q, 1) && !$past(rst_q, 2) && !$past(rst_q, 3) && !$past(rst_q, 4)
