@@ -66,17 +66,21 @@ detailed_placement
 
 # A tree builder can put macros on a tree of their own, which clocks them
 # well before the registers that feed them and costs hold buffers at every
-# SRAM input. Their pins come off the clock net here and go onto the
-# register tree once it is built.
+# SRAM input. Each SRAM's clock gate comes off the clock net here and goes
+# onto the register tree once it is built.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend srams [list $inst [[$pin getNet] getName]]
+    set gate [[driver_of [[$inst findITerm clk] getNet]] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "[plain_name $inst] is not clocked through a clock gate"
+    }
+    set pin [$gate findITerm CLK]
+    lappend srams [list $inst $gate [[$pin getNet] getName]]
     $pin disconnect
   }
 }
-puts "cts: [llength $srams] SRAM clock pins held off the tree"
+puts "cts: [llength $srams] SRAM clock gates held off the tree"
 
 # ----------------------------------------------------------------------
 # Tree
@@ -136,12 +140,14 @@ foreach inst [$block getInsts] {
 }
 
 # Each SRAM gets a leaf of its own, a copy of the nearest register leaf's
-# buffer on the same parent net, so that it is clocked with the registers
-# around it. Hung straight on a register leaf, its 25 fF clock pin slowed
-# the edges of every register there past the clock slew limit.
+# buffer, so that it is clocked with the registers around it. Hung straight
+# on a register leaf, its 25 fF clock pin slowed the edges of every
+# register there past the clock slew limit. The SRAM's clock gate goes on
+# the leaf's parent net, ahead of the copy, because the gate alone would
+# drive the pin with about 170 ps of slew.
 set index 0
 foreach entry $srams {
-  lassign $entry inst root
+  lassign $entry inst gate root
   lassign [[$inst findITerm clk] getAvgXY] found x y
   set best ""
   set best_distance 0
@@ -163,16 +169,22 @@ foreach entry $srams {
   set leaf_buffer [[driver_of $best] getInst]
   set parent [[lindex [signal_inputs $leaf_buffer] 0] getNet]
   set master [$leaf_buffer getMaster]
+  set gated [[output_of $gate] getNet]
   set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
-  [lindex [signal_inputs $buffer] 0] connect $parent
+  $gated setSigType CLOCK
+  [$gate findITerm CLK] connect $parent
+  [$inst findITerm clk] disconnect
+  [lindex [signal_inputs $buffer] 0] connect $gated
   [output_of $buffer] connect $net
   [$inst findITerm clk] connect $net
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s, a copy of %s from %s" [plain_name $inst] [$net getName] \
-    [$master getName] [plain_name $leaf_buffer]]
+  $gate setLocation [expr {int($x)}] [expr {int($y)}]
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %s on %s, a copy of %s from %s, behind %s" [plain_name $inst] [$net getName] \
+    [$master getName] [plain_name $leaf_buffer] [plain_name $gate]]
   incr index
 }
 

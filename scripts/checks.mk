@@ -134,3 +134,21 @@ power-breakdown: workload-activity scripts/power_breakdown.py
 	  --instances $(POWER_SIGNOFF)/power/instances.tsv --netlist $(BUILD)/pnr/14_final.v \
 	  --activity $(ACTIVITY_LOG) --signoff-activity $(POWER_SIGNOFF)/activity/activity.tcl \
 	  --output $(POWER_DIR)/breakdown.rst
+
+# ----------------------------------------------------------------------
+# SRAM clock-gate offset
+# ----------------------------------------------------------------------
+
+# Each corner is timed in a session of its own, as sign-off times it.
+GATE_DIR      := $(BUILD)/gate_offset
+GATE_DATABASE ?= $(BUILD)/pnr/14_final.odb
+GATE_SPEF     ?= $(BUILD)/pnr/14_final.spef
+
+.PHONY: sram-gate-offset
+
+sram-gate-offset: $(GATE_DATABASE) scripts/sram_gate_offset.tcl
+	mkdir -p $(GATE_DIR)
+	$(foreach corner,slow fast,GATE_CORNER=$(corner) GATE_DATABASE=$(GATE_DATABASE) GATE_SPEF=$(GATE_SPEF) \
+	  GATE_REPORT=$(GATE_DIR)/gate_offset_$(corner).rpt \
+	  $(OPENROAD_EXE) -no_init -exit scripts/sram_gate_offset.tcl > $(GATE_DIR)/gate_offset_$(corner).log 2>&1;)
+	tail -n 1 $(GATE_DIR)/gate_offset_slow.rpt $(GATE_DIR)/gate_offset_fast.rpt
