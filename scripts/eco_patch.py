@@ -354,13 +354,40 @@ def eco1_attach(simulation, library, instances, points, matches):
             inputs["%s[%d]" % (port, index)] = net
     for bit in range(5):
         found = matches["index_base[%d]" % bit]
-        if found["inverted"] or not found["plain"]:
-            raise SystemExit("index_base[%d]: nets %s, inverted %s" % (bit, found["plain"], found["inverted"]))
-        sinks = frontier(simulation, library, set(found["plain"]))
-        last = [net for net in found["plain"]
+        # Where both polarities are there, one must hang behind the other, so
+        # that it follows once the first one's sinks are rewired.
+        def behind(nets):
+            outputs = set()
+            for net in nets:
+                for sink, pin in simulation.sinks.get(net, []):
+                    cell, connections = simulation.instances[sink]
+                    outputs.update(connections[out] for out in library.get(cell, {"outputs": {}})["outputs"]
+                                   if out in connections)
+            return outputs
+
+        polarity = "plain" if found["plain"] else "inverted"
+        if found["plain"] and found["inverted"]:
+            if set(found["inverted"]) <= behind(found["plain"]):
+                polarity = "plain"
+            elif set(found["plain"]) <= behind(found["inverted"]):
+                polarity = "inverted"
+            else:
+                raise SystemExit("index_base[%d]: nets %s and inverted %s, neither behind the other"
+                                 % (bit, found["plain"], found["inverted"]))
+        if not found["plain"] and not found["inverted"]:
+            raise SystemExit("index_base[%d]: no net carries it" % bit)
+
+        # A bit that the base carries inverted takes an inverter on the way
+        # in, and its sinks get the cone's bit through another.
+        sinks = frontier(simulation, library, set(found[polarity]))
+        last = [net for net in found[polarity]
                 if any(sink in sinks for sink in simulation.sinks.get(net, []))]
-        inputs["index_base[%d]" % bit] = last[0]
-        outputs["index[%d]" % bit] = sinks
+        if polarity == "plain":
+            inputs["index_base[%d]" % bit] = last[0]
+            outputs["index[%d]" % bit] = sinks
+        else:
+            INVERTED_INPUTS["index_base[%d]" % bit] = last[0]
+            INVERTED_OUTPUTS["index[%d]" % bit] = sinks
     return inputs, outputs
 
 
@@ -416,9 +443,15 @@ def cone_cells(cone, library, used_outputs):
     return needed, alias
 
 
+# cone ports that meet the base through an inverter, filled by the attach
+INVERTED_INPUTS = {}
+INVERTED_OUTPUTS = {}
+INVERTER = "INVx2_ASAP7_75t_L"
+
+
 def write_edits(change, cone, library, inputs, outputs, handle):
     instances, assigns, ports = cone
-    needed, alias = cone_cells(cone, library, outputs)
+    needed, alias = cone_cells(cone, library, list(outputs) + list(INVERTED_OUTPUTS))
     prefix = change + "_"
     nets = {}
 
@@ -451,11 +484,40 @@ def write_edits(change, cone, library, inputs, outputs, handle):
         if kind == "old":
             raise SystemExit("cone output %s is an existing net" % port)
         for sink, pin in sinks:
-            old = None
             handle.write("eco_rewire {%s} %s {%s}\n" % (sink, pin, real))
-    handle.write("set eco_cells %d\n" % len(needed))
+
+    inverters = 0
+    for port, old_net in sorted(INVERTED_INPUTS.items()):
+        kind, real = net_of(port)
+        if kind == "old":
+            raise SystemExit("inverted cone input %s is an existing net" % port)
+        instance = prefix + "invert_" + re.sub(r"[^A-Za-z0-9_]", "", port)
+        if real not in created:
+            handle.write("eco_net %s\n" % real)
+            created.add(real)
+        handle.write("eco_instance %s %s\n" % (instance, INVERTER))
+        handle.write("eco_connect %s A {%s}\n" % (instance, old_net))
+        handle.write("eco_connect %s Y {%s}\n" % (instance, real))
+        touched.add(old_net)
+        inverters += 1
+    for port, sinks in sorted(INVERTED_OUTPUTS.items()):
+        kind, real = net_of(port)
+        if kind == "old":
+            raise SystemExit("cone output %s is an existing net" % port)
+        instance = prefix + "invert_" + re.sub(r"[^A-Za-z0-9_]", "", port)
+        inverted = real + "_n"
+        handle.write("eco_net %s\n" % inverted)
+        handle.write("eco_instance %s %s\n" % (instance, INVERTER))
+        handle.write("eco_connect %s A {%s}\n" % (instance, real))
+        handle.write("eco_connect %s Y {%s}\n" % (instance, inverted))
+        for sink, pin in sinks:
+            handle.write("eco_rewire {%s} %s {%s}\n" % (sink, pin, inverted))
+        inverters += 1
+
+    handle.write("set eco_cells %d\n" % (len(needed) + inverters))
     handle.write("set eco_touched_nets {%s}\n" % " ".join("{%s}" % net for net in sorted(touched)))
-    return len(needed), len(touched), sum(len(sinks) for sinks in outputs.values())
+    rewired = sum(len(sinks) for sinks in outputs.values()) + sum(len(sinks) for sinks in INVERTED_OUTPUTS.values())
+    return len(needed) + inverters, len(touched), rewired
 
 
 # ----------------------------------------------------------------------
@@ -494,7 +556,8 @@ def main():
     inputs, outputs = ATTACH[arguments.change](simulation, library, instances, points, matches)
 
     result = {"change": arguments.change, "black_boxes": unknown, "matches": matches,
-              "inputs": inputs, "outputs": outputs}
+              "inputs": inputs, "outputs": outputs,
+              "inverted_inputs": INVERTED_INPUTS, "inverted_outputs": INVERTED_OUTPUTS}
     if arguments.cone:
         cone = read_netlist(arguments.cone)
         with open(arguments.edits, "w") as handle:
