@@ -5,14 +5,14 @@ elster_prach-base,core_area_um2,58602.9
 elster_prach-base,die_area_um2,60844.7
 elster_prach-base,excepted_endpoints,356
 elster_prach-base,exceptions,10
-elster_prach-base,hold_slack_ns,0.007375
+elster_prach-base,hold_slack_ns,0.008176
 elster_prach-base,max_delays_ns,1
 elster_prach-base,period_ns,1
-elster_prach-base,power_mw,95.6196
-elster_prach-base,setup_slack_ns,0.064745
+elster_prach-base,power_mw,62.0186
+elster_prach-base,setup_slack_ns,0.028085
 elster_prach-base,synth_cells,48086
 elster_prach-base,timed_endpoints,41630
-elster_prach-base,wire_length_um,695003
+elster_prach-base,wire_length_um,733375
 elster_prach-eco1,bench_occasion_cycles,215946
 elster_prach-eco1,cell_area_um2,8883.24
 elster_prach-eco1,core_area_um2,58602.9
