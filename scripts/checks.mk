@@ -125,15 +125,18 @@ workload-activity: $(ACTIVITY_BIN)
 
 # Sign-off's power check is run beforehand into POWER_SIGNOFF, for example
 # signoff run signoff/elster_prach.toml --only power --out build/so_power
+# POWER_GATES=open where the layout holds every SRAM clock gate open.
 POWER_SIGNOFF ?= $(BUILD)/so_power
-POWER_DIR     := $(BUILD)/power_breakdown
+POWER_NETLIST ?= $(BUILD)/pnr/14_final.v
+POWER_GATES   ?= gated
+POWER_DIR     ?= $(BUILD)/power_breakdown
 
 power-breakdown: workload-activity scripts/power_breakdown.py
 	mkdir -p $(POWER_DIR)
 	python3 scripts/power_breakdown.py --report $(POWER_SIGNOFF)/report.json \
-	  --instances $(POWER_SIGNOFF)/power/instances.tsv --netlist $(BUILD)/pnr/14_final.v \
+	  --instances $(POWER_SIGNOFF)/power/instances.tsv --netlist $(POWER_NETLIST) \
 	  --activity $(ACTIVITY_LOG) --signoff-activity $(POWER_SIGNOFF)/activity/activity.tcl \
-	  --output $(POWER_DIR)/breakdown.rst
+	  --gates $(POWER_GATES) --output $(POWER_DIR)/breakdown.rst
 
 # ----------------------------------------------------------------------
 # SRAM clock-gate offset

@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------
 """Sum sign-off's per-instance power of the final layout by unit and write
 the tables of the power record as reStructuredText, with each SRAM's
-enable counts and the workload's phases from the monitored bench run."""
+enable and clock counts and the workload's phases from the monitored
+bench run."""
 
 import argparse
 import json
@@ -15,6 +16,17 @@ from collections import defaultdict
 
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L", "rd_out"}
 SRAM_NAME = re.compile(r"^(g_pair\[\d+\]\.u_pair\.g_bank\[\d+\]\.u_bank|g_lane\[\d+\]\.u_lane\.u_table)\.u_sram$")
+SRAM_GATE = re.compile(r"^(g_pair\[\d+\]\.u_pair\.g_bank\[\d+\]\.u_bank|g_lane\[\d+\]\.u_lane\.u_table)\.u_clock_gate\.u_icg$")
+SRAM_LEAF = re.compile(r"^clkbuf_sram_\d+$")
+CLOCK_GATE_MASTER = re.compile(r"^ICG")
+
+# Both SRAM views charge this energy on their clock pin at each edge, rise
+# and fall, so 2.690 mW at 1 GHz for an SRAM clocked on every cycle.
+SRAM_EDGE_PJ = 1.345
+
+# Largest difference between an SRAM's internal power and its clock
+# edges' energy, as a share of the power of one clocked on every cycle
+SRAM_EDGE_TOLERANCE = 0.001
 ANONYMOUS = re.compile(r"^_\d+_$")
 
 # unit rows in the order of the data flow
@@ -107,16 +119,25 @@ def read_netlist(path):
 
 
 def read_signoff_activity(path):
-    """Share of the run in which each SRAM's ce_in and we_in are high, from
-    the activity that sign-off's power check annotated."""
+    """Share of the run in which each SRAM's ce_in and we_in are high, and
+    the transition density of its clk pin and of the clk port, from the
+    activity that sign-off's power check annotated."""
     duty = {}
-    pattern = re.compile(r'^set "::so::activity\((.+\.u_sram)\.(ce_in|we_in)\)" \{(\S+) (\S+)\}')
+    density = {}
+    pattern = re.compile(r'^set "::so::activity\((.+\.u_sram)\.(ce_in|we_in|clk)\)" \{(\S+) (\S+)\}')
+    port = re.compile(r'^set "::so::activity\(clk\)" \{(\S+) (\S+)\}')
     for line in open(path):
         match = pattern.match(line)
         if match:
-            name, pin, density, probability = match.groups()
-            duty[(name.replace("\\", ""), pin)] = float(probability)
-    return duty
+            name, pin, transitions, probability = match.groups()
+            key = (name.replace("\\", ""), pin)
+            duty[key] = float(probability)
+            density[key] = float(transitions)
+            continue
+        match = port.match(line)
+        if match:
+            density["clk"] = float(match.group(1))
+    return duty, density
 
 
 def read_activity(path):
@@ -130,7 +151,7 @@ def read_activity(path):
             scope = words[1]
             name = re.sub(r"^.*?\.dut\.", "", scope)
             name = re.sub(r"\.u_activity$", ".u_sram", name)
-            values = dict(zip(words[2::2], (int(word) for word in words[3::2])))
+            values = dict(zip(words[2::2], (float(word) if "." in word else int(word) for word in words[3::2])))
             srams[name] = values
         elif words[0] == "PHASE":
             phases.update(zip(words[1::2], (int(word) for word in words[2::2])))
@@ -260,6 +281,159 @@ def unit_order(label):
     return (1, label)
 
 
+def sram_clocking(sram_names, power, sram_activity, signoff_density, instances, figures, gates):
+    """Clocked and access shares of each SRAM, with its internal power
+    against the energy of the edges that reach it, its gate and its leaf
+    buffer. Fails where the shares or the power disagree."""
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        for pin, net in pins:
+            if pin in OUTPUT_PINS:
+                drivers[net] = name
+    workload_ns = figures["workload_ns"]
+    full_mw = 2 * SRAM_EDGE_PJ
+    port_density = signoff_density.get("clk", float("nan"))
+    rows = []
+    unclocked = []
+    disagree = []
+    off_power = []
+    for name in sram_names:
+        activity = sram_activity[name]
+        if "clocked" not in activity:
+            raise SystemExit(f"no clocked count for {name} in the monitor's log")
+        cycles = activity["cycles"]
+        access = activity["reads"] + activity["writes"]
+        clocked = activity["clocked"]
+        if clocked != access or activity["clocked_idle"] != 0:
+            unclocked.append(f"{name}: clocked on {clocked} edges, {activity['clocked_idle']} of them idle, "
+                             f"accessed on {access}")
+
+        # The layout's gate passes the edges that the RTL's does, or every
+        # edge where the gates are held open.
+        edges = clocked if gates == "gated" else cycles
+        signoff_clocked = 100 * signoff_density.get((name, "clk"), float("nan")) / port_density
+        if not abs(signoff_clocked - 100 * edges / cycles) <= 100 / cycles:
+            disagree.append(f"{name}: clk {signoff_clocked:.4f}% against {100 * edges / cycles:.4f}%")
+
+        internal = power[name]["internal"]
+        from_edges = 2 * SRAM_EDGE_PJ * edges / workload_ns
+        from_signoff = SRAM_EDGE_PJ * signoff_density.get((name, "clk"), float("nan")) * 1e-9
+        if not (abs(internal - from_edges) <= SRAM_EDGE_TOLERANCE * full_mw
+                and abs(internal - from_signoff) <= SRAM_EDGE_TOLERANCE * full_mw):
+            off_power.append(f"{name}: internal {internal:.4f} mW, {from_edges:.4f} mW from {edges} edges, "
+                             f"{from_signoff:.4f} mW from sign-off's clk activity")
+
+        wrapper = name[:-len(".u_sram")]
+        gate = power.get(wrapper + ".u_clock_gate.u_icg")
+        clock_net = dict(instances[name][1]).get("clk")
+        leaf = drivers.get(clock_net, "")
+        leaf_mw = power[leaf]["total"] if SRAM_LEAF.match(leaf) and leaf in power else float("nan")
+        rows.append([name, f"{clocked}", f"{access}", f"{100 * clocked / cycles:.2f}", f"{100 * access / cycles:.2f}",
+                     f"{signoff_clocked:.2f}", f"{internal:.3f}", f"{from_edges:.3f}",
+                     f"{gate['total']:.4f}" if gate else "-", leaf or "-", f"{leaf_mw:.4f}"])
+    failures = []
+    if unclocked:
+        failures.append("SRAM clock edges differ from accesses in the monitored run:\n  " + "\n  ".join(unclocked))
+    if disagree:
+        failures.append("SRAM clock activity in sign-off's run differs from the "
+                        + ("monitored run" if gates == "gated" else "full clock") + ":\n  " + "\n  ".join(disagree))
+    if off_power:
+        failures.append(f"SRAM internal power does not follow the clock edges at {SRAM_EDGE_PJ} pJ an edge:\n  "
+                        + "\n  ".join(off_power))
+    if failures:
+        raise SystemExit("\n".join(failures))
+    return table(["Instance", "Clocked", "Accessed", "Clocked (%)", "Access (%)", "Sign-off clk (%)",
+                  "Internal (mW)", "From edges (mW)", "Gate (mW)", "Leaf buffer", "Leaf (mW)"],
+                 rows, "lrrrrrrrrlr")
+
+
+def clock_cells(power, instances):
+    """The SRAM clock gates, the other clock gates and the SRAM leaf
+    buffers, summed by class."""
+    groups = {"SRAM clock gates": [], "other clock gates": [], "SRAM leaf buffers": []}
+    for name, values in power.items():
+        if SRAM_GATE.match(name):
+            groups["SRAM clock gates"].append(values)
+        elif CLOCK_GATE_MASTER.match(values["cell"]):
+            groups["other clock gates"].append(values)
+        elif SRAM_LEAF.match(name):
+            groups["SRAM leaf buffers"].append(values)
+    rows = []
+    for label, members in groups.items():
+        rows.append([label, f"{len(members)}"] + [f"{sum(value[key] for value in members):.4f}"
+                                                  for key in ("internal", "switching", "leakage", "total")])
+    return table(["Cells", "Count", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)"], rows, "lrrrrr")
+
+
+def power_parts(power, kinds, shares, macro_mw, power_mw):
+    """Disjoint parts of the total: each SRAM group's clock edges, pins,
+    leakage and added power, the clock cells, the added buffers and each
+    unit's logic. Fails unless they sum to sign-off's total."""
+    parts = defaultdict(lambda: {"mw": 0.0, "members": defaultdict(float)})
+
+    def add(label, name, value):
+        parts[label]["mw"] += value
+        parts[label]["members"][name] += value
+
+    for name, values in power.items():
+        kind, label = kinds.get(name, classify(name))
+        if SRAM_NAME.match(name):
+            group = "table" if ".u_table." in name else "bank"
+            add(f"{group} SRAM clock edges", name, values["internal"])
+            add(f"{group} SRAM pin switching", name, values["switching"])
+            add(f"{group} SRAM leakage", name, values["leakage"])
+            if macro_mw.get(values["cell"], 0.0):
+                add(f"{group} SRAM added power", name, macro_mw[values["cell"]])
+        elif SRAM_GATE.match(name):
+            add("SRAM clock gates", name, values["total"])
+        elif CLOCK_GATE_MASTER.match(values["cell"]):
+            add("other clock gates", name, values["total"])
+        elif SRAM_LEAF.match(name):
+            add("SRAM leaf buffers", name, values["total"])
+        elif kind == "anonymous":
+            share = shares.get(name, {})
+            if not share:
+                add("unreached logic", name, values["total"])
+            for unit, part in share.items():
+                add(f"{unit} logic" if unit_order(unit)[0] == 0 else f"logic to {unit}", name, values["total"] * part)
+        elif kind == "unit":
+            add(f"{label} logic", name, values["total"])
+        else:
+            add(label, name, values["total"])
+    listed = sum(part["mw"] for part in parts.values())
+    if abs(power_mw - listed) > 0.001:
+        raise SystemExit(f"parts sum to {listed:.6f} mW, sign-off gives {power_mw:.6f} mW")
+    return parts
+
+
+def pointer(label, part, sram_activity, by_source, gates):
+    """What the data show would take a part down next."""
+    if label.endswith("SRAM clock edges"):
+        group = label.split()[0]
+        members = [sram_activity[name] for name in part["members"]]
+        reads = sum(member["reads"] for member in members)
+        writes = sum(member["writes"] for member in members)
+        edges = sum(member["clocked"] if gates == "gated" else member["cycles"] for member in members)
+        idle = edges - reads - writes
+        largest = max((reads, "reads"), (writes, "writes"), (idle, "idle"))
+        if largest[1] == "idle":
+            return (f"{idle:,} of the {edges:,} edges at the {group}s' clock pins carry no access "
+                    f"({100 * idle / edges:.1f}%), so gating them takes it down next.")
+        return (f"{largest[0]:,} of the {edges:,} edges at the {group}s' clock pins are {largest[1]} "
+                f"({100 * largest[0] / edges:.1f}%) and every edge costs {SRAM_EDGE_PJ} pJ, so fewer "
+                f"{group} {largest[1]} take it down next.")
+    if label.endswith("SRAM leakage") or label.endswith("SRAM added power"):
+        each = part["mw"] / len(part["members"])
+        return f"Each of the {len(part['members'])} SRAMs takes {each:.3f} mW whatever it does, so only fewer SRAMs take it down."
+    if label in PASS_THROUGH:
+        sources = [(total, source) for (kind, source), (count, total) in by_source.items() if kind == label]
+        if sources:
+            total, source = max(sources)
+            return f"{total:.3f} mW of it buffers {source}, so that signal's wiring takes it down next."
+    top = sorted(part["members"].items(), key=lambda item: -item[1])[:3]
+    return "Its largest cells are " + ", ".join(f"{name} ({value:.3f} mW)" for name, value in top) + "."
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True)
@@ -268,6 +442,8 @@ def main():
     parser.add_argument("--activity", required=True)
     parser.add_argument("--signoff-activity", required=True)
     parser.add_argument("--limits", default="signoff/elster_prach.limits.toml")
+    parser.add_argument("--gates", choices=["gated", "open"], default="gated",
+                        help="open: the layout holds every SRAM clock gate open")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
 
@@ -279,7 +455,7 @@ def main():
     power = read_instances(options.instances)
     instances, outputs = read_netlist(options.netlist)
     sram_activity, phases = read_activity(options.activity)
-    signoff_duty = read_signoff_activity(options.signoff_activity)
+    signoff_duty, signoff_density = read_signoff_activity(options.signoff_activity)
     macro_mw = tomllib.load(open(options.limits, "rb")).get("power", {}).get("macro_mw", {})
 
     missing = [name for name in power if name not in instances and power[name]["total"] > 0]
@@ -411,6 +587,22 @@ def main():
                      sram_rows, "llrrrrrrrrrrr"))
     out.append("")
     out.append(f"SRAM total {sram_total:.3f} mW, sign-off macro_power_mw {figures.get('macro_power_mw', 0):.3f} mW")
+
+    out += ["", "SRAM clocking", ""]
+    out.append(sram_clocking(sram_names, power, sram_activity, signoff_density, instances, figures, options.gates))
+
+    out += ["", "Clock gates and SRAM leaf buffers", ""]
+    out.append(clock_cells(power, instances))
+
+    out += ["", "Parts", ""]
+    parts = power_parts(power, kinds, shares, macro_mw, power_mw)
+    part_rows = [[label, f"{part['mw']:.3f}", f"{100 * part['mw'] / power_mw:.1f}"]
+                 for label, part in sorted(parts.items(), key=lambda item: -item[1]["mw"])]
+    out.append(table(["Part", "Power (mW)", "Share (%)"], part_rows, "lrr"))
+    largest = max(parts, key=lambda label: parts[label]["mw"])
+    out += ["", f"Largest part: {largest}, {parts[largest]['mw']:.3f} mW "
+                f"({100 * parts[largest]['mw'] / power_mw:.1f}%). "
+                + pointer(largest, parts[largest], sram_activity, by_source, options.gates)]
 
     out += ["", "Phases", ""]
     boundaries = [
