@@ -83,6 +83,7 @@ include tools/tools.mk
 -include tools/eco.mk
 -include tools/mutant_proofs.mk
 -include flow/eco.mk
+-include flow/drop.mk
 include scripts/checks.mk
 
 # Hooks for the layout include: what continuous integration lays out, which
