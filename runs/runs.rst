@@ -45,6 +45,7 @@ standard-cell area without taps, fill and SRAMs.
    21   21_release_1_2 (base)       release, PASS      +64.7      0        +7.4      0 (1)       0 (3)     8,883.2
    21   21_release_1_2 (eco1)       release, PASS      +58.6      0        +7.4      0 (1)       0 (3)     8,883.2
    21   21_release_1_2 (eco2)       release, PASS      +58.1      0        +7.4      0 (1)       0 (3)     8,883.2
+   22   22_gated_power_and_drop     sign-off, power    not run    not run  not run   not run     not run   8,982.7
    ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
 
 Notes to the table:
