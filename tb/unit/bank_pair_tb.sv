@@ -15,12 +15,14 @@ module bank_pair_tb;
   logic             test_mode = 1'b0;
   logic             rst_n_sync;
   logic             rst;
-  logic             bank_re = 1'b0;
+  logic             scan_en = 1'b0;
+  logic [1:0]       bank_re = '0;
   logic [7:0]       bank_raddr = '0;
   logic [1:0]       bank_we = '0;
   logic [7:0]       bank_waddr = '0;
   logic [47:0]      bank_wdata = '0;
   logic [1:0][47:0] bank_rdata;
+  logic [1:0]       bank_returning;
   logic             sync_d = 1'b0;
   logic             sync_q;
 
@@ -38,14 +40,16 @@ module bank_pair_tb;
   );
 
   bank_pair dut (
-    .clk        (clk),
-    .rst        (rst),
-    .bank_re    (bank_re),
-    .bank_raddr (bank_raddr),
-    .bank_we    (bank_we),
-    .bank_waddr (bank_waddr),
-    .bank_wdata (bank_wdata),
-    .bank_rdata (bank_rdata)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .bank_re        (bank_re),
+    .bank_raddr     (bank_raddr),
+    .bank_we        (bank_we),
+    .bank_waddr     (bank_waddr),
+    .bank_wdata     (bank_wdata),
+    .bank_rdata     (bank_rdata),
+    .bank_returning (bank_returning)
   );
 
   sync_bit u_sync (
@@ -55,6 +59,7 @@ module bank_pair_tb;
   );
 
   // direct check of the two SRAM models
+  logic        model_test_enable = 1'b0;
   logic        wide_ce = 1'b0;
   logic        wide_we = 1'b0;
   logic [7:0]  wide_addr = '0;
@@ -67,21 +72,23 @@ module bank_pair_tb;
   logic [31:0] narrow_rdata;
 
   sram_bank u_wide (
-    .clk   (clk),
-    .ce    (wide_ce),
-    .we    (wide_we),
-    .addr  (wide_addr),
-    .wdata (wide_wdata),
-    .rdata (wide_rdata)
+    .clk         (clk),
+    .test_enable (model_test_enable),
+    .ce          (wide_ce),
+    .we          (wide_we),
+    .addr        (wide_addr),
+    .wdata       (wide_wdata),
+    .rdata       (wide_rdata)
   );
 
   sram_twiddle u_narrow (
-    .clk   (clk),
-    .ce    (narrow_ce),
-    .we    (narrow_we),
-    .addr  (narrow_addr),
-    .wdata (narrow_wdata),
-    .rdata (narrow_rdata)
+    .clk         (clk),
+    .test_enable (model_test_enable),
+    .ce          (narrow_ce),
+    .we          (narrow_we),
+    .addr        (narrow_addr),
+    .wdata       (narrow_wdata),
+    .rdata       (narrow_rdata)
   );
 
   always #0.5 clk = ~clk;
@@ -215,12 +222,23 @@ module bank_pair_tb;
     if (wide_rdata !== 64'hf0f0_0000_8765_4321 || narrow_rdata !== 32'hf0f0_4321) begin
       fail("a write does not replace the old contents");
     end
+
+    // CE low stops the wrapper's clock, so the read data holds
     wide_ce   = 1'b0;
     narrow_ce = 1'b0;
     next_cycle();
-    if (four_state && (!$isunknown(wide_rdata) || !$isunknown(narrow_rdata))) begin
-      fail("read data known while the SRAM is disabled");
+    next_cycle();
+    if (wide_rdata !== 64'hf0f0_0000_8765_4321 || narrow_rdata !== 32'hf0f0_4321) begin
+      fail("read data changed while the SRAM is disabled");
     end
+
+    // the test enable clocks a disabled SRAM, whose model then drives X
+    model_test_enable = 1'b1;
+    next_cycle();
+    if (four_state && (!$isunknown(wide_rdata) || !$isunknown(narrow_rdata))) begin
+      fail("read data known while the SRAM is disabled and clocked");
+    end
+    model_test_enable = 1'b0;
   endtask
 
   // ------------------------------------------------------------------
@@ -229,6 +247,7 @@ module bank_pair_tb;
 
   typedef struct {
     int          due;
+    bit          read [2];
     logic [47:0] word [2];
     bit          known [2];
   } read_t;
@@ -240,21 +259,35 @@ module bank_pair_tb;
   read_t       pending[$];
   int          reads_checked = 0;
 
-  // read registers load on the third edge after the address
+  // Read registers load on the third edge after the address, each only
+  // when its own bank was read, and bank_returning is high in the cycle
+  // before that edge.
   task automatic drive_traffic(int cycles, int write_percent, int read_percent);
     for (int count = 0; count < cycles; count++) begin
-      bit   write;
-      bit   read;
-      int   address;
+      bit         write;
+      bit   [1:0] read;
+      logic [1:0] returning;
+      int         address;
 
       // check the read registers of this cycle
       while (pending.size() > 0 && pending[0].due == cycle()) begin
         read_t landed;
         landed = pending.pop_front();
         for (int bank = 0; bank < 2; bank++) begin
-          expected_rdata[bank] = landed.word[bank];
-          expected_known[bank] = landed.known[bank];
+          if (landed.read[bank]) begin
+            expected_rdata[bank] = landed.word[bank];
+            expected_known[bank] = landed.known[bank];
+          end
         end
+      end
+      returning = 2'b00;
+      foreach (pending[index]) begin
+        if (pending[index].due == cycle() + 1) begin
+          returning = {pending[index].read[1], pending[index].read[0]};
+        end
+      end
+      if (bank_returning !== returning) begin
+        fail($sformatf("bank_returning %b, expected %b", bank_returning, returning));
       end
       for (int bank = 0; bank < 2; bank++) begin
         if (expected_known[bank] && bank_rdata[bank] !== expected_rdata[bank]) begin
@@ -267,17 +300,19 @@ module bank_pair_tb;
 
       // next request
       write = $urandom_range(99) < write_percent;
-      read  = $urandom_range(99) < read_percent;
+      read[0] = $urandom_range(99) < read_percent;
+      read[1] = $urandom_range(99) < read_percent;
       bank_we    = write ? 2'($urandom_range(3, 1)) : 2'b00;
       bank_waddr = 8'($urandom_range(138));
       bank_wdata = 48'({$urandom, $urandom});
       bank_re    = read;
       address    = $urandom_range(138);
       bank_raddr = 8'(address);
-      if (read && !write) begin
+      if (read != 2'b00 && !write) begin
         read_t request;
         request.due = cycle() + 3;
         for (int bank = 0; bank < 2; bank++) begin
+          request.read[bank]  = read[bank];
           request.word[bank]  = memory_model[bank][address];
           request.known[bank] = written[bank][address];
         end
@@ -292,7 +327,7 @@ module bank_pair_tb;
       next_cycle();
     end
     bank_we = '0;
-    bank_re = 1'b0;
+    bank_re = '0;
   endtask
 
   task automatic check_upper_bits();

@@ -19,6 +19,7 @@ module lane_tb;
   logic              rst = 1'b1;
   logic              scan_en = 1'b0;
   logic [15:0][47:0] bank_rdata;
+  logic [15:0]       bank_returning;
   logic              tick_valid = 1'b0;
   logic              tick_first = 1'b0;
   logic              tick_mid = 1'b0;
@@ -30,6 +31,7 @@ module lane_tb;
   logic              job_split = 1'b0;
   logic [23:0]       job_step = '0;
   logic [19:0]       job_tag = '0;
+  logic              read_request;
   logic              tbl_we = 1'b0;
   logic              tbl_re = 1'b0;
   logic [7:0]        tbl_addr = '0;
@@ -50,6 +52,7 @@ module lane_tb;
     .rst              (rst),
     .scan_en          (scan_en),
     .bank_rdata       (bank_rdata),
+    .bank_returning   (bank_returning),
     .tick_valid       (tick_valid),
     .tick_first       (tick_first),
     .tick_mid         (tick_mid),
@@ -61,6 +64,7 @@ module lane_tb;
     .job_split        (job_split),
     .job_step         (job_step),
     .job_tag          (job_tag),
+    .read_request     (read_request),
     .tbl_we           (tbl_we),
     .tbl_re           (tbl_re),
     .tbl_addr         (tbl_addr),
@@ -91,21 +95,26 @@ module lane_tb;
   logic [7:0]  read_address = '0;
   logic        read_valid_1 = 1'b0;
   logic        read_valid_2 = 1'b0;
+  logic [3:0]  read_bank_1;
+  logic [3:0]  read_bank_2;
   logic [7:0]  read_address_1;
   logic [7:0]  read_address_2;
 
-  // read registers load on the third edge after the address, as in the pairs
+  // As in the pairs, only the bank that the lane requests is read, and its
+  // read register alone loads on the third edge after the address.
   always @(posedge clk) begin
-    read_valid_1   <= tick_valid;
+    read_valid_1   <= read_request;
+    read_bank_1    <= tick_slot + 4'(INDEX);
     read_address_1 <= read_address;
     read_valid_2   <= read_valid_1;
+    read_bank_2    <= read_bank_1;
     read_address_2 <= read_address_1;
     if (read_valid_2) begin
-      for (int bank = 0; bank < 16; bank++) begin
-        bank_rdata[bank] <= bank_word[bank][read_address_2];
-      end
+      bank_rdata[read_bank_2] <= bank_word[read_bank_2][read_address_2];
     end
   end
+
+  assign bank_returning = read_valid_2 ? 16'(1) << read_bank_2 : '0;
 
   function automatic logic [11:0] random_field();
     int choice;
@@ -258,6 +267,17 @@ module lane_tb;
     gated_edges++;
   end
 
+  // A lane requests its bank at every tick of a round in which it has a
+  // job, and the job flag counts from the round's first tick.
+  bit round_job_valid = 1'b0;
+
+  always @(posedge clk) begin
+    if (checking && !rst && !dut.rst_q && read_request !== (tick_valid && round_job_valid)) begin
+      fail($sformatf("read_request %b with tick_valid %b and a job flag of %b", read_request, tick_valid,
+                     round_job_valid));
+    end
+  end
+
   // ------------------------------------------------------------------
   // Stimulus
   // ------------------------------------------------------------------
@@ -295,6 +315,7 @@ module lane_tb;
     tick_slot        <= 4'(slot);
     read_address     <= 8'(k);
     if (slot == 0 && k == 0) begin
+      round_job_valid = job.valid;
       job_valid <= job.valid;
       job_root  <= job.root;
       job_split <= job.split;
@@ -361,6 +382,7 @@ module lane_tb;
     reset_cycle = cycle();
     rst <= 1'b1;
     idle_ticks();
+    round_job_valid = 1'b0;
     expected = expected.find(entry) with (entry.due <= reset_cycle);
     repeat (cycles) begin
       @(negedge clk);
