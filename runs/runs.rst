@@ -45,7 +45,8 @@ standard-cell area without taps, fill and SRAMs.
    21   21_release_1_2 (base)       release, PASS      +64.7      0        +7.4      0 (1)       0 (3)     8,883.2
    21   21_release_1_2 (eco1)       release, PASS      +58.6      0        +7.4      0 (1)       0 (3)     8,883.2
    21   21_release_1_2 (eco2)       release, PASS      +58.1      0        +7.4      0 (1)       0 (3)     8,883.2
-   22   22_gated_power_and_drop     sign-off, power    not run    not run  not run   not run     not run   8,982.7
+   22   22_base_1_3                 sign-off, FAIL (4) +28.1      0        +8.2      0 (1)       0 (3)     8,982.7
+   23   23_gated_power_and_drop     sign-off, power    not run    not run  not run   not run     not run   8,982.7
    ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
 
 Notes to the table:
@@ -59,6 +60,9 @@ obstructions of banks that stand back to back. Sign-off's routing and DRC checks
 
 (3) Sign-off's router check; the layout flow's own check saw the markers of note (2), 33 up to run
 13 and 28 from run 14 on.
+
+(4) Only the record check failed, on the figures that release 1.3 moves. They were recorded after
+the run.
 
 Run 0 gives the synthesis estimate for six lanes, with ideal clocks and wire loads, and its area
 includes the SRAMs. Run 1 has ideal clocks, so its hold figure is not a result. Run 2 stopped in

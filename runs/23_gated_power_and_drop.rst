@@ -1,5 +1,5 @@
 =================================================================
-Run 22: power of the gated SRAMs and the drop at the assumption
+Run 23: power of the gated SRAMs and the drop at the assumption
 =================================================================
 
 1 Run
