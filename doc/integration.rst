@@ -188,9 +188,35 @@ The block keeps its static IR drop within 3% per rail. That limit is the block's
 drop in the SoC's grid adds to it, so the SoC's grid must keep within what its total budget leaves
 after the block's 3%.
 
-The drop analysis takes 3 mW for each of the 16 banks and 2.69 mW for each of the six tables, the
-latter from the kit's SRAM views. Both are estimates, because the SRAMs have no measured power data.
-The logic's power is not measured yet.
+Each SRAM is clocked through a clock gate of its own and only at the edges at which it is read or
+written (Elster-PRACH specification, section 5.2). On the workload run of the block's testbench
+(``+test=workload``: one occasion of 32 candidates with its ingest, reset and register accesses,
+236,709 cycles at 1 GHz) the block takes the power below at the typical corner, as sign-off gives
+it. The SRAM figures are estimates, because the SRAMs have no measured power data.
+
+.. table:: Power on the workload
+
+   ========  ==========  ===========  ======================================
+   Release   Power       SRAMs        Run
+   ========  ==========  ===========  ======================================
+   1.2       95.62 mW    67.26 mW     Run 18, SRAMs clocked at every cycle
+   1.3       62.02 mW    37.11 mW     Run 22, SRAM clock gates
+   ========  ==========  ===========  ======================================
+
+The specification assumes 3 mW for each of the 16 banks and 2.69 mW for each of the six tables,
+with every SRAM clocked at every cycle. No run of the shipped netlist opens every gate, because
+their test enable is ``scan_en``. The drop at that assumption was therefore taken on a copy of the
+base layout in which only the SRAM gates' enables are tied high (run 23). The copy is not part of
+the hand-off. The table gives sign-off's drop per rail on both.
+
+.. table:: Static drop of base 1.3
+
+   ==================================  =========  ========  ========
+   Load                                Power      VDD       VSS
+   ==================================  =========  ========  ========
+   Workload, gated SRAMs (run 22)      62.02 mW   2.35%     1.77%
+   Every SRAM clocked (run 23)         92.26 mW   2.69%     2.01%
+   ==================================  =========  ========  ========
 
 7 Test
 ======

@@ -304,6 +304,13 @@ A bank write takes the pair's shared address register, and a read requested in t
 dropped. Writes end with ingest and reads start after the last bank write, so the two never meet
 in normal operation.
 
+Lane L reads bank (slot + L) mod 16, so a tick reads only the banks of the lanes that hold a job in
+that round. The top level decodes a read request for each bank from the lanes' accepted ticks, and
+the pair registers it at edge 1 for each of its two banks. A bank's SRAM is enabled and clocked
+only at the edges where it is read or written (section 5.2), and its read register loads only at
+the edge after its own read. An assertion in each lane fails if the bank that its select register
+picks did not load its read register on that edge.
+
 4.4 Scheduler
 -------------
 
@@ -437,6 +444,44 @@ modes, and no clock groups are set, so the crossing stays timed.
    SRAM cells            10% derate of cell delay        Their views are typical only
    Other cells, nets     5% derate                       On-chip variation
    ====================  ==============================  ============================================
+
+5.2 SRAM clock gates
+--------------------
+
+The SRAMs' views charge 1.345 pJ at every clock edge, whatever CE does, so each SRAM is clocked
+through an integrated clock gate of its own (``u_clock_gate`` in ``sram_bank`` and
+``sram_twiddle``). Its enable is the SRAM's CE, which comes from registers, so the gate passes
+exactly the edges at which the SRAM samples CE high. Its test enable is ``scan_en``, which opens
+every gate during scan shift. The change was made after the RTL freeze of release 1.2, because the
+power breakdown of the workload (run 18) showed 59.2 mW, 62% of the block's power, on the SRAMs'
+clock pins at every cycle, while a round reads each bank in only 6 of its 16 slots.
+
+.. table:: SRAM clock gates
+
+   =============  ===================================  ================================================
+   SRAM           Gate enable                          Edges at which the gate opens
+   =============  ===================================  ================================================
+   Bank n         Pair's write enable of bank n, or    One edge after each bank write of ingest. In a
+   (pair n/2,     its read enable of bank n, both      round, edge 2 after each tick at which a lane L
+   bank n mod 2)  registered at edge 1                 with a job has (slot + L) mod 16 = n
+   Table of       Lane's term at edge 2, ring table    Edge 3 after each tick of the lane's job, and
+   lane L         write, or ring table read of lane L  the edge after each ring table write (every
+                                                       table) or read (the selected table)
+   =============  ===================================  ================================================
+
+Because banks are read two edges after the tick, the last words of a slot are read in the first
+cycles of the next slot, and the tables' reads of a job's last ticks fall in the next round. The
+enables are therefore decoded from the read pipeline's registers, not from the slot or round
+counters. At six lanes a bank is read in six consecutive slots modulo 16 (slots n - 5 to n), and
+for banks 0 to 4 these wrap past the end of the round. Banks have no read path from the register
+ring. With every lane busy a bank is clocked in 834 of a round's 2,224 cycles and a table in all
+of them.
+
+In the layout each gate stands on the parent net of a register leaf near its SRAM, ahead of a leaf
+buffer of the same size that drives the SRAM's clock pin alone. A gate of the smallest size driving
+the pin itself would give about 170 ps of slew against the 60 ps limit. The gate delays the SRAM's
+clock against the registers around it by the gate offset, which the hold repair at SRAM inputs and
+the setup of the bank read registers and table fold registers allow for (run 22).
 
 6 Floorplan
 ===========
@@ -653,7 +698,10 @@ it.
 
 The SRAMs have no measured power data, so their figures below are estimates. The kit's views give
 2.69 mW for each SRAM clocked at 1 GHz. The locked sign-off limits add 0.31 mW to each bank to reach
-the specified 3 mW, and nothing to each table, whose 2.69 mW is above the specified 2 mW.
+the specified 3 mW, and nothing to each table, whose 2.69 mW is above the specified 2 mW. The table
+below gives them with every SRAM clocked at every cycle, which is the specification's assumption.
+With the clock gates of section 5.2 a bank is clocked in about a third of the workload's cycles, so
+the drop on the workload stays below that at the assumption. Both are recorded (runs 22 and 23).
 
 .. table:: SRAM power in the drop analysis
 
@@ -664,8 +712,9 @@ the specified 3 mW, and nothing to each table, whose 2.69 mW is above the specif
    Table            6       2.69 mW     16.14 mW
    ===============  ======  ==========  ==========
 
-The logic's power comes from the activity of the workload run and is not measured yet. The strap
-pitches above are therefore a starting point, to be confirmed by the drop analysis.
+The logic's power comes from the activity of the workload run. The block's power on the whole
+workload run (``+test=workload``, reset included) must stay at or below 66 mW at the typical
+corner on every revision.
 
 8 Test
 ======
