@@ -42,8 +42,22 @@ ECO_FINISH_SCRIPTS := flow/eco_finish.tcl flow/eco_repair.tcl flow/eco_route.tcl
 # and its database is removed.
 #
 # layout folder, change, settings file of a trial
+# A step's nets are routed in a session of their own. Held nets that the
+# router left a violation against are routed with them in a second one.
+#
+# layout folder, step
+define eco_route
+rm -f $(1)/$(2)_neighbours.txt; \
+for session in 1 2; do \
+  ECO_ROUTE_STEP=$(2) PNR_DIR=$(1) \
+    $(OPENROAD_EXE) -exit flow/eco_route.tcl 2>&1 | tee $(1)/logs/$(2)_route_$$session.log; \
+  grep -q '^eco: route again' $(1)/logs/$(2)_route_$$session.log || break; \
+done; \
+cp $(1)/logs/$(2)_route_$$session.log $(1)/logs/$(2)_route.log
+endef
+
 define eco_finish_passes
-pass=0; layout=eco_spliced.def; spares=eco_spares.txt; nets=eco_nets.txt; log=eco_finish; \
+pass=0; layout=eco_spliced.def; spares=eco_spares.txt; nets=eco_routed_nets.txt; log=eco_finish; \
 rm -f $(1)/repair* $(1)/reports/repair* $(1)/logs/*repair*; \
 while true; do \
   ECO_CHANGE=$(2) ECO_SETTINGS='$(3)' ECO_REPAIR_PASS=$$pass ECO_LAYOUT=$(1)/$$layout \
@@ -55,11 +69,11 @@ while true; do \
     ECO_SPARES=$(1)/$$spares ECO_NETS=$(1)/$$nets PNR_DIR=$(1) \
     $(OPENROAD_EXE) -exit flow/eco_repair.tcl 2>&1 | tee $(1)/logs/$$step.log \
     || { rm -f $(1)/eco.odb; exit 1; }; \
-  ECO_ROUTE_STEP=$$step PNR_DIR=$(1) \
-    $(OPENROAD_EXE) -exit flow/eco_route.tcl 2>&1 | tee $(1)/logs/$${step}_route.log; \
+  $(call eco_route,$(1),$${step}); \
   python3 scripts/def_splice.py --layout $(1)/$${step}_edit.def --routed $(1)/$${step}_route.def \
-    --nets $(1)/$${step}_nets.txt --out $(1)/$$step.def; \
-  layout=$$step.def; spares=$${step}_spares.txt; nets=$${step}_all_nets.txt; log=eco_finish_$$step; \
+    --nets $(1)/$${step}_routed_nets.txt --out $(1)/$$step.def; \
+  sort -u $(1)/$${step}_all_nets.txt $(1)/$${step}_routed_nets.txt > $(1)/$${step}_finish_nets.txt; \
+  layout=$$step.def; spares=$${step}_spares.txt; nets=$${step}_finish_nets.txt; log=eco_finish_$$step; \
 done
 endef
 
@@ -117,12 +131,11 @@ $(call eco_dir,$(1))/pnr/eco_edit.def: $(call eco_dir,$(1))/pnr/edits.tcl flow/e
 	  $(OPENROAD_EXE) -exit flow/eco.tcl 2>&1 | tee $(call eco_dir,$(1))/pnr/logs/eco.log
 
 $(call eco_dir,$(1))/pnr/eco_route.def: $(call eco_dir,$(1))/pnr/eco_edit.def flow/eco_route.tcl
-	PNR_DIR=$(call eco_dir,$(1))/pnr \
-	  $(OPENROAD_EXE) -exit flow/eco_route.tcl 2>&1 | tee $(call eco_dir,$(1))/pnr/logs/eco_route.log
+	$$(call eco_route,$(call eco_dir,$(1))/pnr,eco)
 
 $(call eco_dir,$(1))/pnr/eco_spliced.def: $(call eco_dir,$(1))/pnr/eco_route.def scripts/def_splice.py
 	python3 scripts/def_splice.py --layout $(call eco_dir,$(1))/pnr/eco_edit.def --routed $$< \
-	  --nets $(call eco_dir,$(1))/pnr/eco_nets.txt --out $$@
+	  --nets $(call eco_dir,$(1))/pnr/eco_routed_nets.txt --out $$@
 
 $(call eco_dir,$(1))/pnr/eco.odb: $(call eco_dir,$(1))/pnr/eco_spliced.def $(ECO_FINISH_SCRIPTS)
 	$$(call eco_finish_passes,$(call eco_dir,$(1))/pnr,$(1),)

@@ -142,7 +142,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^spare_.*_g\d+$} [$inst getName]]} {
     continue
   }
-  if {[[output_of $inst] getNet] eq "NULL"} {
+  if {[[output_of $inst] getNet] eq "NULL" && [$inst getName] ni $eco_barred_spares} {
     dict lappend free [[$inst getMaster] getName] $inst
   }
 }

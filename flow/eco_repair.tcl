@@ -70,7 +70,8 @@ close $file
 
 set free [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_.*_g\d+$} [$inst getName]] && [[output_of $inst] getNet] eq "NULL"} {
+  if {[regexp {^spare_.*_g\d+$} [$inst getName]] && [[output_of $inst] getNet] eq "NULL"
+      && [$inst getName] ni $eco_barred_spares} {
     dict lappend free [[$inst getMaster] getName] $inst
   }
 }

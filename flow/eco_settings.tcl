@@ -13,6 +13,11 @@
 # that group rather than the nearest free one
 set eco_cell_groups {}
 
+# Spares that no change takes. On base 1.3 the router could not reach
+# scheduler spare 184's B1 and B2 with eco1's two nets there without an
+# end-of-line violation between them, in three calls.
+set eco_barred_spares {spare_scheduler_g184}
+
 # ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
