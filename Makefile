@@ -89,7 +89,7 @@ include scripts/checks.mk
 # Hooks for the layout include: what continuous integration lays out, which
 # netlist and database it proves and checks early, and what sign-off rebuilds.
 CI_LAYOUT      ?= place
-CI_CHECKS      ?= check-floorplan scan-flush slvt-share bench-lint bench-4state mutant-proofs
+CI_CHECKS      ?= check-floorplan scan-flush slvt-share bench-lint bench-4state mutant-proofs unit-gates gate-cases
 CI_SIGNOFF     ?= lock,design,bench,mutants,coverage
 CI_ECO_SIGNOFF ?= design,bench
 EQ_NETLIST     ?= $(SYNTH_NETLIST)
