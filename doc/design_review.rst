@@ -12,7 +12,7 @@ R16). A later reading of the plan against the interface found six more cases (L1
 fixed in the same way. A review of what is handed over to chip integration found five cases (F1 to
 F5), listed in section 4. The plan of release 1.1, which readies the base for late changes in metal
 only, was reviewed in the same way (S1 to S5, section 5), a review of release 1.0 found six
-more cases (G1 to G6, section 6), and a review of release 1.1 found six (H1 to H6, section 7).
+more cases (G1 to G6, section 6), a review of release 1.1 found six (H1 to H6, section 7), and the power recovery of release 1.3 seven (P1 to P7, section 8).
 
 A finding is serious where the failing case gives a wrong or lost result, a lost register access, a
 port that never opens again or a missed target. It is minor where only the plan was wrong and the
@@ -889,3 +889,50 @@ which release 1.2 closes or lists.
                with the base's report.
    ==========  ========================================================================================
 
+
+8 Findings on the power recovery of release 1.3
+===============================================
+
+The plan of release 1.3, which gates the SRAMs' clocks after run 18, was checked against the read
+pipeline, the clock tree and the sign-off runs before and after the change. Seven cases came out of
+it (P1 to P7). Each row names the test or run that shows it.
+
+.. table:: P1 to P7
+
+   ====  ===============================================  ============================================
+   Row   Case and fix                                     Shown by
+   ====  ===============================================  ============================================
+   P1    A gate window taken from the slot and round      The lane assertion ``bank_loaded``, the
+         counters would close before the pipeline's late  ``last_words`` and ``round_gap`` cases of
+         reads: banks are read two edges after the tick,  ``tb/unit/sram_gates_tb.sv`` (``make
+         so a slot's last words fall in the next slot,    unit-gates``), and the faults
+         and tables three edges after it, so a job's      ``bank_slot_early``, ``bank_slot_late`` and
+         last reads fall in the next round. Each enable   ``read_request_job_registered`` of ``make
+         is the SRAM's own CE, decoded from the read      gate-cases``, which every case catches
+         pipeline's registers (specification, 5.2).
+   P2    A gate in place of the SRAM pin's driver would   Run 22: clock-pin slew 38.2 ps at TT, hold
+         drive the pin with about 170 ps of slew, and     +8.2 ps at FF, gate offset 15.6 to 44.0 ps
+         any gate delays the SRAM's clock against its     at SS and 4.2 to 21.8 ps at FF (``make
+         registers. The gate stands ahead of a copy of    sram-gate-offset``), worst hold into an
+         the nearest register leaf's buffer, and hold     SRAM input +9.6 ps on the flow's extraction
+         repair covers the offset at the SRAM inputs.
+   P3    No run of the shipped netlist opens every gate,  Run 23 (``make drop-assumption``): 2.69% on
+         so sign-off's drop on the workload no longer     VDD and 2.01% on VSS at 92.26 mW, beside
+         shows the specified SRAM load. A copy of the     2.35% and 1.77% on the workload
+         base layout with only the gates' enables held
+         high gives it.
+   P4    Banks have no read path from the register ring,  Specification, 5.2, and the ``ring_table``
+         so only the tables' enables carry ring terms.    case with the faults ``table_gate_no_write``
+                                                          and ``table_gate_no_read``
+   P5    At six lanes a bank's six slots are consecutive  The ``last_words`` case, 36 of whose
+         modulo 16, and for banks 0 to 4 they wrap past   576 last-word reads fall at a round end
+         the end of the round.
+   P6    The read network's saving comes from the SRAM    Run 23: the 22 SRAM gates take 0.032 mW and
+         gates. Gating the bank pairs' read registers     the banks' clock edges 14.58 mW. The read
+         as well would save under 1 mW, so it was not     registers load only after their own bank's
+         done.                                            read, which the RTL gives without a gate
+   P7    The top-level testbench is held unchanged in     ``make gate-cases``: each of the eight
+         this release, so a survivor of the new enable    faults fails the case that it names. In run
+         logic cannot get a new top-level run. The unit   22 no survivor of sign-off's draw lies in
+         testbench answers it.                            the enable logic
+   ====  ===============================================  ============================================

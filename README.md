@@ -42,6 +42,41 @@ turn.
 
 ## Status
 
+### Release 1.3
+
+Release 1.3, the power recovery, is in progress on the main branch and is not yet a release.
+Release 1.2 (tag `v1.2`) stays the signed-off release of all three revisions.
+
+- Each SRAM is clocked through a clock gate of its own whose enable is its CE, so a bank is clocked
+  only in the slots that a lane with a job reads it (Elster-PRACH specification, section 5.2). The
+  layout puts each gate ahead of a copy of the nearest register leaf's buffer (`flow/cts.tcl`).
+- Base 1.3 was built from commit 1a7a419 and passed every sign-off check but the record, whose
+  moved figures were then recorded (run 22): power on the workload 62.02 mW against the new goal of
+  66 mW (95.62 mW in release 1.2), setup +28.1 ps at SS (+64.7), hold +8.2 ps at FF, drop 2.35%,
+  clock-pin slew 38.2 ps, port skew 19.6 ps, occasion 215,946 cycles, 29 of 30 and 16 of 20 mutants.
+- Run 23 splits that power (each SRAM's clocked share equals its access share: banks 33.88%,
+  tables 89.4 to 91.2%) and gives the drop with every SRAM gate held open on a copy of the base
+  layout: 2.69% on VDD and 2.01% on VSS at 92.26 mW (`make drop-assumption`).
+- `tb/unit/sram_gates_tb.sv` checks the gate enables in six cases, and each of eight deliberate
+  enable faults fails the case that names it (`make unit-gates`, `make gate-cases`, both in
+  continuous integration). The design review, section 8, lists the findings P1 to P7.
+
+Open in release 1.3:
+
+- Eco1 and eco2 are not yet signed off on base 1.3. Made again on its spares, eco1 passed every
+  sign-off check but three: an end-of-line violation on M2 between two of its own nets at scheduler
+  spare 184, its goal of 233 nets routed again (239 on base 1.3), and the record. The late-change
+  route now calls the router again and fails on any violation left, and that spare is barred; this
+  has not yet been run through to sign-off. The goals of nets routed again in
+  `signoff/elster_prach_eco1.toml` and `signoff/elster_prach_eco2.toml` still hold release 1.2's
+  counts. The late-change patch script now attaches at a bit that synthesis carries inverted, which
+  base 1.3 needs for eco1.
+- Setup on base 1.3 is 36.6 ps below release 1.2's, on a path from the ROOT register to the
+  ingest's reference product (run 22, section 3). Its cause was not traced further.
+- Release 1.3 has not been signed off from a clean checkout, so it has no tag.
+
+### Release 1.2
+
 Release 1.2 is made and all three revisions are signed off. A clean clone of commit 4f4fcb4 ran
 `make -j3 signoff` with the release bars (run 21): it built base 1.1, eco1 and eco2 from the RTL and
 the patches to GDS and views, ran the project's own checks of each revision and the whole sign-off
