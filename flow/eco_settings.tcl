@@ -13,10 +13,12 @@
 # that group rather than the nearest free one
 set eco_cell_groups {}
 
-# Spares that no change takes. On base 1.3 the router could not reach
-# scheduler spare 184's B1 and B2 with eco1's two nets there without an
-# end-of-line violation between them, in three calls.
-set eco_barred_spares {spare_scheduler_g184}
+# Spares that no change takes. On base 1.3 the router could not reach the
+# B1 and B2 pins of two AO22x1 spares with two nets of a change without an
+# end-of-line violation between them on M2, in three calls: scheduler
+# spare 184 with eco1's nets, and combine spare 127 with eco2's
+# (cfg_window[0] on B1 and u_combine.half[1] on B2).
+set eco_barred_spares {spare_scheduler_g184 spare_combine_g127}
 
 # ----------------------------------------------------------------------
 # Timing repair
