@@ -14,30 +14,30 @@ elster_prach-base,synth_cells,48086
 elster_prach-base,timed_endpoints,41630
 elster_prach-base,wire_length_um,733375
 elster_prach-eco1,bench_occasion_cycles,215946
-elster_prach-eco1,cell_area_um2,8883.24
+elster_prach-eco1,cell_area_um2,8982.68
 elster_prach-eco1,core_area_um2,58602.9
 elster_prach-eco1,die_area_um2,60844.7
 elster_prach-eco1,excepted_endpoints,356
 elster_prach-eco1,exceptions,10
-elster_prach-eco1,hold_slack_ns,0.007375
+elster_prach-eco1,hold_slack_ns,0.008176
 elster_prach-eco1,max_delays_ns,1
 elster_prach-eco1,period_ns,1
-elster_prach-eco1,power_mw,95.6214
-elster_prach-eco1,setup_slack_ns,0.058592
-elster_prach-eco1,synth_cells,48855
-elster_prach-eco1,timed_endpoints,41630
-elster_prach-eco1,wire_length_um,696572
+elster_prach-eco1,power_mw,62.0192
+elster_prach-eco1,setup_slack_ns,0.014062
+elster_prach-eco1,synth_cells,48348
+elster_prach-eco1,timed_endpoints,41738
+elster_prach-eco1,wire_length_um,735113
 elster_prach-eco2,bench_occasion_cycles,215946
-elster_prach-eco2,cell_area_um2,8883.24
+elster_prach-eco2,cell_area_um2,8982.68
 elster_prach-eco2,core_area_um2,58602.9
 elster_prach-eco2,die_area_um2,60844.7
 elster_prach-eco2,excepted_endpoints,356
 elster_prach-eco2,exceptions,10
-elster_prach-eco2,hold_slack_ns,0.007375
+elster_prach-eco2,hold_slack_ns,0.008176
 elster_prach-eco2,max_delays_ns,1
 elster_prach-eco2,period_ns,1
-elster_prach-eco2,power_mw,95.627
-elster_prach-eco2,setup_slack_ns,0.058103
-elster_prach-eco2,synth_cells,48364
-elster_prach-eco2,timed_endpoints,41630
-elster_prach-eco2,wire_length_um,697648
+elster_prach-eco2,power_mw,62.0232
+elster_prach-eco2,setup_slack_ns,0.013917
+elster_prach-eco2,synth_cells,48454
+elster_prach-eco2,timed_endpoints,41738
+elster_prach-eco2,wire_length_um,735924
