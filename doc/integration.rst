@@ -307,15 +307,18 @@ the timing views of each revision are written from its own database.
 The base design carries spare cells so that a later change, the block's own or one made at the SoC
 level, can be made in metal alone (Elster-PRACH specification, section 6.5). They stand in 80
 clusters on a 25 um grid over the L and in two banks beside the scheduler and the combine, and no
-placed cell is more than 20.2 um from a cluster's centre. A cluster holds one cell of each spare
+placed cell is more than 20.3 um from a cluster's centre. A cluster holds one cell of each spare
 type, two scan flops and one tie cell. Every spare input is tied low through the tie cell of its
 group, every gate output is open, and the flops have D tied low, a clock pin on ``clk`` below the
 tree's ungated leaves, and their place in a scan chain.
 
 A change takes a spare by cutting its inputs off the tie net and connecting its pins. A spare flop
 keeps its clock and scan connections, so only its D pin and its output's new loads change. The two
-late changes of release 1.1 take 130 and 106 spare gates, which stand in the list below as in the
-base layout. The run records of those changes count the spares they take by master, and each
+late changes of release 1.3 take 136 and 106 spare gates (130 and 106 in releases 1.1 and 1.2),
+which stand in the list below as in the base layout. Neither takes ``spare_scheduler_g184`` or
+``spare_combine_g127``: the router could not reach the B1 and B2 pins of either AO22x1 with two of
+a change's nets without an end-of-line violation on M2 (run 24), so a change at the SoC level
+should leave them too. The run records of those changes count the spares they take by master, and each
 change's stage lists every spare it takes in ``build/ecoN/pnr/eco_spares.txt``, or after a timing
 repair (Elster-PRACH specification, section 9) in the list of its last pass,
 ``build/ecoN/pnr/repairP_spares.txt``.
