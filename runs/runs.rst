@@ -47,6 +47,8 @@ standard-cell area without taps, fill and SRAMs.
    21   21_release_1_2 (eco2)       release, PASS      +58.1      0        +7.4      0 (1)       0 (3)     8,883.2
    22   22_base_1_3                 sign-off, FAIL (4) +28.1      0        +8.2      0 (1)       0 (3)     8,982.7
    23   23_gated_power_and_drop     sign-off, power    not run    not run  not run   not run     not run   8,982.7
+   24   24_eco_1_3 (eco1)           sign-off, PASS     +14.1      0        +8.2      0 (1)       0 (3)     8,982.7
+   24   24_eco_1_3 (eco2)           sign-off, PASS     +13.9      0        +8.2      0 (1)       0 (3)     8,982.7
    ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
 
 Notes to the table:
@@ -81,4 +83,7 @@ workload. Run 19 is the timing repair of the late-change stage, shown on a copy 
 with two cells on distant spares. Its figures are the stage's own after the repair, and it is not
 handed off. Run 20 changes the testbench and settles the mutant survivors of three draws, on the
 same RTL and layouts. Run 21 is release 1.2: a clean ``make signoff`` of commit 4f4fcb4 with the
-release bars, whose layouts are byte for byte those of run 17.
+release bars, whose layouts are byte for byte those of run 17. Run 22 is base 1.3, with a clock gate
+for each SRAM, and run 23 splits its power and gives the drop with every SRAM gate held open on a
+copy of its layout. Run 24 makes both late changes again on base 1.3's spares in metal only, eco1
+on the base and eco2 on eco1, so their cell area is the base's.
