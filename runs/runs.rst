@@ -49,6 +49,9 @@ standard-cell area without taps, fill and SRAMs.
    23   23_gated_power_and_drop     sign-off, power    not run    not run  not run   not run     not run   8,982.7
    24   24_eco_1_3 (eco1)           sign-off, PASS     +14.1      0        +8.2      0 (1)       0 (3)     8,982.7
    24   24_eco_1_3 (eco2)           sign-off, PASS     +13.9      0        +8.2      0 (1)       0 (3)     8,982.7
+   25   25_release_1_3 (base)       release, PASS      +28.1      0        +8.2      0 (1)       0 (3)     8,982.7
+   25   25_release_1_3 (eco1)       release, PASS      +14.1      0        +8.2      0 (1)       0 (3)     8,982.7
+   25   25_release_1_3 (eco2)       release, PASS      +13.9      0        +8.2      0 (1)       0 (3)     8,982.7
    ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
 
 Notes to the table:
@@ -86,4 +89,5 @@ same RTL and layouts. Run 21 is release 1.2: a clean ``make signoff`` of commit 
 release bars, whose layouts are byte for byte those of run 17. Run 22 is base 1.3, with a clock gate
 for each SRAM, and run 23 splits its power and gives the drop with every SRAM gate held open on a
 copy of its layout. Run 24 makes both late changes again on base 1.3's spares in metal only, eco1
-on the base and eco2 on eco1, so their cell area is the base's.
+on the base and eco2 on eco1, so their cell area is the base's. Run 25 is release 1.3: a clean ``make signoff``
+of commit f9a49a4 with the release bars, whose layouts are byte for byte those of runs 22 and 24.
