@@ -11,11 +11,13 @@ out flat in ASAP7 as one level, `elster_prach`, on an L-shaped die.
 
 ![Routed layout](doc/images/final.png)
 
-The picture shows the routed base design of release 1.1: 16 bank SRAMs in pairs along the north and
-south edges, six lanes with their tables in the middle, the back end in the east arm, and the notch
-for the coarse detector in the north-east. Spare cells stand in 80 clusters over the L and in two
-banks beside the scheduler and the combine, and decap fills half of every free gap. The two later
-revisions differ from it on M1 to M5 only, and look the same at this scale.
+The picture shows the routed base design of release 1.3, drawn by the layout flow's `flow/draw.tcl`
+in run 25: 16 bank SRAMs in pairs along the north and south edges, six lanes with their tables in
+the middle, the back end in the east arm, and the notch for the coarse detector in the north-east.
+Spare cells stand in 80 clusters over the L and in two banks beside the scheduler and the combine,
+and decap fills half of every free gap. Each SRAM's clock gate stands beside the register leaf that
+it hangs on and is too small to see at this scale. The two later revisions differ from it on M1 to
+M5 only, and look the same at this scale.
 
 ## Revisions
 
@@ -27,60 +29,89 @@ sections 9 and 10).
 
 | Revision | Change | Start | Runs |
 |---|---|---|---|
-| base | none | RTL | `runs/14_base_1_1.rst`, release `runs/21_release_1_2.rst` |
-| eco1 | candidates with the priority flag start first, on 130 spares | base's final database | `runs/15_eco1_metal.rst`, release `runs/21_release_1_2.rst` |
-| eco2 | the combine rounds to nearest and saturates, on 106 spares | eco1's final database | `runs/16_eco2_metal.rst`, release `runs/21_release_1_2.rst` |
+| base | none | RTL | `runs/22_base_1_3.rst`, release `runs/25_release_1_3.rst` |
+| eco1 | candidates with the priority flag start first, on 136 spares | base's final database | `runs/24_eco_1_3.rst`, release `runs/25_release_1_3.rst` |
+| eco2 | the combine rounds to nearest and saturates, on 106 spares | eco1's final database | `runs/24_eco_1_3.rst`, release `runs/25_release_1_3.rst` |
 
-Release 1.2 is the tag `v1.2` on commit 4f4fcb4. Release 1.1 is the tag `v1.1` on commit 8b74b29,
-with the same layouts and release 1.1's testbench (run 17). Release 1.0 is the tag `v1.0` on commit
-7709fd1: its base has no spare cells and its late changes add cells on every layer (runs 9 to 13).
-To build an earlier release, clone the repository, check out its tag (or commit), make `build/` a
-link to a folder of its own and run `make -j3 signoff`. Release 1.1 runs two sign-offs at a time,
-as release 1.2 does. Release 1.0 still runs its three sign-offs side by side, so on a host of 48 GB
-it must be run as `make -j3 signoff SIGNOFF_REVISIONS=base`, then with `eco1` and with `eco2` in
-turn.
+Release 1.3 is the tag `v1.3` on commit f9a49a4. Release 1.2 is the tag `v1.2` on commit 4f4fcb4,
+with the layouts of release 1.1 and the SRAMs clocked at every cycle (run 21). Release 1.1 is the
+tag `v1.1` on commit 8b74b29, with the same layouts as release 1.2 and release 1.1's testbench
+(run 17). Release 1.0 is the tag `v1.0` on commit 7709fd1: its base has no spare cells and its late
+changes add cells on every layer (runs 9 to 13). Releases 1.0 to 1.2 were signed off against the
+limits of their day, which had no power goal; release 1.2 draws 95.62 mW on the workload.
+
+To build a release, clone the repository, check out its tag (or commit), make `build/` a link to a
+folder of its own and run `make -j3 signoff`. Releases 1.1 to 1.3 run two sign-offs at a time.
+Release 1.0 still runs its three sign-offs side by side, so on a host of 48 GB it must be run as
+`make -j3 signoff SIGNOFF_REVISIONS=base`, then with `eco1` and with `eco2` in turn. Sign-off
+compares the checkout's locked files with the limits locked for the project, which now hold release
+1.3's power goal and testbench, so on a host that holds those limits the lock check of releases
+1.0 to 1.2 fails on `signoff/elster_prach.limits.toml` (seen on `v1.2` with `--only lock`), and
+their other checks judge them against the limits that their own checkout carries.
 
 ## Status
 
 ### Release 1.3
 
-Release 1.3, the power recovery, is in progress on the main branch and is not yet a release.
-Release 1.2 (tag `v1.2`) stays the signed-off release of all three revisions.
+Release 1.3 recovers power by clocking each SRAM only when it is enabled, and keeps the ports and
+their behaviour, the schedule, the cycle counts, floorplan, grid, spares and decap of release 1.2.
+A clean clone of commit f9a49a4 ran `make -j3 signoff SIGNOFF_FLAGS=--release` (run 25): it built
+base 1.3, eco1 and eco2 from the RTL and the patches to GDS and views, ran the project's checks of
+each revision and the whole sign-off of each, and each ended in SIGNOFF PASS with the power goal of
+66 mW met and every figure within the record. Release 1.3 is the tag `v1.3` on that commit.
 
 - Each SRAM is clocked through a clock gate of its own whose enable is its CE, so a bank is clocked
   only in the slots that a lane with a job reads it (Elster-PRACH specification, section 5.2). The
-  layout puts each gate ahead of a copy of the nearest register leaf's buffer (`flow/cts.tcl`).
-- Base 1.3 was built from commit 1a7a419 and passed every sign-off check but the record, whose
-  moved figures were then recorded (run 22): power on the workload 62.02 mW against the new goal of
-  66 mW (95.62 mW in release 1.2), setup +28.1 ps at SS (+64.7), hold +8.2 ps at FF, drop 2.35%,
-  clock-pin slew 38.2 ps, port skew 19.6 ps, occasion 215,946 cycles, 29 of 30 and 16 of 20 mutants.
-- Run 23 splits that power (each SRAM's clocked share equals its access share: banks 33.88%,
-  tables 89.4 to 91.2%) and gives the drop with every SRAM gate held open on a copy of the base
-  layout: 2.69% on VDD and 2.01% on VSS at 92.26 mW (`make drop-assumption`).
+  layout puts each gate ahead of a copy of the nearest register leaf's buffer (`flow/cts.tcl`), and
+  `make sram-gate-offset` measures the gates' delay against the registers (run 22).
+- Power on the workload is 62.02 mW on all three revisions, against 95.62 mW in release 1.2 (runs 22,
+  24 and 25). Run 23 splits it: each SRAM's clocked share equals its access share (banks 33.88%,
+  tables 89.4 to 91.2%), and the 22 gates take 0.032 mW.
+- The drop at the specification's SRAM load, with every SRAM gate held open on a copy of the base
+  layout that is not handed off, is 2.69% on VDD and 2.01% on VSS at 92.26 mW, against 3% per rail
+  (`make drop-assumption`, run 23).
+- Both late changes were made again on base 1.3's spares in metal only, with release 1.2's patches:
+  eco1 on 136 spares with 239 nets routed again, eco2 on 106 spares with 158 (run 24). Neither needed
+  timing repair. The late-change patch script attaches at a bit that synthesis carries inverted,
+  the route calls the router again and fails on any violation left, and two AO22x1 spares whose
+  B1 and B2 the router could not reach with two of a change's nets are barred.
 - `tb/unit/sram_gates_tb.sv` checks the gate enables in six cases, and each of eight deliberate
   enable faults fails the case that names it (`make unit-gates`, `make gate-cases`, both in
   continuous integration). The design review, section 8, lists the findings P1 to P7.
+- The testbench, its model and the late changes' model and bench patches are locked and did not
+  change in this release.
 
 Open in release 1.3:
 
-- Eco1 and eco2 are not yet signed off on base 1.3. Made again on its spares, eco1 passed every
-  sign-off check but three: an end-of-line violation on M2 between two of its own nets at scheduler
-  spare 184, its goal of 233 nets routed again (239 on base 1.3), and the record. The late-change
-  route now calls the router again and fails on any violation left, and that spare is barred; this
-  has not yet been run through to sign-off. The goals of nets routed again in
-  `signoff/elster_prach_eco1.toml` and `signoff/elster_prach_eco2.toml` still hold release 1.2's
-  counts. The late-change patch script now attaches at a bit that synthesis carries inverted, which
-  base 1.3 needs for eco1.
-- Setup on base 1.3 is 36.6 ps below release 1.2's, on a path from the ROOT register to the
-  ingest's reference product (run 22, section 3). Its cause was not traced further.
-- Release 1.3 has not been signed off from a clean checkout, so it has no tag.
+- Setup margin is lower than in release 1.2: +28.1 ps on the base (+64.7), on a path from the ROOT
+  register to the ingest's reference product, and +14.1 and +13.9 ps on eco1 and eco2 (+58.6 and
+  +58.1), on eco1's path into the scheduler's plan (runs 22 and 24). The base's path is 874 ps of
+  the ingest's adder chain, and the ingest's gated branch clocks its end 55 ps before the ROOT
+  register's leaf clocks its start (run 22, section 3). Why the tree gave that branch less delay
+  than the leaf was not traced.
+- Sign-off's default draw leaves survivors of the kinds that survived release 1.2's draw, renumbered
+  by the new lines: 24 (lane 5 `tbl_rdata[6]` stuck at 1), 90 and 107 (`dump_load` inverted in
+  lanes 5 and 4) and 105 (the scheduler's `split_due` term) in run 25, and in runs 22 and 24 also
+  the fit's idle term, which run 25's control draw does not hold (17 of 20 there, 16 of 20 in runs
+  22 and 24 on the base and eco1). By their descriptions they are release 1.2's 24, 90, 107, 105
+  and G4, whose reasons in `runs/20_bench_and_mutants.rst`, section 4, are readings, not proofs.
+  None lies in the SRAM gates' enable logic. The testbench is locked in this release, so they
+  cannot get a new top-level run (design review, P7).
+- The SLVT share rose from 10.6% to 17.5% of cells at detailed placement (run 25), within the
+  limit of 35%. Its cause was not traced.
+- The two barred spares were found from the router's own report on base 1.3; no rule keeps a change
+  off the other AO22x1 spares, which routed clean here.
+- The drop at the specification's SRAM load comes from sign-off's power and drop checks alone on the
+  copy, not from a whole sign-off.
+- The items still open from earlier releases, listed at the end of the release 1.2 notes below.
 
 ### Release 1.2
 
-Release 1.2 is made and all three revisions are signed off. A clean clone of commit 4f4fcb4 ran
+A clean clone of commit 4f4fcb4 (tag `v1.2`) ran
 `make -j3 signoff` with the release bars (run 21): it built base 1.1, eco1 and eco2 from the RTL and
 the patches to GDS and views, ran the project's own checks of each revision and the whole sign-off
-of each, and each ended in SIGNOFF PASS with every figure within the record. The RTL and the base's
+of each, and each ended in SIGNOFF PASS with every figure within the record of its day, whose
+limits had no power goal (95.62 mW on the workload). The RTL and the base's
 layout scripts are those of release 1.1, so the three layouts are byte for byte those of run 17.
 Both late changes take spare cells alone: no cell is added, removed, moved or resized, the base
 layers and every layer from V5 (eco1) or V6 (eco2) up are unchanged, and only the touched nets are
@@ -109,7 +140,7 @@ recovery starts (design review, section 7):
   enable share and the workload's phases (`make power-breakdown`, H6). The testbench is held
   unchanged from this release on, for the power recovery that follows.
 
-Still open:
+Still open in release 1.3, from release 1.2 and before:
 
 - The abstract states the L through an OVERLAP layer that a supplementary LEF declares. The flow's
   router reads it, OpenROAD 26Q2 does not (integration notes, section 8), so an integrator on such a
@@ -132,31 +163,33 @@ Still open:
   views and are estimates. The decap's leakage comes from a SPICE model, since the kit has no
   Liberty for decap. DRC ran on the sample of windows that sign-off draws.
 
-The targets below are the specification's. Each figure names the sign-off run that measured it.
-Runs 14 to 16 ran at commit 6268196, run 17 at commit 8b74b29 and run 21 at commit 4f4fcb4, on the
-same layouts.
+The targets below are the specification's. Each figure names the run that measured it. Run 25 is
+release 1.3's sign-off of commit f9a49a4 from a clean clone, on layouts built in that run; runs 22
+and 24 signed off the same scripts' layouts before it. Release 1.2's figures are in
+`runs/21_release_1_2.rst`.
 
 | Target | Limit | base | eco1 | eco2 |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | 1.0 ns | +64.7 ps (run 21) | +58.6 ps (run 21) | +58.1 ps (run 21) |
-| Hold at FF, 10 ps uncertainty | 0 ps | +7.4 ps (run 21) | +7.4 ps (run 21) | +7.4 ps (run 21) |
-| Scan shift mode, 100 MHz | 10 ns | +601.8 / +7.4 ps (run 21) | +601.8 / +7.4 ps (run 21) | +601.8 / +7.4 ps (run 21) |
-| Occasion of 32 candidates | 450,000 cycles | 215,946 (run 21) | 215,946 (run 21) | 215,946 (run 21) |
-| Cells | about 50,000 | 48,086 synthesized, 61,243 placed with 1,653 spares (run 21) | 61,243 placed (run 21) | 61,243 placed (run 21) |
-| Late change size | under 150 gates, a few flops, 300 instances | | 130 spare gates, 0 flops, 0 added or moved (run 21, `make eco1-compare`) | 106 spare gates, 0 flops, 0 added or moved (run 21, `make eco2-compare`) |
-| Nets routed again | the touched nets alone | | 233 of 233 (run 21) | 157 of 157 (run 21) |
-| Spares | about 2% of cells, within about 20 um of every cell | 1,411 gates, 160 flops, 82 ties, 229.5 um2, 1.12 uW at TT, farthest cell 20.2 um (`make spare-list`, run 14) | 130 taken, within 2.6 um of the cone's registers | 106 taken, within 3.5 um |
-| Decap | half of each free gap | 45.8% of the free row area, 152.9 pF, 0.66 uW at TT (`make spare-list`, run 14) | unchanged | unchanged |
+| Core clock at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | 1.0 ns | +28.1 ps (run 25) | +14.1 ps (run 25) | +13.9 ps (run 25) |
+| Hold at FF, 10 ps uncertainty | 0 ps | +8.2 ps (run 25) | +8.2 ps (run 25) | +8.2 ps (run 25) |
+| Scan shift mode, 100 MHz | 10 ns | +608.9 / +8.2 ps (run 25) | +608.9 / +8.2 ps (run 25) | +608.9 / +8.2 ps (run 25) |
+| Occasion of 32 candidates | 450,000 cycles | 215,946 (run 25) | 215,946 (run 25) | 215,946 (run 25) |
+| Cells | about 50,000 | 48,373 synthesized, 62,135 placed with 1,653 spares (run 25) | 62,135 placed (run 25) | 62,135 placed (run 25) |
+| Late change size | under 150 gates, a few flops, 300 instances | | 136 spare gates, 0 flops, 0 added or moved (run 24, `make eco1-compare`) | 106 spare gates, 0 flops, 0 added or moved (run 24, `make eco2-compare`) |
+| Nets routed again | the touched nets alone | | 239 of 239 (run 25) | 158 of 158 (run 25) |
+| Spares | about 2% of cells, within about 20 um of every cell | 1,411 gates, 160 flops, 82 ties, 229.5 um2, 1.12 uW at TT, farthest cell 20.3 um (`make spare-list` on run 22's layout) | 136 taken, within 4.2 um of the cone's registers | 106 taken, within 3.9 um |
+| Decap | half of each free gap | 45.7% of the free row area, 151.4 pF, 0.66 uW at TT (`make spare-list` on run 22's layout) | unchanged | unchanged |
 | Lanes | 3 to 6 | 6 (`runs/synthesis_lanes.rst`) | 6 | 6 |
-| SLVT share | at most 35% of cells | 10.6% (`make slvt-share`, run 21) | no cell added | no cell added |
-| Outline, starting utilization 46% | die area at most 60,845 um2 | 60,844.7 um2 (run 21), 45.8% over the L | frozen | frozen |
-| Static IR drop per rail | 3% | 2.84% (run 21) | 2.84% (run 21) | 2.84% (run 21) |
-| Signals on M1 to M7, power on M8 and M9 | layers | met (run 21) | met (run 21) | met (run 21) |
-| Port skew at SS, clock skew, clock-pin slew | 50 ps port skew, 60 ps slew | 34.4, 64.0, 45.9 ps (run 21) | 34.3, 63.8, 45.9 ps (run 21) | 34.0, 63.4, 45.9 ps (run 21) |
-| Power at TT on the workload | estimate | 95.62 mW, decap included (run 21) | 95.62 mW (run 21) | 95.63 mW (run 21) |
-| DRC, LVS | no marker | 0, pass (run 21) | 0, pass (run 21) | 0, pass (run 21) |
-| Lines, branches, mutants, control mutants | sign-off bars | 99.6%, 99.6%, 29/30, 17/20 (run 21) | 99.6%, 99.6%, 29/30, 16/20 (run 21) | 99.6%, 99.6%, 29/30, 17/20 (run 21) |
-| Whole sign-off | SIGNOFF PASS | PASS (run 14 `--record`, run 21 `--release`) | PASS (run 15, run 21) | PASS (run 16, run 21) |
+| SLVT share | at most 35% of cells | 17.5% of 55,265 cells at detailed placement (`make slvt-share`, run 25; 10.6% in release 1.2) | no cell added | no cell added |
+| Outline, starting utilization 46% | die area at most 60,845 um2 | 60,844.7 um2 (run 25) | frozen | frozen |
+| Static IR drop per rail | 3% | 2.35% (run 25) | 2.35% (run 25) | 2.35% (run 25) |
+| Signals on M1 to M7, power on M8 and M9 | layers | met (run 25) | met (run 25) | met (run 25) |
+| Port skew at SS, clock skew, clock-pin slew | 50 ps port skew, 60 ps slew | 19.6, 39.6, 38.2 ps (run 25) | 19.6, 39.6, 38.2 ps (run 25) | 19.4, 39.5, 38.2 ps (run 25) |
+| Power at TT on the workload | goal of at most 66 mW | 62.02 mW (run 25; 95.62 mW in release 1.2) | 62.02 mW (run 25) | 62.02 mW (run 25) |
+| Drop with every SRAM gate open | 3% per rail | 2.69% VDD, 2.01% VSS at 92.26 mW (run 23, on a copy) | | |
+| DRC, LVS | no marker | 0, pass (run 25) | 0, pass (run 25) | 0, pass (run 25) |
+| Lines, branches, mutants, control mutants | sign-off bars | 99.6%, 99.6%, 29/30, 17/20 (run 25) | 99.6%, 99.6%, 29/30, 17/20 (run 25) | 99.6%, 99.6%, 29/30, 17/20 (run 25) |
+| Whole sign-off | SIGNOFF PASS | PASS (run 25 `--release`) | PASS (run 24 `--record`, run 25) | PASS (run 24 `--record`, run 25) |
 
 Release 1.0's figures are in `runs/12_release.rst` and run 14 sets them beside base 1.1's.
 
@@ -203,7 +236,8 @@ of the two at a time. Other targets are `make synth`, `make place`, `make final 
 views-REVISION`, `make equivalence`, `make early`, `make bench` and `make xcheck`.
 
 A whole sign-off of one revision takes 30 to 60 minutes at four jobs, and the release run of all
-three took 83 minutes from an empty build folder (run 17), and 97 with other work on the host (run 21). `make signoff` runs at most two at once (`SIGNOFF_SLOTS`), whatever `-j` says: the
+three took 83 minutes from an empty build folder (run 17), 97 with other work on the host (run 21)
+and 100 for release 1.3 (run 25). `make signoff` runs at most two at once (`SIGNOFF_SLOTS`), whatever `-j` says: the
 host's used memory peaked at 17.3 GB with one sign-off running and 30.8 GB with two, so a host of
 48 GB is enough at any `-j` and three at once are not. `make spare-list` writes the spare list of the
 integration notes and `make decap-cells` the decap table.
