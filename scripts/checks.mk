@@ -155,3 +155,25 @@ sram-gate-offset: $(GATE_DATABASE) scripts/sram_gate_offset.tcl
 	  GATE_REPORT=$(GATE_DIR)/gate_offset_$(corner).rpt \
 	  $(OPENROAD_EXE) -no_init -exit scripts/sram_gate_offset.tcl > $(GATE_DIR)/gate_offset_$(corner).log 2>&1;)
 	tail -n 1 $(GATE_DIR)/gate_offset_slow.rpt $(GATE_DIR)/gate_offset_fast.rpt
+
+# ----------------------------------------------------------------------
+# One path, both clock paths expanded
+# ----------------------------------------------------------------------
+
+# Sets a path of this layout beside the same path of another: give
+# PATH_DATABASE and PATH_SPEF of the other build (a release's checkout).
+# The parasitics default to sign-off's slow-corner extraction.
+PATH_DIR      := $(BUILD)/path_report
+PATH_DATABASE ?= $(BUILD)/pnr/14_final.odb
+PATH_SPEF     ?= $(BUILD)/signoff/$(TOP)-base/parasitics/SS.spef
+PATH_FROM     ?= u_ring_node.u_regs.cfg_root1[3]$$_DFF_P_/CLK
+PATH_TO       ?= u_ingest.root_product1[14]$$_DFF_P_/D
+PATH_NAME     ?= base
+
+.PHONY: path-report
+path-report: scripts/path_report.tcl
+	mkdir -p $(PATH_DIR)
+	PATH_DATABASE=$(PATH_DATABASE) PATH_SPEF=$(PATH_SPEF) PATH_FROM='$(PATH_FROM)' PATH_TO='$(PATH_TO)' \
+	  PATH_REPORT=$(PATH_DIR)/$(PATH_NAME).rpt \
+	  $(OPENROAD_EXE) -no_init -exit scripts/path_report.tcl > $(PATH_DIR)/$(PATH_NAME).log 2>&1
+	grep -E 'slack|data arrival' $(PATH_DIR)/$(PATH_NAME).rpt
