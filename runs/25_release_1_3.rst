@@ -105,6 +105,32 @@ late changes add 0.005 mW at most. Setup is lower than in release 1.2 on every r
 paths that runs 22 and 24 give, and the SLVT share rose from 10.6% to 17.5% of cells at detailed
 placement; both are within their limits and stay listed as open in the README.
 
+The base's worst path, from the ROOT register ``cfg_root1[3]`` through the ingest's reference
+product to ``u_ingest.root_product1[14]``, was set beside the same path of release 1.2's base with
+``make path-report`` (``scripts/path_report.tcl``, commit after f9a49a4), once on the base layout of
+runs 22 and 25 (the same DEF) with run 22's sign-off parasitics at SS, and once with
+``PATH_DATABASE`` and ``PATH_SPEF`` of run 21's build and its own sign-off parasitics at SS, both
+with the same constraints, which release 1.3 did not change:
+
+.. table:: The base's worst path in both releases (open timer, SS)
+
+   ===============================  ============  ============
+   Part                             Release 1.2   Base 1.3
+   ===============================  ============  ============
+   Launch clock at ``cfg_root1``    268.2 ps      299.5 ps
+   Register output to D             697.9 ps      768.1 ps
+   Capture clock, next edge         1,246.1 ps    1,244.4 ps
+   Slack                            +131.3 ps     +27.5 ps
+   ===============================  ============  ============
+
+The path lost 104 ps: 31 ps because the main tree's leaf clocks the ROOT register later, and 70 ps
+in the 19 stages of the ingest's adder chain and their wires, with a new synthesis and placement.
+The capture behind the ingest's clock gate is where it was. Sign-off's mean clock arrival rose from
+254.9 to 264.8 ps and its clock skew fell from 64.0 to 39.6 ps, while the ingest's gated branch
+clocks its registers at the same time as in release 1.2. In release 1.2 this path was not the
+worst, and the base's worst setup fell by 36.6 ps. Which part of the layout flow lengthened the
+adder chain was not traced.
+
 Sign-off's default control draw in this run differs from that of runs 22 and 24: it holds four
 survivors, 24 (lane 5 ``tbl_rdata[6]``), 90 and 107 (``dump_load`` inverted in lanes 5 and 4) and
 105 (the scheduler's ``split_due`` term), and does not draw the fit's idle term, which survived

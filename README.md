@@ -85,10 +85,10 @@ Open in release 1.3:
 
 - Setup margin is lower than in release 1.2: +28.1 ps on the base (+64.7), on a path from the ROOT
   register to the ingest's reference product, and +14.1 and +13.9 ps on eco1 and eco2 (+58.6 and
-  +58.1), on eco1's path into the scheduler's plan (runs 22 and 24). The base's path is 874 ps of
-  the ingest's adder chain, and the ingest's gated branch clocks its end 55 ps before the ROOT
-  register's leaf clocks its start (run 22, section 3). Why the tree gave that branch less delay
-  than the leaf was not traced.
+  +58.1), on eco1's path into the scheduler's plan (runs 22 and 24). Against release 1.2 the base's
+  path from the ROOT register to the ingest's reference product lost 104 ps: 31 ps in the main
+  tree's leaf at its start and 70 ps in the ingest's adder chain (`make path-report`, run 25,
+  section 3). Which part of the layout flow lengthened the chain was not traced.
 - Sign-off's default draw leaves survivors of the kinds that survived release 1.2's draw, renumbered
   by the new lines: 24 (lane 5 `tbl_rdata[6]` stuck at 1), 90 and 107 (`dump_load` inverted in
   lanes 5 and 4) and 105 (the scheduler's `split_due` term) in run 25, and in runs 22 and 24 also
@@ -239,7 +239,7 @@ A whole sign-off of one revision takes 30 to 60 minutes at four jobs, and the re
 three took 83 minutes from an empty build folder (run 17), 97 with other work on the host (run 21)
 and 100 for release 1.3 (run 25). `make signoff` runs at most two at once (`SIGNOFF_SLOTS`), whatever `-j` says: the
 host's used memory peaked at 17.3 GB with one sign-off running and 30.8 GB with two, so a host of
-48 GB is enough at any `-j` and three at once are not. `make spare-list` writes the spare list of the
+48 GB is enough at any `-j` and three at once are not. `make path-report` sets one timing path of the base beside the same path of another build (`PATH_DATABASE`, `PATH_SPEF`). `make spare-list` writes the spare list of the
 integration notes and `make decap-cells` the decap table.
 
 Make `build/` a link to a folder under `/var/cache` before the first build.
