@@ -107,7 +107,7 @@ placement; both are within their limits and stay listed as open in the README.
 
 The base's worst path, from the ROOT register ``cfg_root1[3]`` through the ingest's reference
 product to ``u_ingest.root_product1[14]``, was set beside the same path of release 1.2's base with
-``make path-report`` (``scripts/path_report.tcl``, commit after f9a49a4), once on the base layout of
+``make path-report`` (``scripts/path_report.tcl``, commit 968718e), once on the base layout of
 runs 22 and 25 (the same DEF) with run 22's sign-off parasitics at SS, and once with
 ``PATH_DATABASE`` and ``PATH_SPEF`` of run 21's build and its own sign-off parasitics at SS, both
 with the same constraints, which release 1.3 did not change:
