@@ -131,6 +131,12 @@ clocks its registers at the same time as in release 1.2. In release 1.2 this pat
 worst, and the base's worst setup fell by 36.6 ps. Which part of the layout flow lengthened the
 adder chain was not traced.
 
+The SLVT cells in the synthesized netlist are 4,880 of 48,373 (4,777 of 48,086 in release 1.2),
+and 9,679 of 55,265 in the detailed placement's netlist (5,860 of 55,140): the placement stages add
+4,799 SLVT cells where release 1.2's added 1,083, most of them INVxp33 (2,903 in all, against 885),
+INVx1 (1,945 against 1,031) and FAx1 (993 against 409). Counted with ``grep`` on both builds'
+netlists; which placement step adds them was not traced.
+
 Sign-off's default control draw in this run differs from that of runs 22 and 24: it holds four
 survivors, 24 (lane 5 ``tbl_rdata[6]``), 90 and 107 (``dump_load`` inverted in lanes 5 and 4) and
 105 (the scheduler's ``split_due`` term), and does not draw the fit's idle term, which survived

@@ -98,7 +98,9 @@ Open in release 1.3:
   None lies in the SRAM gates' enable logic. The testbench is locked in this release, so they
   cannot get a new top-level run (design review, P7).
 - The SLVT share rose from 10.6% to 17.5% of cells at detailed placement (run 25), within the
-  limit of 35%. Its cause was not traced.
+  limit of 35%. Synthesis gives about 4,800 SLVT cells in both releases; the placement stages add
+  4,799 in release 1.3 against 1,083 in release 1.2, most of them INVxp33, INVx1 and FAx1. Which
+  placement step adds them was not traced.
 - The two barred spares were found from the router's own report on base 1.3; no rule keeps a change
   off the other AO22x1 spares, which routed clean here.
 - The drop at the specification's SRAM load comes from sign-off's power and drop checks alone on the
