@@ -13,21 +13,23 @@ ir_drop_pct = 3                 # per rail
 top_layer        = "M7"         # signals and clocks on M1 to M7
 top_supply_layer = "M9"         # M8 and M9 carry power only
 
-# The SRAM views give 2.69 mW each at 1 GHz. A bank is specified at 3 mW,
-# so 0.31 mW is added. A table is specified at 2 mW and keeps the 2.69 mW
-# of its view, since nothing can be taken off.
+# The SRAM views give 2.96 mW each at 1.1 GHz. A bank is specified at 3 mW
+# at 1 GHz, 3.3 mW at 1.1 GHz, so 0.34 mW is added. A table is specified at
+# 2.2 mW at 1.1 GHz and keeps the 2.96 mW of its view, since nothing can be
+# taken off.
 [power]
-macro_mw.fakeram_256x64 = 0.31
+macro_mw.fakeram_256x64 = 0.34
 workload                = "test=workload"
 
 # ----------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------
 
+# core clock, 1.1 GHz grade
 [[timing.clock]]
 name           = "clk"
 modes          = ["func"]
-period_ns      = 1.0
+period_ns      = 0.909
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
@@ -111,7 +113,7 @@ max    = 60845
 # Power
 # ----------------------------------------------------------------------
 
-# whole workload run at TT, every revision
+# whole workload run at TT and 1.1 GHz, every revision
 [[goal]]
 figure = "power_mw"
-max    = 66
+max    = 72
