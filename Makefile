@@ -17,6 +17,9 @@ THREADS ?= 4
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# core clock period in ns, which every testbench run takes as +period_ns
+CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
 # empty keeps the default of the RTL, which is what sign-off reads
 LANES ?=
 

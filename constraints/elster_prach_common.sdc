@@ -111,14 +111,15 @@ set_output_delay {*}$ring_edge -min 0                 [get_ports {scan_out[16]}]
 # ----------------------------------------------------------------------
 
 # rst_n only reaches its reset_sync, which releases it on clk. Bound it to one
-# core period to keep the reset net short.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# functional core period (909 ps at the 1.1 GHz grade) to keep the reset net
+# short.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous assertion has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n only reaches its reset_sync, which releases it on ring_clk. Bound it
-# to one core period to keep the reset net short.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# to one functional core period (909 ps) to keep the reset net short.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # An asynchronous assertion has no hold requirement.
 set_false_path -hold -from [get_ports ring_rst_n]
 
@@ -128,12 +129,13 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # Request, acknowledge and reset state cross through two-flop synchronizers, and
 # the address, write data and read data registers hold still from before the
-# request until after the acknowledge. Bound each direction to one core period,
-# so that a held word settles at least one period before the far side sees its
-# request, and the synchronizers' first stages keep a short path.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# request until after the acknowledge. Bound each direction to one functional
+# core period (909 ps), so that a held word settles at least one period before
+# the far side sees its request, and the synchronizers' first stages keep a
+# short path.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Same bound for the acknowledge, the read data and the core's reset state.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The clocks have no phase relation, so hold between them has no meaning.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # The clocks have no phase relation, so hold between them has no meaning.

@@ -118,7 +118,7 @@ $(ACTIVITY_BIN): $(TB_MODELS) $(RTL_FILES) $(TB_FILES) $(ACTIVITY_FILES) design.
 .PHONY: workload-activity power-breakdown
 
 workload-activity: $(ACTIVITY_BIN)
-	$(ACTIVITY_BIN) +test=workload +period_ns=1 > $(ACTIVITY_LOG) 2>&1
+	$(ACTIVITY_BIN) +test=workload +period_ns=$(CLK_PERIOD_NS) > $(ACTIVITY_LOG) 2>&1
 	grep -qx 'BENCH PASS' $(ACTIVITY_LOG)
 	! grep -q -e 'BENCH FAIL' -e '%Error' $(ACTIVITY_LOG)
 	grep -e '^SRAM' -e '^PHASE' $(ACTIVITY_LOG)
