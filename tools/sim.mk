@@ -56,7 +56,7 @@ for run in $(TB_RUNS); do \
   log=$(TB_DIR)/$(3)$$run.log; \
   start=$$(date +%s.%N); \
   status=0; \
-  timeout $(TB_RUN_LIMIT) $(1) $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=1 $(2) > $$log 2>&1 || status=$$?; \
+  timeout $(TB_RUN_LIMIT) $(1) $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(CLK_PERIOD_NS) $(2) > $$log 2>&1 || status=$$?; \
   seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
   if [ $$status -ne 0 ] || grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log \
      || [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ]; then \
