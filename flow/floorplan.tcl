@@ -26,6 +26,9 @@ link_design $::env(TOP)
 # of core(H) = (cells + macros) / 0.46. The six-lane netlist (13,343 um2
 # of macros) gives H = 174.0 um, taken as 174.42 um on the row grid.
 #
+# A fixed height (floorplan_height) takes the place of both, as long as the
+# bank rows fit.
+#
 # The bank rows set a floor. A pair is two banks and its channel, 49.6 um,
 # and a row of three pairs must fit between the core's west edge and
 # 0.5 W, which needs H of 152.2 um or more.
@@ -49,6 +52,13 @@ proc outline_height {cell_area macro_area pair_width} {
 
   set step $::floorplan_height_step
   set height [expr {$step * ceil(max($by_area, $by_macros) / $step - 1e-9)}]
+  if {$::floorplan_height ne ""} {
+    if {$::floorplan_height < $by_macros} {
+      error [format "floorplan: the fixed H of %.2f um is below the %.2f um that the bank rows need" \
+        $::floorplan_height $by_macros]
+    }
+    set height $::floorplan_height
+  }
   puts [format "outline: H %.2f um by area, %.2f um by the bank rows, %.2f um taken" \
     $by_area $by_macros $height]
   return $height

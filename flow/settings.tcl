@@ -26,6 +26,12 @@ set floorplan_margin 2.16
 # H is rounded up to two rows, which puts the notch on a row edge. That
 # adds at most 0.7% to the core, or 0.3 points of utilization.
 set floorplan_height_step           0.54
+
+# The die is fixed at release 1.3's outline (348.84 by 174.42 um), so that
+# every copy drops into the same slot. The height from the cell area is
+# still worked out and reported; an empty value takes it instead.
+set floorplan_height 174.42
+
 set floorplan_utilization_tolerance 0.005
 
 # ----------------------------------------------------------------------
