@@ -219,6 +219,7 @@ module combine #(
   // Window
   // ------------------------------------------------------------------
 
+  logic [4:0]         window_q;
   logic signed [35:0] shifted;
   logic [24:0]        above;
   logic               outside;
@@ -229,7 +230,13 @@ module combine #(
   logic               truncated_last;
   logic signed [11:0] truncated;
 
-  assign shifted = $signed(half) >>> window;
+  // WINDOW is written only between occasions. A local copy on the free
+  // clock keeps the ring's wire out of the shift, one cycle after a write.
+  always_ff @(posedge clk) begin
+    window_q <= window;
+  end
+
+  assign shifted = $signed(half) >>> window_q;
   assign above   = shifted[35:11];
   assign outside = !(&above) && (|above);
 
