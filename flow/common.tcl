@@ -32,6 +32,20 @@ proc read_constraints {} {
   source $::env(WIRE_RC)
 }
 
+# Extra setup on the late changes' registers, for placement and repair
+proc hold_eco_margins {} {
+  foreach margin $::eco_setup_margins {
+    lassign $margin pattern uncertainty
+    set pins [get_pins -hierarchical $pattern/CLK]
+    if {[llength $pins] == 0} {
+      error "late-change margin: no register matches $pattern"
+    }
+    set_clock_uncertainty -setup $uncertainty $pins
+    puts [format "late-change margin: %d registers %s at %.1f ps of setup uncertainty" \
+      [llength $pins] $pattern $uncertainty]
+  }
+}
+
 proc load_stage {name} {
   read_timing_libraries
   read_db [file join $::pnr_dir $name.odb]

@@ -198,6 +198,7 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+hold_eco_margins
 
 # In this mode scan_en is held at 0, which leaves the shift paths without
 # hold repair. It is freed for the repair, with its own port paths cut

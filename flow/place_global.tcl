@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 8_scan_stitch
+hold_eco_margins
 
 check_constrained
 check_macros

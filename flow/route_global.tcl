@@ -18,6 +18,7 @@ foreach library [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS)] {
 read_db [file join $pnr_dir 11_cts.odb]
 set ::clock_tree_built 1
 read_constraints
+hold_eco_margins
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------

@@ -171,18 +171,24 @@ set pdn_pin_layer M9
 #   layer   width  p     L     r (ohm/um)  drop (mV)
 #   M1, M2  0.018  0.54   5.4  27.9         0.3
 #   M5      0.120  5.4    5.4   3.86        0.5
-#   M6      0.288  5.4   20     1.32        2.2
-#   M7      0.544  20    20     0.74        4.5
-#   M8      1.600  20    20     0.21        1.3
+#   M6      0.288  5.4   10     1.32        0.6
+#   M7      0.544  10    10     0.74        0.6
+#   M8      1.600  10    20     0.21        0.7
 #   M9      1.600  20    50     0.25        9.5
-#                                          18.3
+#                                          12.2
+#
+# M9, its pitch and its feed points are the SoC's supply pins and stay.
+# At 1.1 GHz the drop with every SRAM gate held open was estimated at
+# 2.99% on VDD with M7 and M8 at a 20 um pitch (18.3 mV above), so both
+# are taken to 10 um. M8 carries power alone. M7's straps then cover 15%
+# of the layer, against 7.7% before.
 #
 # layer, width, spacing, pitch, offset (um)
 set pdn_straps {
   {M5 0.120 0.072  5.4 0.300}
   {M6 0.288 0.096  5.4 0.513}
-  {M7 0.544 0.448 20.0 2.000}
-  {M8 1.600 1.600 20.0 2.000}
+  {M7 0.544 0.448 10.0 2.000}
+  {M8 1.600 1.600 10.0 2.000}
   {M9 1.600 1.600 20.0 5.000}
 }
 
@@ -260,6 +266,24 @@ set scan_excluded_masters {DFFASRHQN*}
 # Cells take about a quarter of the free core. In a trial at 0.6 the
 # scheduler's deepest path missed by 97 ps, and at 0.5 it met.
 set place_density 0.50
+
+# ----------------------------------------------------------------------
+# Late-change margins
+# ----------------------------------------------------------------------
+
+# A metal-only change puts its spares into these registers' paths, so
+# placement and repair give the paths into them this much setup on top of
+# the clock's uncertainty: the delay of the change's spares (74 ps for the
+# priority cone, 115 ps for the rounding cone, at 0.909 ns in a placed
+# trial) less what the base path's other end gives back, plus 20 ps.
+# The figures below are setup uncertainty in all, the constraints' 30 ps
+# included. Sign-off's constraints do not hold them.
+#
+# register pattern, setup uncertainty (ps)
+set eco_setup_margins {
+  {u_scheduler.plan_*   105}
+  {u_combine.truncated* 130}
+}
 
 # ----------------------------------------------------------------------
 # Fill
