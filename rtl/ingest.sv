@@ -207,8 +207,16 @@ module ingest (
 
   logic [7:0]  triangle;
   logic [7:0]  triangle_q;
+  logic [7:0]  root0_q;
+  logic [7:0]  root1_q;
+  logic [22:0] root_scaled0;
+  logic [22:0] root_scaled1;
   logic [15:0] root_product0;
   logic [15:0] root_product1;
+  logic [26:0] scaled_low0;
+  logic [26:0] scaled_high0;
+  logic [26:0] scaled_low1;
+  logic [26:0] scaled_high1;
   logic [7:0]  quotient0;
   logic [7:0]  quotient1;
   logic [7:0]  product_low0;
@@ -226,16 +234,32 @@ module ingest (
     triangle_q <= triangle;
   end
 
-  // stage 3: times the root
-  always_ff @(posedge gated_clk) begin
-    root_product0 <= root0 * triangle_q;
-    root_product1 <= root1 * triangle_q;
+  // Local copies on the free clock keep the ring's wire off the products.
+  // They follow ROOT one edge late. A write is refused from the second edge
+  // after the first beat's, so stage 3, on the third, sees every write that
+  // it saw without them.
+  always_ff @(posedge clk) begin
+    root0_q      <= root0;
+    root1_q      <= root1;
+    root_scaled0 <= 23'(root0 * QUOTIENT_SCALE);
+    root_scaled1 <= 23'(root1 * QUOTIENT_SCALE);
   end
 
-  // stage 4: quotient by 139
+  // stage 3: times the root, and the scaled root times each half of the
+  // triangle, so that the quotient's product is split over two stages
   always_ff @(posedge gated_clk) begin
-    quotient0    <= 8'((root_product0 * QUOTIENT_SCALE) >> 22);
-    quotient1    <= 8'((root_product1 * QUOTIENT_SCALE) >> 22);
+    root_product0 <= root0_q * triangle_q;
+    root_product1 <= root1_q * triangle_q;
+    scaled_low0   <= root_scaled0 * triangle_q[3:0];
+    scaled_high0  <= root_scaled0 * triangle_q[7:4];
+    scaled_low1   <= root_scaled1 * triangle_q[3:0];
+    scaled_high1  <= root_scaled1 * triangle_q[7:4];
+  end
+
+  // stage 4: quotient by 139, (root * 30175 * triangle) >> 22
+  always_ff @(posedge gated_clk) begin
+    quotient0    <= 8'(({5'd0, scaled_high0} << 4) + 32'(scaled_low0) >> 22);
+    quotient1    <= 8'(({5'd0, scaled_high1} << 4) + 32'(scaled_low1) >> 22);
     product_low0 <= root_product0[7:0];
     product_low1 <= root_product1[7:0];
   end
