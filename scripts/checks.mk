@@ -177,3 +177,42 @@ path-report: scripts/path_report.tcl
 	  PATH_REPORT=$(PATH_DIR)/$(PATH_NAME).rpt \
 	  $(OPENROAD_EXE) -no_init -exit scripts/path_report.tcl > $(PATH_DIR)/$(PATH_NAME).log 2>&1
 	grep -E 'slack|data arrival' $(PATH_DIR)/$(PATH_NAME).rpt
+
+# ----------------------------------------------------------------------
+# Traces for a new clock grade
+# ----------------------------------------------------------------------
+
+# Threshold-voltage flavours that each layout stage adds, from the
+# stages' DEFs
+TRACE_DIR    := $(BUILD)/trace
+TRACE_STAGES ?= 2_scan_swap 8_scan_stitch 9_place_global 10_place_detail 11_cts 12_route_global 14_final
+TRACE_PNR    ?= $(PNR_DIR)
+
+.PHONY: slvt-by-stage hold-buffers slack-by-unit
+slvt-by-stage: scripts/slvt_by_stage.py
+	mkdir -p $(TRACE_DIR)
+	python3 scripts/slvt_by_stage.py $(addprefix $(TRACE_PNR)/,$(addsuffix .def,$(TRACE_STAGES))) \
+	  | tee $(TRACE_DIR)/slvt_by_stage.rpt
+
+# Hold buffers by endpoint class, and those on paths with less setup slack
+# than HOLD_CRITICAL_PS at the constraints' period. Another release's
+# database and parasitics can be given.
+HOLD_DATABASE    ?= $(BUILD)/pnr/14_final.odb
+HOLD_SPEF        ?= $(BUILD)/signoff/$(TOP)-base/parasitics/SS.spef
+HOLD_CRITICAL_PS ?= 50
+HOLD_NAME        ?= base
+
+hold-buffers: scripts/hold_buffers.tcl
+	mkdir -p $(TRACE_DIR)
+	HOLD_DATABASE=$(HOLD_DATABASE) HOLD_SPEF=$(HOLD_SPEF) HOLD_CRITICAL_PS=$(HOLD_CRITICAL_PS) \
+	  HOLD_REPORT=$(TRACE_DIR)/hold_buffers_$(HOLD_NAME).rpt \
+	  $(OPENROAD_EXE) -exit scripts/hold_buffers.tcl > $(TRACE_DIR)/hold_buffers_$(HOLD_NAME).log 2>&1
+	head -n 30 $(TRACE_DIR)/hold_buffers_$(HOLD_NAME).rpt
+
+# Worst setup path of each unit and class, from sign-off's timer
+SLACK_TSV  ?= $(BUILD)/signoff/$(TOP)-base/timing/func/SS/sta.tsv
+SLACK_NAME ?= base
+
+slack-by-unit: scripts/slack_by_unit.py
+	mkdir -p $(TRACE_DIR)
+	python3 scripts/slack_by_unit.py $(SLACK_TSV) --label $(SLACK_NAME) | tee $(TRACE_DIR)/slack_by_unit_$(SLACK_NAME).rpt
