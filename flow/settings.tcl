@@ -125,7 +125,7 @@ set spare_banks {
       AO22x1_ASAP7_75t_L    20
     }}
   {combine
-    {u_combine.truncated* u_combine.half* u_ring_node.u_regs.cfg_window*}
+    {u_combine.truncated* u_combine.half* u_combine.window_q*}
     {
       INVx2_ASAP7_75t_L     27
       BUFx2_ASAP7_75t_L      6

@@ -265,7 +265,7 @@ def eco2_points(instances):
     for index in range(36):
         points["registers"]["half%d" % index] = find_register(instances, r"u_combine\.half\[%d\]\$.*" % index)
     for index in range(5):
-        points["registers"]["window%d" % index] = find_register(instances, r"u_ring_node\.u_regs\.cfg_window\[%d\]\$.*" % index)
+        points["registers"]["window%d" % index] = find_register(instances, r"u_combine\.window_q\[%d\]\$.*" % index)
     for index in range(12):
         points["registers"]["truncated%d" % index] = find_register(instances, r"u_combine\.truncated\[%d\]\$.*" % index)
     return points

@@ -2,10 +2,10 @@ Rounding and saturation in the combine: round to nearest, ties up, and saturate
 at the truncation register, with the overflow rule unchanged.
 
 diff --git a/rtl/combine.sv b/rtl/combine.sv
-index 9030d80..e7bc7c7 100644
+index 618ab3d..b5ee022 100644
 --- a/rtl/combine.sv
 +++ b/rtl/combine.sv
-@@ -222,6 +222,8 @@ module combine #(
+@@ -223,6 +223,8 @@ module combine #(
    logic signed [35:0] shifted;
    logic [24:0]        above;
    logic               outside;
@@ -14,17 +14,17 @@ index 9030d80..e7bc7c7 100644
    logic               overflow_re;
    logic               truncated_valid;
    logic [2:0]         truncated_code;
-@@ -229,14 +231,18 @@ module combine #(
-   logic               truncated_last;
-   logic signed [11:0] truncated;
+@@ -236,14 +238,18 @@ module combine #(
+     window_q <= window;
+   end
  
--  assign shifted = $signed(half) >>> window;
+-  assign shifted = $signed(half) >>> window_q;
 -  assign above   = shifted[35:11];
 -  assign outside = !(&above) && (|above);
-+  assign shifted     = $signed(half) >>> window;
++  assign shifted     = $signed(half) >>> window_q;
 +  assign above       = shifted[35:11];
 +  assign outside     = !(&above) && (|above);
-+  assign round_bit   = window != 5'd0 && half[{1'b0, window - 5'd1}];
++  assign round_bit   = window_q != 5'd0 && half[{1'b0, window_q - 5'd1}];
 +  assign round_carry = shifted[11:0] == 12'h7FF && round_bit;
  
 -  // The rounding and saturation change replaces the logic from half to
