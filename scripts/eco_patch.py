@@ -398,9 +398,14 @@ def eco2_attach(simulation, library, instances, points, matches):
         register = points["registers"]["truncated%d" % index]
         inputs["shifted[%d]" % index] = instances[register][1]["D"]
         outputs["truncated_d[%d]" % index] = [(register, "D")]
-    if not matches["outside"]["inverted"]:
-        raise SystemExit("no net carries the inverted range test")
-    inputs["outside_n"] = matches["outside"]["inverted"][0]
+    # The cone takes the range test inverted. Where synthesis carries it
+    # only true, an inverter takes it in.
+    if matches["outside"]["inverted"]:
+        inputs["outside_n"] = matches["outside"]["inverted"][0]
+    elif matches["outside"]["plain"]:
+        INVERTED_INPUTS["outside_n"] = matches["outside"]["plain"][0]
+    else:
+        raise SystemExit("no net carries the range test")
     for index in range(36):
         net, inverted = register_output(instances, points["registers"]["half%d" % index])
         if not inverted:
