@@ -41,5 +41,5 @@ max    = 0
 # every net that the change touches, and no other
 [[goal]]
 figure = "nets_rerouted"
-min    = 158
-max    = 158
+min    = 159
+max    = 159
