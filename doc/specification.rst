@@ -13,8 +13,8 @@ returns a timing advance in sixteenths of a coarse bin. The ports, beats and reg
 the Elster-PRACH interface document. This document gives the arithmetic, the schedule and the
 structure that the RTL and the reference model share.
 
-The block is one level, ``elster_prach``, closed flat at 1.0 GHz at the slow corner (SS, 0.63 V,
-100 C). Its parameter ``LANES`` sets the number of chirp-z lanes and is 6 (section 4.1).
+The block is one level, ``elster_prach``, closed flat at 1.1 GHz (clk at 0.909 ns) at the slow
+corner (SS, 0.63 V, 100 C). Its parameter ``LANES`` sets the number of chirp-z lanes and is 6 (section 4.1).
 
 2 Arithmetic
 ============
@@ -270,6 +270,13 @@ reference table and the products to the bank write. A beat accepted on edge E dr
 outputs (``bank_we``, ``bank_waddr``, ``bank_wdata``) from edge E + 8. Each stream count is read and
 advanced in the same cycle, so beats of one stream on consecutive edges need no forwarding.
 
+The reference index is u k (k + 1) / 2 mod 139, formed in stages 2 to 5 of that pipeline. The
+quotient by 139 is floor(u t 30175 / 2^22) for the triangle value t, exact for every 8-bit u. The
+ingest keeps its own copies of ``ROOT`` and of u times 30175 on the free clock, one edge behind the
+register, and stage 3 multiplies the scaled root by each half of t so that the quotient's sum falls
+in stage 4. A write of ``ROOT`` is refused from the second edge after an occasion's first beat, and
+stage 3 takes the copies on the third, so every beat sees the roots that it would see without them.
+
 The register of ``samp_tready`` takes ``samp_tvalid`` and ``samp_tlast`` straight from the pins, so
 that the port closes on the edge that accepts the TLAST beat. The ``started`` pulse is high in the
 cycle after the edge that accepts the occasion's first beat.
@@ -345,6 +352,9 @@ register and then the one multiplier, whose products add into the lane's sums. A
 stored, for the cross products of its upper half. A dump carries no job kind, so a dump that is not
 a lower half counts as an upper half if the same lane sent a lower half earlier in the slot.
 
+The window takes ``WINDOW`` through a register of its own on the free clock, one edge after the
+register, so that the ring's wire stays out of the shift. ``WINDOW`` is written between occasions.
+
 ``overflow`` pulses once for each dump that has either half out of range. The snapshot register
 loads one cycle after the combine takes the dump of the lane and stream named by ``SNAP_SEL``, and a
 core reset clears it.
@@ -409,7 +419,7 @@ The block has the two clocks below.
    =========  =======  ===============================================
    Clock      Period   Domain
    =========  =======  ===============================================
-   clk        1.0 ns   Everything but the ring side of the ring node
+   clk        0.909 ns Everything but the ring side of the ring node
    ring_clk   10.0 ns  Ring hop and the ring side of the crossing
    =========  =======  ===============================================
 
@@ -422,7 +432,8 @@ it waits to see the request low before it takes a new one.
 5.1 Constraints
 ---------------
 
-Both modes use 30 ps of setup and 10 ps of hold uncertainty on both clocks. The port budgets are
+Both modes use 30 ps of setup and 10 ps of hold uncertainty on both clocks. The maximum delays
+below are one functional core period in both modes, so they follow clk's period. The port budgets are
 those of the Elster-PRACH integration notes, section 5. The scan ports of chains 0 to 15 are timed
 on ``clk`` and those of chain 16 on ``ring_clk``. The exceptions and derates below hold in both
 modes, and no clock groups are set, so the crossing stays timed.
@@ -432,15 +443,15 @@ modes, and no clock groups are set, so the crossing stays timed.
    ====================  ==============================  ============================================
    Path or cells         Constraint                      Reason
    ====================  ==============================  ============================================
-   rst_n to reset_sync   Maximum delay 1,000 ps, no      One core period keeps the reset net short.
-                         hold check                      Asynchronous assertion has no hold need.
-   ring_rst_n to         Maximum delay 1,000 ps, no      As for rst_n
-   reset_sync            hold check
-   ring_clk to clk       Maximum delay 1,000 ps, no      A held word settles at least one clk period
-                         hold check                      before the far side's synchronizer sees the
+   rst_n to reset_sync   Maximum delay 909 ps, no hold   One core period keeps the reset net short.
+                         check                           Asynchronous assertion has no hold need.
+   ring_rst_n to         Maximum delay 909 ps, no hold   As for rst_n
+   reset_sync            check
+   ring_clk to clk       Maximum delay 909 ps, no hold   A held word settles at least one clk period
+                         check                           before the far side's synchronizer sees the
                                                          request. The clocks have no phase relation.
-   clk to ring_clk       Maximum delay 1,000 ps, no      As for ring_clk to clk
-                         hold check
+   clk to ring_clk       Maximum delay 909 ps, no hold   As for ring_clk to clk
+                         check
    SRAM cells            10% derate of cell delay        Their views are typical only
    Other cells, nets     5% derate                       On-chip variation
    ====================  ==============================  ============================================
@@ -503,13 +514,15 @@ and the macros over it. H is therefore the larger root of
     1.55 H^2 - 6 m H + 4 m^2 = (A_cells + 13,342.6) / 0.46,
 
 rounded up to a multiple of two rows (0.54 um), and W = 2 H. A_cells is the cell area of the netlist
-that the floorplan step reads, so H, W and the notch of 0.45 W by 0.5 H are set there and recorded
-with the layout run.
+that the floorplan step reads. From the 1.1 GHz grade on, the die is fixed at H = 174.42 um and
+W = 348.84 um, so that every copy keeps its slot. The floorplan step still works out H from the
+area and reports it, and the starting utilization must stay within 46.5% of the 44,912.8 um2 core.
 
 The bank rows set a floor as well. A pair with its channel and halos is 49.6 um wide, and a row of
 three pairs must fit between the core's west edge and 0.5 W, which needs H of at least 152.2 um. A
 row wider than its span in section 6.2 keeps its east end at 0.5 W and extends west. The six-lane
-netlist gives H = 174.42 um and W = 348.84 um by area, so the area and not the rows sets the outline.
+netlist gave H = 174.42 um and W = 348.84 um by area at 1.0 GHz, so the area and not the rows set
+the outline that is now fixed.
 
 The die is drawn as a six-point polygon, so that the notch's inner edges are die edges that carry
 the candidate pins and the hand-off abstract is an L. A step that refuses the polygon is listed as
@@ -684,21 +697,25 @@ The grid has the layers below, from the rails to the pins.
    ======  ==============================  =========  ========================================
    M1, M2  Rails along the rows            0.54 um    Cell rows
    M5, M6  Straps                          5.4 um     Whole core, macros included
-   M7      Straps                          20 um      Whole core
-   M8      Straps                          20 um      Whole core
+   M7      Straps                          10 um      Whole core
+   M8      Straps                          10 um      Whole core
    M9      Straps, the supply pins         20 um      Whole core
    ======  ==============================  =========  ========================================
 
-The M5 straps cross the SRAMs' M4 supply pins and connect to them.
+The M5 straps cross the SRAMs' M4 supply pins and connect to them. M9, its pitch and its feed
+points are the SoC's connection and stay as they are. For the 1.1 GHz grade the M7 and M8 straps
+were taken from 20 um to 10 um, because the drop with every SRAM gate held open was estimated at
+about 2.99% on VDD at the wider pitch.
 
 For the drop analysis each rail is fed at the points where the SoC's grid meets it, taken to be
 every 50 um along each M9 strap. The static drop must stay within 3% per rail at the typical
 corner, 21 mV of 0.70 V. That limit is the block's own share, and the SoC's grid adds its drop to
 it.
 
-The SRAMs have no measured power data, so their figures below are estimates. The kit's views give
-2.69 mW for each SRAM clocked at 1 GHz. The locked sign-off limits add 0.31 mW to each bank to reach
-the specified 3 mW, and nothing to each table, whose 2.69 mW is above the specified 2 mW. The table
+The SRAMs have no measured power data, so their figures below are estimates. A bank is specified at
+3 mW and a table at 2 mW at 1 GHz, so 3.3 mW and 2.2 mW at 1.1 GHz. The kit's views give 2.96 mW
+for each SRAM clocked at 1.1 GHz. The locked sign-off limits add 0.34 mW to each bank to reach
+3.3 mW, and nothing to each table, whose 2.96 mW is above its 2.2 mW. The table
 below gives them with every SRAM clocked at every cycle, which is the specification's assumption.
 With the clock gates of section 5.2 a bank is clocked in about a third of the workload's cycles, so
 the drop on the workload stays below that at the assumption. Both are recorded (runs 22 and 23).
@@ -708,13 +725,13 @@ the drop on the workload stays below that at the assumption. Both are recorded (
    ===============  ======  ==========  ==========
    Macro            Count   Each        Total
    ===============  ======  ==========  ==========
-   Bank             16      3.00 mW     48.00 mW
-   Table            6       2.69 mW     16.14 mW
+   Bank             16      3.30 mW     52.80 mW
+   Table            6       2.96 mW     17.76 mW
    ===============  ======  ==========  ==========
 
 The logic's power comes from the activity of the workload run. The block's power on the whole
-workload run (``+test=workload``, reset included) must stay at or below 66 mW at the typical
-corner on every revision.
+workload run (``+test=workload``, reset included, at clk's period of 0.909 ns) must stay at or
+below 72 mW at the typical corner on every revision.
 
 8 Test
 ======
