@@ -59,16 +59,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +period_ns=0.909",
-      "+test=basic +seed=1 +period_ns=0.909",
-      "+test=candidates +seed=2 +period_ns=0.909",
-      "+test=ring +seed=3 +period_ns=0.909",
-      "+test=backpressure +seed=4 +period_ns=0.909",
-      "+test=phases +seed=5 +period_ns=0.909",
-      "+test=core_reset +seed=6 +period_ns=0.909",
-      "+test=crossing +seed=7 +period_ns=0.909",
-      "+test=slow +seed=8 +period_ns=0.909",
-      "+test=window +seed=9 +period_ns=0.909"
+      "+test=workload",
+      "+test=basic +seed=1",
+      "+test=candidates +seed=2",
+      "+test=ring +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=phases +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=crossing +seed=7",
+      "+test=slow +seed=8",
+      "+test=window +seed=9"
     ]
   },
   "spec": "doc/specification.rst",
