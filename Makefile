@@ -130,6 +130,7 @@ lint-case:
 	fi
 	grep -q "%Warning-UNUSEDSIGNAL: .*'scan_in'" $(LINT_DIR)/case.log
 	grep -q "%Warning-PROCASSINIT: .*'checks_armed'" $(LINT_DIR)/case.log
+	grep -q "%Warning-UNUSEDSIGNAL: .*'root_product0'" $(LINT_DIR)/case.log
 
 synth: $(SYNTH_NETLIST)
 
