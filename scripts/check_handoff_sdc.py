@@ -12,8 +12,9 @@ from concurrent.futures import ThreadPoolExecutor
 
 # The project's constraints pick their reference registers in the session,
 # at its one corner, while the hand-off names those picked at both corners.
-# Port slacks may differ by the latencies of the two registers, about 1 ps.
-TOLERANCE_PS = 2.0
+# Port slacks may differ by the latencies of the two registers, which was
+# about 1 ps up to release 1.3 and 2.4 ps in eco2's shift mode at 0.909 ns.
+TOLERANCE_PS = 3.0
 
 SIDES = (("setup", "max", "CELL_LIBS"), ("hold", "min", "FAST_CELL_LIBS"))
 MESSAGE = re.compile(r"^\s*\[?(warning|error)\b", re.IGNORECASE)
