@@ -1,43 +1,43 @@
 name,figure,value
 elster_prach-base,bench_occasion_cycles,215946
-elster_prach-base,cell_area_um2,8883.24
+elster_prach-base,cell_area_um2,9193.05
 elster_prach-base,core_area_um2,58602.9
 elster_prach-base,die_area_um2,60844.7
 elster_prach-base,excepted_endpoints,356
 elster_prach-base,exceptions,10
-elster_prach-base,hold_slack_ns,0.008176
-elster_prach-base,max_delays_ns,1
-elster_prach-base,period_ns,1
-elster_prach-base,power_mw,62.0186
-elster_prach-base,setup_slack_ns,0.028085
-elster_prach-base,synth_cells,48086
-elster_prach-base,timed_endpoints,41630
-elster_prach-base,wire_length_um,733375
+elster_prach-base,hold_slack_ns,0.007978
+elster_prach-base,max_delays_ns,0.909
+elster_prach-base,period_ns,0.909
+elster_prach-base,power_mw,67.1313
+elster_prach-base,setup_slack_ns,0.020826
+elster_prach-base,synth_cells,50356
+elster_prach-base,timed_endpoints,42334
+elster_prach-base,wire_length_um,705058
 elster_prach-eco1,bench_occasion_cycles,215946
-elster_prach-eco1,cell_area_um2,8982.68
+elster_prach-eco1,cell_area_um2,9193.05
 elster_prach-eco1,core_area_um2,58602.9
 elster_prach-eco1,die_area_um2,60844.7
 elster_prach-eco1,excepted_endpoints,356
 elster_prach-eco1,exceptions,10
-elster_prach-eco1,hold_slack_ns,0.008176
-elster_prach-eco1,max_delays_ns,1
-elster_prach-eco1,period_ns,1
-elster_prach-eco1,power_mw,62.0192
-elster_prach-eco1,setup_slack_ns,0.014062
-elster_prach-eco1,synth_cells,48348
-elster_prach-eco1,timed_endpoints,41738
-elster_prach-eco1,wire_length_um,735113
+elster_prach-eco1,hold_slack_ns,0.007978
+elster_prach-eco1,max_delays_ns,0.909
+elster_prach-eco1,period_ns,0.909
+elster_prach-eco1,power_mw,67.132
+elster_prach-eco1,setup_slack_ns,0.020826
+elster_prach-eco1,synth_cells,49973
+elster_prach-eco1,timed_endpoints,42334
+elster_prach-eco1,wire_length_um,706436
 elster_prach-eco2,bench_occasion_cycles,215946
-elster_prach-eco2,cell_area_um2,8982.68
+elster_prach-eco2,cell_area_um2,9193.05
 elster_prach-eco2,core_area_um2,58602.9
 elster_prach-eco2,die_area_um2,60844.7
 elster_prach-eco2,excepted_endpoints,356
 elster_prach-eco2,exceptions,10
-elster_prach-eco2,hold_slack_ns,0.008176
-elster_prach-eco2,max_delays_ns,1
-elster_prach-eco2,period_ns,1
-elster_prach-eco2,power_mw,62.0232
-elster_prach-eco2,setup_slack_ns,0.013917
-elster_prach-eco2,synth_cells,48454
-elster_prach-eco2,timed_endpoints,41738
-elster_prach-eco2,wire_length_um,735924
+elster_prach-eco2,hold_slack_ns,0.007888
+elster_prach-eco2,max_delays_ns,0.909
+elster_prach-eco2,period_ns,0.909
+elster_prach-eco2,power_mw,67.1377
+elster_prach-eco2,setup_slack_ns,0.020826
+elster_prach-eco2,synth_cells,50145
+elster_prach-eco2,timed_endpoints,42334
+elster_prach-eco2,wire_length_um,707457
