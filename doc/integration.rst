@@ -44,7 +44,7 @@ The block has two clocks and no divided or generated clock.
    ==========  ===========  ===========  ==============================================
    Clock       Functional   Scan shift   Relation
    ==========  ===========  ===========  ==============================================
-   clk         1.0 GHz      100 MHz      Core clock
+   clk         1.1 GHz      100 MHz      Core clock
    ring_clk    100 MHz      100 MHz      Register ring, asynchronous to clk
    ==========  ===========  ===========  ==============================================
 
@@ -156,28 +156,28 @@ The clock and reset pins (``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``) are 
 as well. The positions along each edge are given in the Elster-PRACH specification, section 6.4.
 
 The margins below are the worst slacks of each group's paths inside the block, in functional mode,
-with setup at SS and hold at FF. They were taken from the routed base database and its extraction
-by ``scripts/hold_by_class.tcl`` (``make handoff-check``, layout of sign-off run 8), with both
-corners in one session and the budgets counted as above, and not from the Liberty views, whose
-arcs leave the input drivers out. In scan shift the setup margins of the groups on clk grow with the
-longer period, and the hold margins stay the same.
+with setup at SS and hold at FF, at the 1.1 GHz grade. They were taken from base 1.4's routed
+database and extraction by ``scripts/hold_by_class.tcl`` (``make handoff-check``, layout of run 27),
+with both corners in one session and the budgets counted as above, and not from the Liberty views,
+whose arcs leave the input drivers out. In scan shift the setup margins of the groups on clk grow
+with the longer period, and the hold margins stay the same.
 
 .. table:: Port margins of the base design
 
    =========================  ==========  ==========  ===========  ===========
    Ports                      Setup in    Hold in     Setup out    Hold out
    =========================  ==========  ==========  ===========  ===========
-   samp_*                     183.9 ps    27.2 ps     121.8 ps     99.5 ps
-   cand_*                     386.1 ps    27.6 ps     277.8 ps     61.8 ps
-   res_*                      69.2 ps     32.7 ps     132.2 ps     45.6 ps
-   ring_in_*, ring_out_*      4564.8 ps   17.1 ps     5203.2 ps    41.3 ps
-   scan_*                     302.8 ps    29.2 ps     243.3 ps     29.9 ps
-   rst_n, ring_rst_n          606.6 ps    none        none         none
+   samp_*                     96.9 ps     20.7 ps     95.1 ps      102.6 ps
+   cand_*                     280.3 ps    27.9 ps     205.6 ps     79.0 ps
+   res_*                      35.4 ps     32.9 ps     100.2 ps     33.9 ps
+   ring_in_*, ring_out_*      4625.1 ps   12.0 ps     5147.1 ps    42.7 ps
+   scan_*                     199.6 ps    19.9 ps     172.9 ps     24.4 ps
+   rst_n, ring_rst_n          565.0 ps    none        none         none
    =========================  ==========  ==========  ===========  ===========
 
-The reset inputs have a 1 ns bound and no hold check, because they assert asynchronously. Inside
-the block the same script gives its thinnest hold margins, 5.3 ps at a scan input and 7.2 ps at SRAM
-write data (sign-off run 8 gave 5.2 ps on that SRAM path), so hold is thinnest away from the ports.
+The reset inputs have a bound of one core period (909 ps) and no hold check, because they assert
+asynchronously. Inside the block the same script gives its thinnest hold margins, 8.9 ps at a scan
+input and 10.3 ps at SRAM write data, so hold is thinnest away from the ports.
 
 6 Power
 =======
@@ -191,7 +191,7 @@ after the block's 3%.
 Each SRAM is clocked through a clock gate of its own and only at the edges at which it is read or
 written (Elster-PRACH specification, section 5.2). On the workload run of the block's testbench
 (``+test=workload``: one occasion of 32 candidates with its ingest, reset and register accesses,
-236,709 cycles at 1 GHz) the block takes the power below at the typical corner, as sign-off gives
+236,709 cycles, at 1.1 GHz from release 1.4) the block takes the power below at the typical corner, as sign-off gives
 it. The SRAM figures are estimates, because the SRAMs have no measured power data.
 
 .. table:: Power on the workload
@@ -201,22 +201,26 @@ it. The SRAM figures are estimates, because the SRAMs have no measured power dat
    ========  ==========  ===========  ======================================
    1.2       95.62 mW    67.26 mW     Run 18, SRAMs clocked at every cycle
    1.3       62.02 mW    37.11 mW     Run 22, SRAM clock gates
+   1.4       67.13 mW    40.25 mW     Run 27, 1.1 GHz
    ========  ==========  ===========  ======================================
 
-The specification assumes 3 mW for each of the 16 banks and 2.69 mW for each of the six tables,
-with every SRAM clocked at every cycle. No run of the shipped netlist opens every gate, because
+At 1.1 GHz the specification assumes 3.3 mW for each of the 16 banks and 2.96 mW for each of the
+six tables, with every SRAM clocked at every cycle. No run of the shipped netlist opens every gate, because
 their test enable is ``scan_en``. The drop at that assumption was therefore taken on a copy of the
-base layout in which only the SRAM gates' enables are tied high (run 23). The copy is not part of
-the hand-off. The table gives sign-off's drop per rail on both.
+base layout in which only the SRAM gates' enables are tied high (runs 23 and 29). The copy is not
+part of the hand-off. The table gives sign-off's drop per rail on both. For the grade the M7 and M8
+straps were taken to a 10 um pitch, and M9 and its feed points did not change.
 
-.. table:: Static drop of base 1.3
+.. table:: Static drop of bases 1.3 and 1.4
 
-   ==================================  =========  ========  ========
-   Load                                Power      VDD       VSS
-   ==================================  =========  ========  ========
-   Workload, gated SRAMs (run 22)      62.02 mW   2.35%     1.77%
-   Every SRAM clocked (run 23)         92.26 mW   2.69%     2.01%
-   ==================================  =========  ========  ========
+   ======================================  =========  ========  ========
+   Load                                    Power      VDD       VSS
+   ======================================  =========  ========  ========
+   1.3, workload, gated SRAMs (run 22)     62.02 mW   2.35%     1.77%
+   1.3, every SRAM clocked (run 23)        92.26 mW   2.69%     2.01%
+   1.4, workload, gated SRAMs (run 27)     67.13 mW   1.56%     1.59%
+   1.4, every SRAM clocked (run 29)        100.62 mW  1.70%     1.65%
+   ======================================  =========  ========  ========
 
 7 Test
 ======
@@ -307,7 +311,7 @@ the timing views of each revision are written from its own database.
 The base design carries spare cells so that a later change, the block's own or one made at the SoC
 level, can be made in metal alone (Elster-PRACH specification, section 6.5). They stand in 80
 clusters on a 25 um grid over the L and in two banks beside the scheduler and the combine, and no
-placed cell is more than 20.3 um from a cluster's centre. A cluster holds one cell of each spare
+placed cell is more than 19.8 um from a cluster's centre. A cluster holds one cell of each spare
 type, two scan flops and one tie cell. Every spare input is tied low through the tie cell of its
 group, every gate output is open, and the flops have D tied low, a clock pin on ``clk`` below the
 tree's ungated leaves, and their place in a scan chain.

@@ -613,7 +613,7 @@ The clusters stand on a square grid of 25 um pitch whose outer points lie within
 core's edges, 14 columns by 7 rows. A point on a macro moves to the nearest row within 20 um and is
 dropped if there is none, as are the points in the notch. That leaves 80 clusters, and no placed
 cell is farther from a cluster's centre than the grid's half diagonal (17.7 um) plus the spread of a
-cluster, at most 20.3 um in release 1.3's base layout. A cluster holds one cell of each type below, two scan
+cluster, at most 19.8 um in release 1.4's base layout. A cluster holds one cell of each type below, two scan
 flops and one tie cell.
 
 .. table:: Spare gate types
@@ -672,16 +672,16 @@ from the gap's west end and largest cell first, in the Vt of the cell to the wes
 the implant stays whole. They are placed after the global route's repair and before the detailed
 route. Decap has no signal pins, so the global routes stand, and the fill that the last stage adds
 after routing closes the other half of each gap. The half that stays plain fill lets a change that
-must be made on all layers place cells without removing decap. In release 1.3's base layout the decap covers
-9,352 um2, 45.7% of the free row area before fill, because a gap's half is rounded down to whole
+must be made on all layers place cells without removing decap. In release 1.4's base layout the decap covers
+9,257 um2, 45.7% of the free row area before fill, because a gap's half is rounded down to whole
 decap cells.
 
-At TT the decap holds 151.4 pF. The logic switches roughly 70 pF a cycle (35 mW at 0.7 V and
+At TT the decap holds 150.0 pF. The logic switches roughly 70 pF a cycle (35 mW at 0.7 V and
 1 GHz), so the decap can supply about two cycles' charge locally.
 
 The kit gives decap no Liberty view, so sign-off's power figure leaves its leakage out. Its leakage
 and capacitance are therefore taken from a SPICE run of each decap cell (``make decap-cells``,
-which writes ``doc/decap_cells.csv``). At TT the decap leaks 0.66 uW in all, and the run records add
+which writes ``doc/decap_cells.csv``). At TT the decap leaks 0.65 uW in all, and the run records add
 it to sign-off's power figure.
 
 7 Power grid
