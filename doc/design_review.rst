@@ -12,7 +12,8 @@ R16). A later reading of the plan against the interface found six more cases (L1
 fixed in the same way. A review of what is handed over to chip integration found five cases (F1 to
 F5), listed in section 4. The plan of release 1.1, which readies the base for late changes in metal
 only, was reviewed in the same way (S1 to S5, section 5), a review of release 1.0 found six
-more cases (G1 to G6, section 6), a review of release 1.1 found six (H1 to H6, section 7), and the power recovery of release 1.3 seven (P1 to P7, section 8).
+more cases (G1 to G6, section 6), a review of release 1.1 found six (H1 to H6, section 7), the power recovery of release 1.3 seven (P1 to P7, section 8), and the
+1.1 GHz grade of release 1.4 eight (section 9).
 
 A finding is serious where the failing case gives a wrong or lost result, a lost register access, a
 port that never opens again or a missed target. It is minor where only the plan was wrong and the
@@ -935,4 +936,48 @@ it (P1 to P7). Each row names the test or run that shows it.
          this release, so a survivor of the new enable    faults fails the case that it names. In run
          logic cannot get a new top-level run. The unit   22 no survivor of sign-off's draw lies in
          testbench answers it.                            the enable logic
+   ====  ===============================================  ============================================
+
+9 Findings on the 1.1 GHz grade
+===============================
+
+The plan of release 1.4, which closes the block at 0.909 ns, was checked against the read pipeline,
+the late changes' paths, the floorplan and the drop before the grade's RTL was changed. Eight cases
+came out of it. They are numbered F1 to F8 within this section, apart from the hand-over findings
+of section 4. Each row names the test or run that shows it.
+
+.. table:: F1 to F8 of the grade
+
+   ====  ===============================================  ============================================
+   Row   Case and fix                                     Shown by
+   ====  ===============================================  ============================================
+   F1    A table word register with a phase pipeline one  The lane's RTL is unchanged in the grade,
+         stage longer would pair each subcarrier's data   because its paths met at 0.909 ns in the
+         with the twiddle of two subcarriers before. The  trial (run 26, +28.9 and +83.7 ps). The
+         twiddle must keep meeting the data on the read   locked testbench, ``lane_tb`` and the gate
+         network's edge, and a fifth edge is taken on     bench's table cases pass on the grade's RTL
+         both sides together.
+   F2    eco2's path into ``truncated`` had no base       Run 26: -56.3 ps with eco2's patch on the
+         margin at 0.909 ns. The combine takes            trial. Run 28: +43.8 ps on base 1.4 on the
+         ``WINDOW`` through its own register, and         flow's extraction, and eco2's sign-off
+         placement holds 100 ps more setup on the
+         truncated registers.
+   F3    eco1's path into the plan needs 20 ps from the   Run 26: +12.2 ps on the trial. Run 28:
+         base, with no register in its eligibility        +72.7 ps on base 1.4 on the flow's
+         path. Placement holds 75 ps more setup on the    extraction, and eco1's sign-off
+         plan registers.
+   F4    The fixed die leaves about 300 um2 for the       Floorplan check on base 1.4: 46.3% of the
+         grade's registers and upsizing. The ingest uses  44,913 um2 core, within 46.5%
+         16-flop root copies and no per-stream state.
+   F5    Tightening M9 would leave straps unfed or        ``make drop-assumption`` and sign-off's
+         double the SoC's connections in the model. M9,   drop on base 1.4 against 3% per rail, with
+         its pitch and its feed points stay, and M7 and   the feed list unchanged (runs 27 and 29)
+         M8 go from 20 um to 10 um.
+   F6    The crossing and reset maximum delays gave one   Constraints, 909 ps in both modes, and the
+         core period of 1.0 ns as their reason. They      specification, section 5.1
+         now follow the functional period.
+   F7    The power goal of 72 mW is 0.8% tighter than     Run 27: power on the workload at 0.909 ns
+         release 1.3's energy per cycle at 1.1 GHz.
+   F8    The held-open drop reaches about 2.99% on VDD    Run 29 (``make drop-assumption``)
+         without grid work, so the grid work is needed.
    ====  ===============================================  ============================================

@@ -14,7 +14,7 @@ Budgets count from the mean clock arrival at the registers.
    ================  =====  ========  =========  ================================================
    Port              Dir    Width     Clock      Function
    ================  =====  ========  =========  ================================================
-   clk               in     1                    Core clock, 1.0 GHz
+   clk               in     1                    Core clock, 1.1 GHz
    rst_n             in     1         async      Core reset, active low
    ring_clk          in     1                    Register ring clock, 100 MHz, asynchronous to clk
    ring_rst_n        in     1         async      Ring reset, active low
