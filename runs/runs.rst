@@ -52,6 +52,14 @@ standard-cell area without taps, fill and SRAMs.
    25   25_release_1_3 (base)       release, PASS      +28.1      0        +8.2      0 (1)       0 (3)     8,982.7
    25   25_release_1_3 (eco1)       release, PASS      +14.1      0        +8.2      0 (1)       0 (3)     8,982.7
    25   25_release_1_3 (eco2)       release, PASS      +13.9      0        +8.2      0 (1)       0 (3)     8,982.7
+   26   26_grade_trace_and_trial    sign-off, timing   +19.5      0        +2.4      not read    not run   not read
+   27   27_base_1_4                 sign-off, PASS     +20.8      0        +8.0      0 (1)       0 (3)     9,193.1
+   28   28_eco_1_4 (eco1)           sign-off, PASS     +20.8      0        +8.0      0 (1)       0 (3)     9,193.1
+   28   28_eco_1_4 (eco2)           sign-off, figures  +20.8      0        +7.9      0 (1)       not run   9,193.1
+   29   29_drop_assumption_1_4      sign-off, power    not run    not run  not run   not run     not run   9,193.1
+   30   30_release_1_4 (base)       release, PASS      +20.8      0        +8.0      0 (1)       0 (3)     9,193.1
+   30   30_release_1_4 (eco1)       release, PASS      +20.8      0        +8.0      0 (1)       0 (3)     9,193.1
+   30   30_release_1_4 (eco2)       release, PASS      +20.8      0        +7.9      0 (1)       0 (3)     9,193.1
    ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
 
 Notes to the table:
@@ -90,4 +98,9 @@ release bars, whose layouts are byte for byte those of run 17. Run 22 is base 1.
 for each SRAM, and run 23 splits its power and gives the drop with every SRAM gate held open on a
 copy of its layout. Run 24 makes both late changes again on base 1.3's spares in metal only, eco1
 on the base and eco2 on eco1, so their cell area is the base's. Run 25 is release 1.3: a clean ``make signoff``
-of commit f9a49a4 with the release bars, whose layouts are byte for byte those of runs 22 and 24.
+of commit f9a49a4 with the release bars, whose layouts are byte for byte those of runs 22 and 24. Run 26
+traces release 1.3 for the 1.1 GHz grade and times a placed trial of its RTL at 0.909 ns with
+sign-off's slack, clocks and electrical checks alone. Run 27 is base 1.4 at 0.909 ns, run 28 makes
+both late changes again on its spares in metal only, and run 29 gives its drop with every SRAM gate
+held open on a copy. Run 30 is release 1.4: a clean ``make signoff`` of the release commit with
+the release bars.
