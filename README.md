@@ -11,8 +11,8 @@ out flat in ASAP7 as one level, `elster_prach`, on an L-shaped die.
 
 ![Routed layout](doc/images/final.png)
 
-The picture shows the routed base design of release 1.3, drawn by the layout flow's `flow/draw.tcl`
-in run 25: 16 bank SRAMs in pairs along the north and south edges, six lanes with their tables in
+The picture shows the routed base design of release 1.4, drawn by the layout flow's `flow/draw.tcl`
+in run 30: 16 bank SRAMs in pairs along the north and south edges, six lanes with their tables in
 the middle, the back end in the east arm, and the notch for the coarse detector in the north-east.
 Spare cells stand in 80 clusters over the L and in two banks beside the scheduler and the combine,
 and decap fills half of every free gap. Each SRAM's clock gate stands beside the register leaf that
@@ -29,11 +29,12 @@ sections 9 and 10).
 
 | Revision | Change | Start | Runs |
 |---|---|---|---|
-| base | none | RTL | `runs/22_base_1_3.rst`, release `runs/25_release_1_3.rst` |
-| eco1 | candidates with the priority flag start first, on 136 spares | base's final database | `runs/24_eco_1_3.rst`, release `runs/25_release_1_3.rst` |
-| eco2 | the combine rounds to nearest and saturates, on 106 spares | eco1's final database | `runs/24_eco_1_3.rst`, release `runs/25_release_1_3.rst` |
+| base | none | RTL | `runs/27_base_1_4.rst`, release `runs/30_release_1_4.rst` |
+| eco1 | candidates with the priority flag start first, on 130 spares | base's final database | `runs/28_eco_1_4.rst`, release `runs/30_release_1_4.rst` |
+| eco2 | the combine rounds to nearest and saturates, on 107 spares | eco1's final database | `runs/28_eco_1_4.rst`, release `runs/30_release_1_4.rst` |
 
-Release 1.3 is the tag `v1.3` on commit f9a49a4. Release 1.2 is the tag `v1.2` on commit 4f4fcb4,
+Release 1.4 is the 1.1 GHz grade, the tag `v1.4` on commit 27a76a7. Release 1.3 is the tag
+`v1.3` on commit f9a49a4, at 1.0 GHz. Release 1.2 is the tag `v1.2` on commit 4f4fcb4,
 with the layouts of release 1.1 and the SRAMs clocked at every cycle (run 21). Release 1.1 is the
 tag `v1.1` on commit 8b74b29, with the same layouts as release 1.2 and release 1.1's testbench
 (run 17). Release 1.0 is the tag `v1.0` on commit 7709fd1: its base has no spare cells and its late
@@ -44,12 +45,83 @@ To build a release, clone the repository, check out its tag (or commit), make `b
 folder of its own and run `make -j3 signoff`. Releases 1.1 to 1.3 run two sign-offs at a time.
 Release 1.0 still runs its three sign-offs side by side, so on a host of 48 GB it must be run as
 `make -j3 signoff SIGNOFF_REVISIONS=base`, then with `eco1` and with `eco2` in turn. Sign-off
-compares the checkout's locked files with the limits locked for the project, which now hold release
-1.3's power goal and testbench, so on a host that holds those limits the lock check of releases
-1.0 to 1.2 fails on `signoff/elster_prach.limits.toml` (seen on `v1.2` with `--only lock`), and
-their other checks judge them against the limits that their own checkout carries.
+compares the checkout's locked files with the limits locked for the project, which now hold the
+1.1 GHz grade (clk at 0.909 ns and a power goal of 72 mW), so on a host that holds those limits the
+lock check of releases 1.0 to 1.3 fails on `signoff/elster_prach.limits.toml` (seen on `v1.2` with
+`--only lock` in release 1.3), and their other checks judge them against the limits that their own
+checkout carries.
 
 ## Status
+
+### Release 1.4
+
+Release 1.4 closes the block at the 1.1 GHz grade: clk at 0.909 ns at SS, 0.63 V, 100 C, with 30 ps
+and 10 ps of uncertainty and sign-off's 5% OCV, and every other target of release 1.3 held. The
+ports and their behaviour, the schedule, the cycle counts, the die, the macros and pins, M9 and its
+feed points, the spares and decap and the SRAM clock gates are release 1.3's. The testbench, its
+model and the late changes' model and bench patches are locked and unchanged. A clean clone of
+commit 27a76a7 ran `make -j3 signoff SIGNOFF_FLAGS=--release` (run 30), and base, eco1 and
+eco2 each ended in SIGNOFF PASS with the power goal of 72 mW met. The grade's RTL was frozen at
+commit ac53c20, before the late changes were made.
+
+- Run 26 traces release 1.3 and times a placed trial of its RTL at 0.909 ns. The 4,799 SLVT cells
+  of base 1.3 came from the timing-driven global placement's two repair passes, which keep what
+  they size (`make slvt-by-stage`). Of base 1.3's 5,025 hold buffers, 2,992 delay scan inputs and
+  1,099 SRAM inputs, and only 7 stand on paths with less than 50 ps of setup at the grade
+  (`make hold-buffers`). The trial met 0.909 ns at sign-off (+19.5 ps), but eco1's changed path
+  kept only +12.2 ps and eco2's missed by 56.3 ps.
+- The ingest keeps local copies of the roots and of each root times the quotient scale, and splits
+  the quotient's product over two stages, with the latency unchanged. The combine takes `WINDOW`
+  through its own register. Each change is named with the report that asked for it (runs 26 and
+  27), and the specification, sections 4.2 and 4.6, describes it.
+- Placement and repair hold 75 ps of extra setup on the scheduler's plan registers and 100 ps on
+  the combine's truncated registers (`flow/settings.tcl`), so that the base leaves each late change
+  its 20 ps. Sign-off's constraints do not hold them.
+- The die is fixed at release 1.3's outline, and the grade starts at 46.3% of the core. M7 and M8
+  go from a 20 um to a 10 um pitch, and the drop with every SRAM gate held open is 1.70% on VDD
+  against about 2.99% estimated without it (run 29).
+- Both late changes were made again on base 1.4's spares in metal only and met timing without
+  repair: eco1 at +72.7 ps on 130 spares, eco2 at +43.8 ps on 107 (run 28).
+
+Open in release 1.4:
+
+- The clock tree keeps release 1.3's settings. Its launch leaves were not planned by hand for the
+  longest paths, and the late changes' margins come from placement and repair instead (run 27).
+- The grid was chosen from the strap model in `flow/settings.tcl`, not from a drop map of a
+  held-open copy of release 1.3's grid at the grade, which was not run (run 29).
+- The hand-off constraint check now allows 3 ps between the hand-off's and the project's port
+  slacks, because eco2's shift mode picked reference registers 2.37 ps apart (run 28, section 3).
+  The cause was read from the uniform offset and not traced in the timer.
+- The ingest's beat pipeline and the lanes' input-to-product paths keep about 20 ps at 0.909 ns.
+- Mutant survivors 24, 90, 105 and 107 of sign-off's draw are those of release 1.3, and the items
+  open from earlier releases stand as listed below.
+
+The targets below are the specification's at the grade. Each figure names the run that measured it,
+with base 1.3's figure at 1.0 ns from run 25 beside it.
+
+| Target | Limit | base | eco1 | eco2 | base 1.3 |
+|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | 0.909 ns | +20.8 ps (run 30) | +20.8 ps (run 30) | +20.8 ps (run 30) | +28.1 ps at 1.0 ns |
+| Hold at FF, 10 ps uncertainty | 0 ps | +8.0 ps (run 30) | +8.0 ps (run 30) | +7.9 ps (run 30) | +8.2 ps |
+| Scan shift mode, 100 MHz | 10 ns | +573.6 / +8.0 ps (run 30) | +573.6 / +8.0 ps (run 30) | +573.6 / +7.9 ps (run 30) | +608.9 / +8.2 ps |
+| Occasion of 32 candidates | 450,000 cycles | 215,946 (run 30) | 215,946 | 215,946 | 215,946 |
+| Cells | about 50,000 | 50,356 synthesized, 64,126 placed with 1,653 spares (run 30) | 64,126 placed | 64,126 placed | 48,373, 62,135 |
+| Spares | about 2% of cells, within about 20 um of every cell | 1,411 gates, 160 flops, 82 ties, 229.5 um2, 1.12 uW at TT, farthest cell 19.8 um (`make spare-list` on run 27's layout) | 130 taken, within 2.7 um of the cone's registers | 107 taken, within 4.2 um | farthest 20.3 um |
+| Decap | half of each free gap | 45.7% of the free row area, 150.0 pF, 0.65 uW at TT (`make spare-list` on run 27's layout) | unchanged | unchanged | 45.7%, 151.4 pF |
+| Late change size | under 150 gates, a few flops, 300 instances | | 130 spare gates, 0 flops, 0 added or moved (run 28) | 107 spare gates, 0 flops, 0 added or moved (run 28) | 136, 106 |
+| Nets routed again | the touched nets alone | | 233 of 233 (run 30) | 159 of 159 (run 30) | 239, 158 |
+| Changed path on the flow's extraction | at least 20 ps | | +72.7 ps (run 28) | +43.8 ps (run 28) | +6.6, +45.3 ps at 1.0 ns |
+| SLVT share | at most 35% of cells | 11.1% at detailed placement (`make slvt-share`, run 30) | no cell added | no cell added | 17.5% |
+| Outline, starting utilization | die 60,845 um2, at most 46.5% | 60,844.7 um2, 46.3% (run 30) | frozen | frozen | 60,844.7 um2, 46.0% |
+| Static IR drop per rail, workload | 3% | 1.56% VDD, 1.59% VSS (run 30) | 1.59% | 1.59% | 2.35%, 1.77% |
+| Drop with every SRAM gate open | 3% per rail | 1.70% VDD, 1.65% VSS at 100.62 mW (run 29, on a copy) | | | 2.69%, 2.01% |
+| Port skew at SS, clock skew, clock-pin slew | 50 ps port skew, 60 ps slew | 21.0, 35.3, 46.3 ps (run 30) | 21.0, 35.3, 46.3 ps | 21.0, 35.1, 46.3 ps | 19.6, 39.6, 38.2 ps |
+| Power at TT on the workload | goal of at most 72 mW | 67.13 mW (run 30) | 67.13 mW | 67.14 mW | 62.02 mW at 1.0 GHz |
+| Wire length | | 705,058 um (run 30) | 706,436 um | 707,457 um | 733,375 um |
+| Signals on M1 to M7, power on M8 and M9 | layers | met (run 30) | met | met | met |
+| DRC, LVS | no marker | 0, pass (run 30) | 0, pass | 0, pass | 0, pass |
+| Lines, branches, mutants, control mutants | sign-off bars | 99.6%, 99.6%, 29/30, 17/20 (run 30) | 99.6%, 99.6%, 29/30, 17/20 | 99.6%, 99.6%, 29/30, 17/20 | 99.6%, 99.6%, 29/30, 17/20 |
+| Whole sign-off | SIGNOFF PASS | PASS (run 27 `--record`, run 30 `--release`) | PASS (run 28 `--record`, run 30) | PASS (run 30) | PASS (run 25) |
 
 ### Release 1.3
 
@@ -165,7 +237,7 @@ Still open in release 1.3, from release 1.2 and before:
   views and are estimates. The decap's leakage comes from a SPICE model, since the kit has no
   Liberty for decap. DRC ran on the sample of windows that sign-off draws.
 
-The targets below are the specification's. Each figure names the run that measured it. Run 25 is
+Release 1.3's targets at 1.0 GHz are below. Each figure names the run that measured it. Run 25 is
 release 1.3's sign-off of commit f9a49a4 from a clean clone, on layouts built in that run; runs 22
 and 24 signed off the same scripts' layouts before it. Release 1.2's figures are in
 `runs/21_release_1_2.rst`.
@@ -239,9 +311,14 @@ views-REVISION`, `make equivalence`, `make early`, `make bench` and `make xcheck
 
 A whole sign-off of one revision takes 30 to 60 minutes at four jobs, and the release run of all
 three took 83 minutes from an empty build folder (run 17), 97 with other work on the host (run 21)
-and 100 for release 1.3 (run 25). `make signoff` runs at most two at once (`SIGNOFF_SLOTS`), whatever `-j` says: the
+and 100 for release 1.3 (run 25) and 101 for release 1.4 (run 30). `make signoff` runs at most two at once (`SIGNOFF_SLOTS`), whatever `-j` says: the
 host's used memory peaked at 17.3 GB with one sign-off running and 30.8 GB with two, so a host of
-48 GB is enough at any `-j` and three at once are not. `make path-report` sets one timing path of the base beside the same path of another build (`PATH_DATABASE`, `PATH_SPEF`). `make spare-list` writes the spare list of the
+48 GB is enough at any `-j` and three at once are not. `make path-report` sets one timing path of the base beside the same path of another build (`PATH_DATABASE`, `PATH_SPEF`).
+For a new clock grade, `make slvt-by-stage` gives the threshold-voltage flavours that each layout
+stage adds, `make hold-buffers` the hold buffers by endpoint class with their setup slack at the
+constraints' period (on this or another release's database), and `make slack-by-unit` the worst
+setup path of each unit and class from sign-off's timer. `make drop-assumption` gives the drop with
+every SRAM gate held open on a copy of the base. `make spare-list` writes the spare list of the
 integration notes and `make decap-cells` the decap table.
 
 Make `build/` a link to a folder under `/var/cache` before the first build.
