@@ -97,7 +97,7 @@ CI_SIGNOFF     ?= lock,design,bench,mutants,coverage
 CI_ECO_SIGNOFF ?= design,bench
 EQ_NETLIST     ?= $(SYNTH_NETLIST)
 EARLY_INPUT    ?= $(SYNTH_NETLIST)
-SIGNOFF_DEPS   ?= final gds views check-floorplan scan-flush slvt-share xcheck bench-4state base-handoff-check
+SIGNOFF_DEPS   ?= final gds views check-floorplan scan-flush scan-flush-final slvt-share xcheck bench-4state base-handoff-check
 
 # ----------------------------------------------------------------------
 # Targets

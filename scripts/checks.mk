@@ -39,6 +39,17 @@ scan-flush: $(SCAN_FILES) $(SCAN_CHAINS)
 	$(call run_scan_flush,$(SCAN_FILES),$(SCAN_CHAINS),$(SCAN_DIR)/scan_flush.log)
 	tail -1 $(SCAN_DIR)/scan_flush.log | grep -Eq '^scan flush: [0-9]+ passed, 0 failed$$'
 
+# The routed netlist shifts in the order that the tree stage set, through
+# its hold buffers and lockup latches.
+SCAN_FINAL_FILES := $(SCAN_CELL_MODELS) sim/fakeram_256x64.v sim/fakeram7_256x32.v $(BUILD)/pnr/14_final.v \
+                    tb/scan_flush_tb.sv
+
+.PHONY: scan-flush-final
+scan-flush-final: $(SCAN_FINAL_FILES) $(BUILD)/pnr/14_final_chains.txt
+	mkdir -p $(SCAN_DIR)
+	$(call run_scan_flush,$(SCAN_FINAL_FILES),$(BUILD)/pnr/14_final_chains.txt,$(SCAN_DIR)/scan_flush_final.log)
+	tail -1 $(SCAN_DIR)/scan_flush_final.log | grep -Eq '^scan flush: [0-9]+ passed, 0 failed$$'
+
 # ----------------------------------------------------------------------
 # SLVT share
 # ----------------------------------------------------------------------
@@ -216,3 +227,15 @@ SLACK_NAME ?= base
 slack-by-unit: scripts/slack_by_unit.py
 	mkdir -p $(TRACE_DIR)
 	python3 scripts/slack_by_unit.py $(SLACK_TSV) --label $(SLACK_NAME) | tee $(TRACE_DIR)/slack_by_unit_$(SLACK_NAME).rpt
+
+# Cells, wire and chain hops that layout added, from the stage DEFs and
+# chain file of COUNT_PNR (another release's pnr folder can be given)
+COUNT_PNR  ?= $(BUILD)/pnr
+COUNT_NAME ?= base
+
+.PHONY: cell-count
+cell-count: scripts/cell_count.py
+	mkdir -p $(TRACE_DIR)
+	python3 scripts/cell_count.py $(COUNT_PNR) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --report $(TRACE_DIR)/cell_count_$(COUNT_NAME).rpt
+	cat $(TRACE_DIR)/cell_count_$(COUNT_NAME).rpt

@@ -91,8 +91,11 @@ proc unit_of {name} {
 # ----------------------------------------------------------------------
 
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 set buffers 0
+set total_area 0.0
 array set count {}
+array set area {}
 array set tight {}
 set classes {}
 set tight_lines {}
@@ -117,10 +120,15 @@ foreach inst [$block getInsts] {
   set key "$class|$unit"
   if {![info exists count($key)]} {
     set count($key) 0
+    set area($key) 0.0
     set tight($key) 0
     lappend classes $key
   }
   incr count($key)
+  set master [$inst getMaster]
+  set cell_area [expr {double([$master getWidth]) * [$master getHeight] / ($micron * $micron)}]
+  set area($key) [expr {$area($key) + $cell_area}]
+  set total_area [expr {$total_area + $cell_area}]
 
   # setup slack through the buffer's output at the grade's period
   set output ""
@@ -148,11 +156,12 @@ if {$buffers == 0} {
 
 set file [open $report w]
 puts $file [format "hold buffers: %d, setup slack through each at the constraints' period" $buffers]
-puts $file [format "%-16s %-14s %8s %12s" class unit buffers "below [format %.0f $critical_ps] ps"]
+puts $file [format "%-16s %-14s %8s %12s %10s" class unit buffers "below [format %.0f $critical_ps] ps" "area um2"]
 foreach key [lsort $classes] {
   lassign [split $key |] class unit
-  puts $file [format "%-16s %-14s %8d %12d" $class $unit $count($key) $tight($key)]
+  puts $file [format "%-16s %-14s %8d %12d %10.2f" $class $unit $count($key) $tight($key) $area($key)]
 }
+puts $file [format "%-16s %-14s %8d %12s %10.2f" all "" $buffers "" $total_area]
 puts $file "\nbuffers on paths below [format %.0f $critical_ps] ps of setup slack, worst first"
 foreach line [lsort -real -index 0 $tight_lines] {
   puts $file $line

@@ -72,30 +72,47 @@ foreach inst [lsort -command {apply {{a b} {string compare [plain_name $a] [plai
   if {![string match ICG* [[$gate getMaster] getName]]} {
     error "$sram is not clocked through a clock gate"
   }
-  set parent [[$gate findITerm CLK] getNet]
-
-  # registers on the other leaves of the gate's parent net
+  # registers that launch into the SRAM's inputs
   set register_arrivals {}
-  foreach iterm [$parent getITerms] {
-    set sibling [$iterm getInst]
-    if {![$iterm isInputSignal] || $sibling eq $gate} {
-      continue
-    }
-    set output [output_of $sibling]
-    if {$output eq "" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    foreach sink [[$output getNet] getITerms] {
-      set master [[$sink getInst] getMaster]
-      if {[$sink getMTerm] ne "NULL" && [[$sink getMTerm] getName] eq "CLK" && [$master isSequential]} {
-        lappend register_arrivals [rise_arrival "[[$sink getInst] getName]/CLK"]
-      }
+  foreach start [get_fanin -to [get_pins "[$inst getName]/*_in*"] -startpoints_only -flat] {
+    if {[get_property $start direction] eq "input" && [get_property $start is_register_clock]} {
+      lappend register_arrivals [rise_arrival [get_full_name $start]]
     }
   }
   if {[llength $register_arrivals] == 0} {
-    error "no register leaf beside the gate of $sram"
+    error "no register feeds $sram"
   }
   set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+
+  # registers below the gate's own tree net, on leaves of planned latency
+  # aside: what the gate's and its copy's delay stand against
+  set tree_arrivals {}
+  set queue [list [[$gate findITerm CLK] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {$load eq $gate || [string match clkdelay_* [$load getName]]} {
+        continue
+      }
+      if {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend tree_arrivals [rise_arrival "[$load getName]/CLK"]
+      } elseif {[regexp {^(BUF|CKINV|INV|HB)} [$master getName]]} {
+        set output [output_of $load]
+        if {$output ne "" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  if {[llength $tree_arrivals] == 0} {
+    error "no register below the clock gate of $sram"
+  }
+  set tree_mean [expr {[tcl::mathop::+ {*}$tree_arrivals] / [llength $tree_arrivals]}]
 
   set gate_name  [plain_name $gate]
   set gate_in    [rise_arrival "[$gate getName]/CLK"]
@@ -105,7 +122,38 @@ foreach inst [lsort -command {apply {{a b} {string compare [plain_name $a] [plai
   set setup_from [worst_slack max [list -from $clock_pin]]
   set hold_to    [worst_slack min [list -to [get_pins "[$inst getName]/*_in*"]]]
   lappend rows [list $sram [$gate getMaster] $gate_in [expr {$gate_out - $gate_in}] $pin \
-    $register_mean [expr {$pin - $register_mean}] $setup_from $hold_to]
+    [expr {$pin - $tree_mean}] $register_mean [expr {$pin - $register_mean}] $setup_from $hold_to]
+}
+
+# ----------------------------------------------------------------------
+# Planned latency
+# ----------------------------------------------------------------------
+
+# Registers on the late leaves, by unit, against every other register of
+# the core clock
+set others {}
+array set late {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [clock_root $inst] ne $scan_core_clock} {
+    continue
+  }
+  set arrival [rise_arrival "[$inst getName]/CLK"]
+  set leaf [[[$inst findITerm CLK] getNet] getName]
+  if {[string match clknet_delay_* $leaf]} {
+    regexp {^(u_[a-z_]+|g_[a-z]+)} [plain_name $inst] -> unit
+    lappend late($unit) [list $leaf $arrival]
+  } else {
+    lappend others $arrival
+  }
+}
+set others_mean [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
+set latency_rows {}
+foreach unit [lsort [array names late]] {
+  set leaves [lsort -unique [lmap entry $late($unit) {lindex $entry 0}]]
+  set lags [lmap entry $late($unit) {expr {[lindex $entry 1] - $others_mean}}]
+  lappend latency_rows [list $unit [llength $lags] [llength $leaves] \
+    [expr {[tcl::mathop::+ {*}$lags] / [llength $lags]}] [tcl::mathfunc::min {*}$lags] [tcl::mathfunc::max {*}$lags]]
 }
 
 # ----------------------------------------------------------------------
@@ -115,16 +163,28 @@ foreach inst [lsort -command {apply {{a b} {string compare [plain_name $a] [plai
 set out [open $report w]
 puts $out "SRAM clock-gate offset, corner $corner, parasitics $parasitics"
 puts $out "database $::env(GATE_DATABASE)"
-puts $out "times in ps; offset = SRAM clock pin arrival - mean arrival of the registers on the gate's parent net"
-puts $out [format "%-44s %9s %9s %9s %9s %9s %11s %11s" sram gate_in gate_dly sram_pin regs_mean offset setup_from hold_to]
+puts $out "times in ps; gate offset = SRAM clock pin arrival - mean arrival of the registers below the gate's tree net"
+puts $out "(late leaves aside); feeder offset = SRAM clock pin arrival - mean arrival of the registers that feed its inputs"
+puts $out [format "registers of $scan_core_clock off the late leaves: %d, mean arrival %.1f ps" [llength $others] $others_mean]
+puts $out "planned latency = arrival of a late leaf's register - that mean"
+puts $out [format "%-12s %9s %7s %9s %9s %9s" unit registers leaves mean min max]
+foreach row $latency_rows {
+  puts $out [format "%-12s %9d %7d %9.1f %9.1f %9.1f" {*}$row]
+}
+puts $out ""
+puts $out [format "%-44s %8s %8s %8s %8s %8s %8s %10s %10s" sram gate_in gate_dly sram_pin gate_off \
+  feed_mean feed_off setup_from hold_to]
+set gate_offsets {}
 set offsets {}
 foreach row $rows {
-  lassign $row sram master gate_in gate_delay pin register_mean offset setup_from hold_to
+  lassign $row sram master gate_in gate_delay pin gate_offset register_mean offset setup_from hold_to
+  lappend gate_offsets $gate_offset
   lappend offsets $offset
-  puts $out [format "%-44s %9.1f %9.1f %9.1f %9.1f %9.1f %11.1f %11.1f" $sram $gate_in $gate_delay $pin \
-    $register_mean $offset $setup_from $hold_to]
+  puts $out [format "%-44s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %10.1f %10.1f" $sram $gate_in $gate_delay $pin \
+    $gate_offset $register_mean $offset $setup_from $hold_to]
 }
-puts $out [format "offset: min %.1f max %.1f ps over %d SRAMs" [tcl::mathfunc::min {*}$offsets] \
-  [tcl::mathfunc::max {*}$offsets] [llength $offsets]]
+puts $out [format "gate offset: min %.1f max %.1f ps; feeder offset: min %.1f max %.1f ps; over %d SRAMs" \
+  [tcl::mathfunc::min {*}$gate_offsets] [tcl::mathfunc::max {*}$gate_offsets] \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [llength $offsets]]
 close $out
 puts "wrote $report"
