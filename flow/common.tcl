@@ -5,6 +5,9 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set pnr_dir    $::env(PNR_DIR)
+
+# registers of planned later clock arrival, which no chain starts or ends on
+set late_registers {}
 set report_dir [file join $pnr_dir reports]
 file mkdir $report_dir
 
@@ -187,7 +190,7 @@ proc scan_loads {net inversions} {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend loads [list $iterm $inversions]
-    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master -> kind]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV|DLL)} $master -> kind] && [[$iterm getMTerm] getName] ne "CLK"} {
       set output [output_of $inst]
       if {$output ne "" && [$output getNet] ne "NULL"} {
         set step [expr {[string match *INV $kind] ? 1 : 0}]
@@ -196,6 +199,152 @@ proc scan_loads {net inversions} {
     }
   }
   return $loads
+}
+
+# A synchronizer's first stage takes its D straight from a flop of the
+# other clock, at most through buffers and inverters.
+proc first_stage {inst root} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set source [$driver getInst]
+    if {[[$source getMaster] isBlock]} {
+      return 0
+    }
+    if {[[$source getMaster] isSequential]} {
+      return [expr {[clock_root $source] ne $root}]
+    }
+    set inputs [signal_inputs $source]
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
+# A chain must not end on a synchronizer's first stage or on a register of
+# planned later arrival, so the last flop that is neither moves to the end.
+proc safe_end {chain} {
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    if {[lindex $chain $index] ni $::first_stages && [lindex $chain $index] ni $::late_registers} {
+      set last [lindex $chain $index]
+      return [concat [lreplace $chain $index $index] [list $last]]
+    }
+  }
+  error "chain holds only synchronizer first stages"
+}
+
+# Hold repair strings cells of one stage where one cell of more stages
+# would do. Each string that feeds one pin alone becomes the smallest hold
+# cell whose delay covers the string's. A scan hop between clock leaves
+# that no single cell covers takes a lockup latch on its launching leaf,
+# which opens half a period after the launch.
+proc merge_hold_chains {} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {[string match hold_merged_* [$inst getName]] || [string match lockup_* [$inst getName]]} {
+      incr index
+    }
+  }
+
+  # last cell of each string, the one that drives a pin that is no hold cell
+  set lasts {}
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set loads [lsearch -all -inline -not [lmap iterm [[[output_of $inst] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+    if {[llength $loads] == 1 && ![string match hold* [[[lindex $loads 0] getInst] getName]]} {
+      lappend lasts $inst
+    }
+  }
+
+  set merged 0
+  set latched 0
+  set removed 0
+  foreach last $lasts {
+    set output [[output_of $last] getNet]
+    set end [lindex [lsearch -all -inline -not [lmap iterm [$output getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : ""}}] {}] 0]
+    if {![dict exists $::hold_cell_delays [[$last getMaster] getName]]} {
+      continue
+    }
+    set cells [list $last]
+    set delay [dict get $::hold_cell_delays [[$last getMaster] getName]]
+    set net [[lindex [signal_inputs $last] 0] getNet]
+    set known 1
+    while 1 {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![string match hold* [[$driver getInst] getName]]
+          || [llength [$net getITerms]] != 2} {
+        break
+      }
+      set cell [$driver getInst]
+      if {![dict exists $::hold_cell_delays [[$cell getMaster] getName]]} {
+        set known 0
+        break
+      }
+      set delay [expr {$delay + [dict get $::hold_cell_delays [[$cell getMaster] getName]]}]
+      lappend cells $cell
+      set net [[lindex [signal_inputs $cell] 0] getNet]
+    }
+    if {[llength $cells] < 2 || !$known} {
+      continue
+    }
+
+    set master ""
+    foreach {name cell_delay} $::hold_merge_masters {
+      if {$cell_delay >= $delay} {
+        set master $name
+        break
+      }
+    }
+    set first [lindex $cells end]
+    set location [$first getLocation]
+    if {$master eq ""} {
+      # a scan hop from a flop on another leaf takes a latch, others stay
+      set capture [$end getInst]
+      set source [expr {$driver eq "" ? "" : [$driver getInst]}]
+      if {[[$end getMTerm] getName] ne "SI" || $source eq ""
+          || ![string match SDF* [[$source getMaster] getName]]
+          || [[$source findITerm CLK] getNet] eq [[$capture findITerm CLK] getNet]} {
+        continue
+      }
+      set cell [odb::dbInst_create $block [$db findMaster $::scan_lockup_master] lockup_$index]
+      set location [$source getLocation]
+      incr latched
+    } else {
+      set cell [odb::dbInst_create $block [$db findMaster $master] hold_merged_$index]
+      incr merged
+    }
+    foreach old $cells {
+      set old_output [[output_of $old] getNet]
+      odb::dbInst_destroy $old
+      if {$old_output ne $output} {
+        odb::dbNet_destroy $old_output
+      }
+      incr removed
+    }
+    if {[string match lockup_* [$cell getName]]} {
+      [$cell findITerm D] connect $net
+      [$cell findITerm CLK] connect [[$source findITerm CLK] getNet]
+      [$cell findITerm Q] connect $output
+    } else {
+      [lindex [signal_inputs $cell] 0] connect $net
+      [output_of $cell] connect $output
+    }
+    $cell setLocation [lindex $location 0] [lindex $location 1]
+    $cell setPlacementStatus PLACED
+    incr index
+  }
+  puts "hold: $removed cells in strings became $merged single hold cells and $latched lockup latches"
 }
 
 # Follows every chain from scan_in to scan_out, checks the chains against

@@ -142,9 +142,10 @@ foreach inst [$block getInsts] {
 # Each SRAM gets a leaf of its own, a copy of the nearest register leaf's
 # buffer, so that it is clocked with the registers around it. Hung straight
 # on a register leaf, its 25 fF clock pin slowed the edges of every
-# register there past the clock slew limit. The SRAM's clock gate goes on
-# the leaf's parent net, ahead of the copy, because the gate alone would
-# drive the pin with about 170 ps of slew.
+# register there past the clock slew limit. The SRAM's clock gate goes
+# ahead of the copy, because the gate alone would drive the pin with about
+# 170 ps of slew, and it hangs sram_gate_level nets above the leaf, so that
+# the gate's delay stands against a tree buffer's.
 set index 0
 foreach entry $srams {
   lassign $entry inst gate root
@@ -168,6 +169,13 @@ foreach entry $srams {
 
   set leaf_buffer [[driver_of $best] getInst]
   set parent [[lindex [signal_inputs $leaf_buffer] 0] getNet]
+  for {set level 1} {$level < $sram_gate_level} {incr level} {
+    set driver [driver_of $parent]
+    if {$driver eq "" || ![regexp {^(BUF|CKINV|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set parent [[lindex [signal_inputs [$driver getInst]] 0] getNet]
+  }
   set master [$leaf_buffer getMaster]
   set gated [[output_of $gate] getNet]
   set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
@@ -189,6 +197,84 @@ foreach entry $srams {
 }
 
 # ----------------------------------------------------------------------
+# Planned latency of the SRAM feeders
+# ----------------------------------------------------------------------
+
+# Registers of these units that launch into SRAM inputs move to leaves of
+# their own, a copy of their leaf buffer behind a delay cell, so that skew
+# rather than buffers covers the SRAMs' hold.
+set late_names {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach start [get_fanin -to [get_pins "[$inst getName]/*_in*"] -startpoints_only -flat] {
+    if {[get_property $start direction] ne "input" || ![get_property $start is_register_clock]} {
+      continue
+    }
+    set name [get_property [get_property $start instance] full_name]
+    foreach pattern $sram_feeder_units {
+      if {[string match $pattern $name] && $name ni $late_names} {
+        lappend late_names $name
+      }
+    }
+  }
+}
+
+array set late_leaves {}
+foreach name $late_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  lappend late_leaves([[[$inst findITerm CLK] getNet] getName]) $inst
+  lappend late_registers $inst
+}
+
+set delay_master [[ord::get_db] findMaster $sram_feeder_delay_master]
+set index 0
+foreach leaf_name [lsort [array names late_leaves]] {
+  set members $late_leaves($leaf_name)
+  set leaf_buffer [[driver_of [$block findNet $leaf_name]] getInst]
+  set parent [[lindex [signal_inputs $leaf_buffer] 0] getNet]
+  set sum_x 0
+  set sum_y 0
+  foreach inst $members {
+    set location [$inst getLocation]
+    incr sum_x [lindex $location 0]
+    incr sum_y [lindex $location 1]
+  }
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
+
+  set delay  [odb::dbInst_create $block $delay_master clkdelay_$index]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkdelay_${index}_buffer]
+  set middle [odb::dbNet_create $block clknet_delay_${index}_in]
+  set net    [odb::dbNet_create $block clknet_delay_$index]
+  $middle setSigType CLOCK
+  $net setSigType CLOCK
+  [lindex [signal_inputs $delay] 0] connect $parent
+  [output_of $delay] connect $middle
+  [lindex [signal_inputs $buffer] 0] connect $middle
+  [output_of $buffer] connect $net
+  foreach inst $members {
+    [$inst findITerm CLK] connect $net
+  }
+  foreach cell [list $delay $buffer] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  incr index
+}
+puts "cts: [llength $late_names] SRAM feeders on $index late leaves behind $sram_feeder_delay_master"
+
+# ----------------------------------------------------------------------
+# Scan order
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 
@@ -208,11 +294,13 @@ unset_case_analysis $enable
 set_false_path -from $enable
 
 # Pins stay as synthesis left them, so that the equivalence proof keeps its
-# cut points in the multipliers. 10 ps of hold margin covers the change from
-# estimated to routed wires.
+# cut points in the multipliers. Hold is repaired without margin here, and
+# with margin on the global routes, whose wires are nearer the final ones.
+# With 10 ps here as well, about 500 more hold buffers stayed in.
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 0
+merge_hold_chains
 
 set_case_analysis 0 $enable
 
@@ -244,6 +332,6 @@ report_clock_skew -digits 1
 report_clock_skew -hold -digits 1
 report_timing_summary 11_cts
 
-trace_chains [file join $pnr_dir scan_chains.txt]
+trace_chains [file join $pnr_dir 11_cts_chains.txt]
 
 save_stage 11_cts

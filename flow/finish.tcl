@@ -42,6 +42,7 @@ check_macros
 # Extraction drops the router's patches, so the database, the DEF and the
 # netlist are written first.
 save_stage 14_final
+trace_chains [file join $pnr_dir 14_final_chains.txt]
 write_sdc -map_hpins [file join $pnr_dir 14_final.sdc]
 write_verilog -remove_cells $physical_masters [file join $pnr_dir 14_final.v]
 

@@ -11,7 +11,7 @@ EARLY_INPUT := $(PNR_DIR)/10_place_detail.def
 # floorplan check.
 OPENROAD_DEF ?= openroad
 
-FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl flow/spares.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl flow/spares.tcl flow/scan_reorder.tcl
 
 export TOP PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS WIRE_RC PNR_DIR
 
@@ -58,7 +58,7 @@ $(eval $(call layout_stage,14_final,finish,$(PNR_DIR)/13_route_detail.odb))
 $(PNR_DIR)/10_place_detail.v $(PNR_DIR)/10_place_detail.def: $(PNR_DIR)/10_place_detail.odb
 	test -s $@
 
-$(PNR_DIR)/14_final.v $(PNR_DIR)/14_final.def: $(PNR_DIR)/14_final.odb
+$(PNR_DIR)/14_final.v $(PNR_DIR)/14_final.def $(PNR_DIR)/14_final_chains.txt: $(PNR_DIR)/14_final.odb
 	test -s $@
 
 $(PNR_DIR)/final.png: $(PNR_DIR)/14_final.odb flow/draw.tcl

@@ -80,7 +80,7 @@ proc repair_round {options} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -skip_pin_swap {*}$options
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin $::route_hold_margin
   join_regions
   detailed_placement
   global_route -end_incremental
@@ -89,6 +89,13 @@ proc repair_round {options} {
 
 repair_round {}
 repair_round -skip_buffer_removal
+
+global_route -start_incremental
+merge_hold_chains
+join_regions
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 check_placement -verbose
 
 set_case_analysis 0 $enable
@@ -173,6 +180,6 @@ estimate_parasitics -global_routing
 report_clock_skew -digits 1
 report_timing_summary 12_route_global
 
-trace_chains [file join $pnr_dir scan_chains.txt]
+trace_chains [file join $pnr_dir 12_route_global_chains.txt]
 
 save_stage 12_route_global

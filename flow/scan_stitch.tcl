@@ -12,31 +12,6 @@ set block [ord::get_db_block]
 # Flops by clock
 # ----------------------------------------------------------------------
 
-# A synchronizer's first stage takes its D straight from a flop of the
-# other clock, at most through buffers and inverters.
-proc first_stage {inst root} {
-  set net [[$inst findITerm D] getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return 0
-    }
-    set source [$driver getInst]
-    if {[[$source getMaster] isBlock]} {
-      return 0
-    }
-    if {[[$source getMaster] isSequential]} {
-      return [expr {[clock_root $source] ne $root}]
-    }
-    set inputs [signal_inputs $source]
-    if {[llength $inputs] != 1} {
-      return 0
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return 0
-}
-
 set flops(core) {}
 set flops(ring) {}
 set first_stages {}
@@ -76,18 +51,6 @@ proc band_order {entries} {
   set west    [lsort -real -index 1 [lrange $entries 0 [expr {$half - 1}]]]
   set east    [lsort -real -decreasing -index 1 [lrange $entries $half end]]
   return [lmap entry [concat $west $east] {lindex $entry 2}]
-}
-
-# A chain must not end on a synchronizer's first stage, so the last flop
-# that is none moves to the end.
-proc safe_end {chain} {
-  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-    if {[lindex $chain $index] ni $::first_stages} {
-      set last [lindex $chain $index]
-      return [concat [lreplace $chain $index $index] [list $last]]
-    }
-  }
-  error "chain holds only synchronizer first stages"
 }
 
 set core_flops [lsort -real -index 0 $flops(core)]

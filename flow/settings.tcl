@@ -223,6 +223,22 @@ set pin_notch_span  24.0
 set pin_notch_pitch 0.96
 
 # ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# An SRAM's clock gate hangs on the net this many levels above the nearest
+# register leaf (1 is the leaf buffer's input). On the leaf's parent the
+# gate's delay put the SRAMs 1 to 23 ps after their registers at FF.
+set sram_gate_level 2
+
+# Units whose registers that launch into SRAM inputs take a later clock,
+# and the cell that delays it. The lanes' table address registers keep
+# their arrival, since their inputs would need about as many hold buffers
+# as their tables' pins save.
+set sram_feeder_units {g_pair* u_ring_node*}
+set sram_feeder_delay_master HB2xp67_ASAP7_75t_L
+
+# ----------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------
 
@@ -242,6 +258,30 @@ set scan_core_chains 16
 set scan_ring_clock  ring_clk
 set scan_ring_chain  16
 set scan_enable_port scan_en
+
+# transparent while the clock is low
+set scan_lockup_master DLLx1_ASAP7_75t_L
+
+# Hold cells' rising delay at FF (ps), with 10 ps of input slew and
+# 0.72 fF of load, from the kit's Liberty. A string of them is merged into
+# the first of the merge masters whose delay covers the string's.
+set hold_cell_delays {
+  HB1xp67_ASAP7_75t_L   12.5
+  HB2xp67_ASAP7_75t_L   18.2
+  HB3xp67_ASAP7_75t_L   24.5
+  HB4xp67_ASAP7_75t_L   31.6
+  BUFx2_ASAP7_75t_L     14.1
+  HB1xp67_ASAP7_75t_SL  10.9
+  HB2xp67_ASAP7_75t_SL  16.2
+  HB3xp67_ASAP7_75t_SL  21.8
+  HB4xp67_ASAP7_75t_SL  28.2
+  BUFx2_ASAP7_75t_SL    12.5
+}
+set hold_merge_masters {
+  HB2xp67_ASAP7_75t_L   18.2
+  HB3xp67_ASAP7_75t_L   24.5
+  HB4xp67_ASAP7_75t_L   31.6
+}
 
 # largest fanout in the scan_en buffer tree
 set scan_enable_fanout 100
@@ -266,6 +306,10 @@ set scan_excluded_masters {DFFASRHQN*}
 # Cells take about a quarter of the free core. In a trial at 0.6 the
 # scheduler's deepest path missed by 97 ps, and at 0.5 it met.
 set place_density 0.50
+
+# Hold slack that repair on the global routes aims for. Base 1.4 aimed for
+# 10 ps, kept 8.9 ps after the detailed routes and 8.0 ps at sign-off.
+set route_hold_margin 5
 
 # ----------------------------------------------------------------------
 # Late-change margins

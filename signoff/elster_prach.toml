@@ -120,6 +120,11 @@ model = ["sim/fakeram7_256x32.v"]
 # Scan
 # ----------------------------------------------------------------------
 
+[[allow]]
+what   = "latch"
+names  = ["lockup_*"]
+reason = "Lockup latches stand on scan hops between clock leaves that would need more than one hold buffer. Each opens while its launching leaf's clock is low, and drives only a scan flop's SI, which scan_en deselects in functional mode."
+
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
