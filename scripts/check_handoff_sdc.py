@@ -4,27 +4,66 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import math
 import os
 import re
+import statistics
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
-# The project's constraints pick their reference registers in the session,
-# at its one corner, while the hand-off names those picked at both corners.
-# Port slacks may differ by the latencies of the two registers, which was
-# about 1 ps up to release 1.3 and 2.4 ps in eco2's shift mode at 0.909 ns.
-TOLERANCE_PS = 3.0
+# Both constraint sets give the port budgets against a reference register at
+# the clock's mean midway latency, picked at both corners for the hand-off and
+# at the session's one corner for the project. The timer applies the late
+# latency of the reference at setup and the early one at hold, and these
+# differ between two such registers by half the difference of their early to
+# late spread. Every port of a clock then moves by one offset, inputs and
+# outputs in opposite senses (2.37 ps at setup in eco2's shift mode, release
+# 1.4). The offset is measured per clock and removed before the ports are
+# compared.
+TOLERANCE_PS = 2.0
+
+# The hand-off's references lie within 0.3 ps of the mean midway latency on
+# release 1.4, and registers that close to it span up to 4.05 ps in late or
+# early latency. A larger offset means a reference away from the mean.
+OFFSET_BOUND_PS = 5.0
 
 SIDES = (("setup", "max", "CELL_LIBS"), ("hold", "min", "FAST_CELL_LIBS"))
 MESSAGE = re.compile(r"^\s*\[?(warning|error)\b", re.IGNORECASE)
 RESULT = re.compile(r"^worst (max|min) (\S+)$", re.MULTILINE)
 PORT = re.compile(r"^port (\S+) (\S+)$", re.MULTILINE)
+PORT_DELAY = re.compile(r"^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\]"
+                        r".*-reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$")
 
 
 def gap(first, second):
     # unconstrained ports read INF in both sessions
     return 0.0 if first == second else abs(first - second)
+
+
+def port_clocks(sdc):
+    ports, references, problems = {}, {}, []
+    with open(sdc) as handle:
+        for line in handle:
+            if not re.match(r"set_(input|output)_delay ", line):
+                continue
+            found = PORT_DELAY.match(line.strip())
+            if found is None:
+                problems.append(f"unparsed port delay: {line.strip()[:80]}")
+                continue
+            direction, clock, reference, port = found.groups()
+            ports.setdefault(port, set()).add((direction, clock))
+            references.setdefault(clock, set()).add(reference)
+    if not ports:
+        problems.append(f"no port delay in {sdc}")
+    # a port on two clocks or in both directions takes no offset
+    return {port: next(iter(keys)) for port, keys in ports.items() if len(keys) == 1}, \
+        references, problems
+
+
+def offset_sense(side_name, direction):
+    # a later reference delays the inputs and the outputs' required time
+    return 1.0 if (side_name == "setup") == (direction == "input") else -1.0
 
 
 def run_session(netlist, spef, sdc, side, library_list, log_path):
@@ -58,6 +97,7 @@ def main():
                         metavar=("NAME", "HANDOFF_SDC", "PROJECT_SDC"))
     parser.add_argument("--log-dir", required=True)
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS)
+    parser.add_argument("--offset-bound", type=float, default=OFFSET_BOUND_PS)
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
     os.makedirs(arguments.log_dir, exist_ok=True)
@@ -74,8 +114,12 @@ def main():
 
     failures = 0
     print(f"{'mode':<6} {'check':<6} {'hand-off':>9} {'project':>9} {'difference':>11}"
-          f" {'ports':>6}  {'worst port difference'}")
-    for mode, _, _ in arguments.mode:
+          f" {'ports':>6}  {'worst residual'}")
+    for mode, handoff_sdc, _ in arguments.mode:
+        clocks, references, problems = port_clocks(handoff_sdc)
+        for problem in problems[:5]:
+            print(f"FAIL  {mode}: {problem}")
+        failures += len(problems) > 0
         for side_name, _, _ in SIDES:
             handoff, handoff_ports, handoff_messages = sessions[mode, side_name, "handoff"].result()
             project, project_ports, project_messages = sessions[mode, side_name, "project"].result()
@@ -90,27 +134,57 @@ def main():
                 print(f"FAIL  {mode} {side_name}: the two sessions report different ports")
                 failures += 1
                 continue
-            port_differences = sorted(
-                ((gap(handoff_ports[name], project_ports[name]), name) for name in project_ports),
-                reverse=True)
-            worst_port = port_differences[0]
+
+            # common offset of each clock
+            shifts = {}
+            for name, (direction, clock) in clocks.items():
+                if name in project_ports and math.isfinite(project_ports[name]) \
+                        and math.isfinite(handoff_ports[name]):
+                    shifts.setdefault(clock, []).append(
+                        offset_sense(side_name, direction) * (project_ports[name] - handoff_ports[name]))
+            # A median of three ports or more is held by the ports that agree, so one
+            # port's own error stays in its residual.
+            offsets = {clock: statistics.median(values) for clock, values in shifts.items()
+                       if len(values) >= 3}
+
+            # residual of each port
+            residuals = []
+            for name in project_ports:
+                first, second = handoff_ports[name], project_ports[name]
+                if name in clocks and clocks[name][1] in offsets:
+                    direction, clock = clocks[name]
+                    second -= offset_sense(side_name, direction) * offsets[clock]
+                residuals.append((gap(first, second), name))
+            residuals.sort(reverse=True)
+            worst_port = residuals[0]
+
+            # a worst path at a port moves with its clock's offset
             difference = handoff - project
-            passed = abs(difference) <= arguments.tolerance and worst_port[0] <= arguments.tolerance
+            worst_apart = min(abs(difference - sign * offset)
+                              for offset in [0.0, *offsets.values()] for sign in (1, -1))
+            bounded = all(abs(offset) <= arguments.offset_bound for offset in offsets.values())
+            passed = worst_apart <= arguments.tolerance and worst_port[0] <= arguments.tolerance \
+                and bounded
             failures += not passed
             print(f"{mode:<6} {side_name:<6} {handoff:>9.2f} {project:>9.2f} {difference:>+11.2f}"
-                  f" {len(project_ports):>6} {worst_port[0]:>7.2f} {worst_port[1]:<18}"
+                  f" {len(project_ports):>6} {worst_port[0]:>8.3f} {worst_port[1]:<18}"
                   f"  {'PASS' if passed else 'FAIL'}")
-            apart = [name for port_difference, name in port_differences
-                     if port_difference > arguments.tolerance]
+            for clock, offset in sorted(offsets.items()):
+                print(f"       {clock:<9} offset {offset:+6.2f} ps over {len(shifts[clock]):>3} ports,"
+                      f" reference {' '.join(sorted(references.get(clock, ())))}"
+                      f"{'' if abs(offset) <= arguments.offset_bound else '  over the bound'}")
+            apart = [name for residual, name in residuals if residual > arguments.tolerance]
             for name in apart[:10]:
                 print(f"      {name}: hand-off {handoff_ports[name]:.2f}, project {project_ports[name]:.2f}")
             if len(apart) > 10:
                 print(f"      and {len(apart) - 10} more ports")
 
     if failures:
-        print(f"check_handoff_sdc: {failures} failures (tolerance {arguments.tolerance} ps)")
+        print(f"check_handoff_sdc: {failures} failures (tolerance {arguments.tolerance} ps,"
+              f" offset bound {arguments.offset_bound} ps)")
         return 1
-    print(f"check_handoff_sdc: every mode within {arguments.tolerance} ps, no warning or error")
+    print(f"check_handoff_sdc: every mode within {arguments.tolerance} ps after offsets of at most"
+          f" {arguments.offset_bound} ps, no warning or error")
     return 0
 
 
