@@ -69,7 +69,7 @@ The synthesized netlist, the layouts and the streams are byte for byte those of 
    Clock skew, port skew           35.3, 21.0 ps       35.3, 21.0 ps       35.1, 21.0 ps
    Clock-pin slew                  46.3 ps (38.2)      46.3 ps (38.2)      46.3 ps (38.2)
    Nets routed again                                   233 (239)           159 (158)
-   Mutants, all and control        29/30, 17/20        29/30, 17/20        99.6%, 99.6%, 29/30, 17/20
+   Mutants, all and control        29/30, 17/20        29/30, 17/20        29/30, 17/20
    ==============================  ==================  ==================  ==================
 
 The layout picture in ``doc/images/final.png`` is this run's base 1.4, drawn by ``flow/draw.tcl``.
