@@ -37,23 +37,27 @@ proc chain_ends_of {chain} {
     set flop [$term getInst]
   }
 
-  # the output buffer's input, or the port itself
+  # the input of the first cell between the last QN and the port's buffer
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set tail ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      set output [[output_of [$iterm getInst]] getNet]
-      if {$output eq "NULL"} {
-        continue
-      }
-      foreach bterm [$output getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$chain\]"} {
-          set tail $iterm
-        }
-      }
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "scan reorder: scan_out\[$chain\] has no driver"
     }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match SDF* $master]} {
+      break
+    }
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      error "scan reorder: scan_out\[$chain\] is driven through $master"
+    }
+    set tail [lindex [signal_inputs $cell] 0]
+    set net [$tail getNet]
   }
   if {$tail eq ""} {
-    set tail [$block findBTerm "scan_out\[$chain\]"]
+    error "scan reorder: scan_out\[$chain\] has no port buffer"
   }
   return [list $head $tail $flops]
 }
@@ -230,9 +234,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       incr hops_after
     }
     set previous $leaf
-  }
-  if {[string match *dbBTerm* $tail]} {
-    $tail disconnect
   }
   $tail connect $net
 }
