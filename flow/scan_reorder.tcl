@@ -37,7 +37,7 @@ proc chain_ends_of {chain} {
     set flop [$term getInst]
   }
 
-  # the input of the first cell between the last QN and the port's buffer
+  # the input of the cell nearest the last QN that serves the port alone
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set tail ""
   while 1 {
@@ -52,6 +52,16 @@ proc chain_ends_of {chain} {
     }
     if {![regexp {^(BUF|HB|INV)} $master]} {
       error "scan reorder: scan_out\[$chain\] is driven through $master"
+    }
+    # a cell that also drives logic stays on the old last flop
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      break
     }
     set tail [lindex [signal_inputs $cell] 0]
     set net [$tail getNet]

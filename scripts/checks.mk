@@ -167,6 +167,27 @@ sram-gate-offset: $(GATE_DATABASE) scripts/sram_gate_offset.tcl
 	  $(OPENROAD_EXE) -no_init -exit scripts/sram_gate_offset.tcl > $(GATE_DIR)/gate_offset_$(corner).log 2>&1;)
 	tail -n 1 $(GATE_DIR)/gate_offset_slow.rpt $(GATE_DIR)/gate_offset_fast.rpt
 
+# Hold cost of a later clock on the registers of each unit that launch
+# into SRAM inputs: the SRAM pins' hold buffers it would save against the
+# data inputs it would leave short, LATENCY_FAST_PS at FF and
+# LATENCY_SLOW_PS at SS
+LATENCY_DATABASE ?= $(BUILD)/pnr/14_final.odb
+LATENCY_SPEF     ?= $(BUILD)/pnr/14_final.spef
+LATENCY_SPEF_fast ?= $(LATENCY_SPEF)
+LATENCY_SPEF_slow ?= $(LATENCY_SPEF)
+LATENCY_FAST_PS  ?= 45
+LATENCY_SLOW_PS  ?= 90
+LATENCY_NAME     ?= base
+
+.PHONY: sram-feeder-read
+sram-feeder-read: $(LATENCY_DATABASE) scripts/sram_group_latency.tcl
+	mkdir -p $(GATE_DIR)
+	$(foreach corner,fast slow,LATENCY_CORNER=$(corner) LATENCY_DATABASE=$(LATENCY_DATABASE) LATENCY_SPEF=$(LATENCY_SPEF_$(corner)) \
+	  LATENCY_PS=$(if $(filter fast,$(corner)),$(LATENCY_FAST_PS),$(LATENCY_SLOW_PS)) \
+	  LATENCY_REPORT=$(GATE_DIR)/feeders_$(LATENCY_NAME)_$(corner).rpt \
+	  $(OPENROAD_EXE) -no_init -exit scripts/sram_group_latency.tcl > $(GATE_DIR)/feeders_$(LATENCY_NAME)_$(corner).log 2>&1 &&) true
+	cat $(GATE_DIR)/feeders_$(LATENCY_NAME)_fast.rpt $(GATE_DIR)/feeders_$(LATENCY_NAME)_slow.rpt
+
 # ----------------------------------------------------------------------
 # One path, both clock paths expanded
 # ----------------------------------------------------------------------
@@ -239,3 +260,23 @@ cell-count: scripts/cell_count.py
 	python3 scripts/cell_count.py $(COUNT_PNR) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --report $(TRACE_DIR)/cell_count_$(COUNT_NAME).rpt
 	cat $(TRACE_DIR)/cell_count_$(COUNT_NAME).rpt
+
+# Register-data and logic hold buffers, each taken to the clock leaves of
+# the worst hold path through its chain's end, at the fast corner where
+# hold binds. Another release's database and parasitics can be given, and
+# LEAF_CORNER=slow with slow-corner parasitics times the other corner.
+LEAF_DATABASE ?= $(BUILD)/pnr/14_final.odb
+LEAF_SPEF     ?= $(BUILD)/signoff/$(TOP)-base/parasitics/FF.spef
+LEAF_CORNER   ?= fast
+LEAF_NAME     ?= base
+LEAF_LOG       = $(TRACE_DIR)/hold_leaf_pairs_$(LEAF_NAME).log
+
+.PHONY: hold-leaf-pairs
+hold-leaf-pairs: scripts/hold_leaf_pairs.tcl
+	mkdir -p $(TRACE_DIR)
+	LEAF_DATABASE=$(LEAF_DATABASE) LEAF_SPEF=$(LEAF_SPEF) LEAF_CORNER=$(LEAF_CORNER) \
+	  LEAF_REPORT=$(TRACE_DIR)/hold_leaf_pairs_$(LEAF_NAME).rpt \
+	  $(OPENROAD_EXE) -no_init -exit scripts/hold_leaf_pairs.tcl > $(LEAF_LOG) 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(LEAF_LOG); exit 1; }
+	tail -n 1 $(LEAF_LOG)
+	sed -n '/^hold buffers /,/^same and different/p' $(TRACE_DIR)/hold_leaf_pairs_$(LEAF_NAME).rpt

@@ -43,6 +43,7 @@ proc unit_of {name} {
 array set members {}
 array set saved {}
 array set saved_area {}
+array set counted {}
 set groups {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -80,10 +81,14 @@ foreach inst [$block getInsts] {
       if {$driver eq "" || ![string match hold* [[$driver getInst] getName]]} {
         break
       }
-      set master [[$driver getInst] getMaster]
-      incr saved($unit)
-      set saved_area($unit) [expr {$saved_area($unit) + [$master getWidth] * [$master getHeight] / 1.0e6}]
-      set net [[lindex [signal_inputs [$driver getInst]] 0] getNet]
+      set cell [$driver getInst]
+      if {![info exists counted([$cell getName])]} {
+        set counted([$cell getName]) 1
+        set master [$cell getMaster]
+        incr saved($unit)
+        set saved_area($unit) [expr {$saved_area($unit) + [$master getWidth] * [$master getHeight] / 1.0e6}]
+      }
+      set net [[lindex [signal_inputs $cell] 0] getNet]
     }
   }
 }
