@@ -141,7 +141,9 @@ foreach inst [$block getInsts] {
   set arrival [rise_arrival "[$inst getName]/CLK"]
   set leaf [[[$inst findITerm CLK] getNet] getName]
   if {[string match clknet_delay_* $leaf]} {
-    regexp {^(u_[a-z_]+|g_[a-z]+)} [plain_name $inst] -> unit
+    if {![regexp {^(u_[a-z_]+|g_[a-z]+)} [plain_name $inst] -> unit]} {
+      set unit latches
+    }
     lappend late($unit) [list $leaf $arrival]
   } else {
     lappend others $arrival
