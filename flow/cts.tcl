@@ -201,8 +201,9 @@ foreach entry $srams {
 # ----------------------------------------------------------------------
 
 # Registers of these units that launch into SRAM inputs move to leaves of
-# their own, a copy of their leaf buffer behind a delay cell, so that skew
-# rather than buffers covers the SRAMs' hold.
+# their own, a buffer behind a delay cell, so that skew rather than buffers
+# covers the SRAMs' hold. A small late leaf takes a small buffer, since a
+# copy of its leaf's buffer cost 0.58 mW on the workload.
 set late_names {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -248,7 +249,11 @@ foreach leaf_name [lsort [array names late_leaves]] {
   set y [expr {$sum_y / [llength $members]}]
 
   set delay  [odb::dbInst_create $block $delay_master clkdelay_$index]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkdelay_${index}_buffer]
+  set buffer_master [$leaf_buffer getMaster]
+  if {[llength $members] <= $sram_feeder_small_leaf} {
+    set buffer_master [[ord::get_db] findMaster $sram_feeder_small_buffer]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clkdelay_${index}_buffer]
   set middle [odb::dbNet_create $block clknet_delay_${index}_in]
   set net    [odb::dbNet_create $block clknet_delay_$index]
   $middle setSigType CLOCK

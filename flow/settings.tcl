@@ -238,6 +238,11 @@ set sram_gate_level 2
 set sram_feeder_units {g_pair* u_ring_node*}
 set sram_feeder_delay_master HB2xp67_ASAP7_75t_L
 
+# A late leaf of at most this many registers is driven by the small
+# buffer, a larger one by a copy of its original leaf's buffer.
+set sram_feeder_small_leaf   16
+set sram_feeder_small_buffer BUFx4_ASAP7_75t_L
+
 # ----------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------
