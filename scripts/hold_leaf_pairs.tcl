@@ -358,14 +358,23 @@ foreach key [lsort [array names end_buffers]] {
     set end_class     logic
   } else {
     set capture_inst  [sta::sta_to_db_inst [get_property $capture_pin instance]]
-    set capture_net   [[sta::sta_to_db_pin $capture_pin] getNet]
+    set capture_db    [sta::sta_to_db_pin $capture_pin]
+    if {$capture_db eq "NULL"} {
+      error "no database pin for the capturing clock pin [get_full_name $capture_pin] of $endpoint"
+    }
+    set capture_net   [$capture_db getNet]
     set capture_leaf  [$capture_net getName]
     set capture       [expr {[[$path target_clk_path] arrival] * 1e12}]
     set early_capture [get_property $capture_pin arrival_min_rise]
     set capture_unit  [unit_of [plain_name $capture_inst]]
     set end_class     $class
     if {$class eq "logic"} {
-      set end_class "logic to [pin_class [sta::sta_to_db_pin [get_property $path endpoint]]]"
+      set end_pin [get_property $path endpoint]
+      if {[get_property $end_pin is_port]} {
+        set end_class "logic to output port"
+      } else {
+        set end_class "logic to [pin_class [sta::sta_to_db_pin $end_pin]]"
+      }
     }
     leaf_info $capture_net
   }
