@@ -12,8 +12,9 @@ R16). A later reading of the plan against the interface found six more cases (L1
 fixed in the same way. A review of what is handed over to chip integration found five cases (F1 to
 F5), listed in section 4. The plan of release 1.1, which readies the base for late changes in metal
 only, was reviewed in the same way (S1 to S5, section 5), a review of release 1.0 found six
-more cases (G1 to G6, section 6), a review of release 1.1 found six (H1 to H6, section 7), the power recovery of release 1.3 seven (P1 to P7, section 8), and the
-1.1 GHz grade of release 1.4 eight (section 9).
+more cases (G1 to G6, section 6), a review of release 1.1 found six (H1 to H6, section 7), the power recovery of release 1.3 seven (P1 to P7, section 8), the
+1.1 GHz grade of release 1.4 eight (section 9), and the hold and buffer recovery of release 1.5
+four (B1 to B4, section 10).
 
 A finding is serious where the failing case gives a wrong or lost result, a lost register access, a
 port that never opens again or a missed target. It is minor where only the plan was wrong and the
@@ -981,3 +982,54 @@ of section 4. Each row names the test or run that shows it.
    F8    The held-open drop reaches about 2.99% on VDD    Run 29 (``make drop-assumption``)
          without grid work, so the grid work is needed.
    ====  ===============================================  ============================================
+
+10 Findings on the hold and buffer recovery of release 1.5
+==========================================================
+
+The plan of release 1.5 recovers hold cells and repair area in the layout alone, with the RTL,
+ports, function, schedule, die, macros, pins, grid, spares and decap unchanged. It was checked
+against the counts of base 1.4 and the trials of run 31. Four cases came out of it (B1 to B4).
+Each row names the test or run that covers it.
+
+.. table:: B1 to B4 of the recovery
+
+   ====  ===============================================  ============================================
+   Row   Case and fix                                     Covered by
+   ====  ===============================================  ============================================
+   B1    Chains sorted by clock arrival add scan wire,    Hold cells by endpoint class in runs 31 and
+         and two flops of equal arrival on different      32 (``make cell-count``, ``make
+         leaves are still not safe for hold at FF. The    hold-buffers``), and sign-off's shift hold
+         chains keep location order, with each leaf's     in run 32
+         flops together (specification, 8.1). A hop
+         that fails hold takes one hold cell, or a
+         lockup latch on the launching leaf where no
+         single cell covers it (specification, 8.2).
+   B2    A later clock on the SRAM feeders moves shift    Sign-off's hold at SS and FF in both modes
+         hops, the port registers and skew. Latencies     and its port skew in run 32, and the gate
+         are planned per group at both corners, and the   offset table (``make sram-gate-offset``,
+         input paths were read first (run 31, ``make      specification, 5.2 and 5.3)
+         sram-feeder-read``), so the lanes' table
+         address registers keep their arrival. A chain
+         enters a late group through one hop, with one
+         hold cell or a lockup latch, and no chain
+         starts or ends on a late register.
+   B3    A count of hold cells alone can be met with      The cell-area table of run 32 against that
+         larger cells or with delay in the clock path.    of run 31 (``make cell-count``)
+         Area decides, and lockup latches and the clock
+         cells of planned latency are counted with the
+         hold cells.
+   B4    Spare flops were held right after the tree, so   ``make scan-flush-final`` and the chain
+         a reorder after it would have left them in the   check in run 32
+         stitched order, and a flush of the placed
+         netlist alone would not see the final order.
+         The chains are ordered before the spare flops
+         are held, each stage writes its chain file and
+         traces every chain, and the scan flush also
+         runs on the routed netlist.
+   ====  ===============================================  ============================================
+
+Two points are not done. The gate offset is not within a few picoseconds. The SRAMs are clocked
+7.1 to 67.6 ps before the registers of their part of the tree at FF in base 1.5 (specification,
+5.2), and no delay cell tunes each SRAM to its registers. A read of the paths of a base 1.5
+candidate's 797 register-data and logic hold buffers found 436 of them on paths whose FF slack exceeds their delay
+plus the 5 ps margin (run 31, section 6), and no pass takes them out.

@@ -48,6 +48,30 @@ The block has two clocks and no divided or generated clock.
    ring_clk    100 MHz      100 MHz      Register ring, asynchronous to clk
    ==========  ===========  ===========  ==============================================
 
+Two groups on clk are clocked apart from the other registers by design. The bank pairs' and the
+ring node's registers that write the SRAMs (525 registers on 48 leaves of their own) are clocked
+later by a planned latency, and each SRAM is clocked before the registers of its part of the tree
+(Elster-PRACH specification, sections 5.2 and 5.3). The table gives base 1.5's figures (run 32).
+A register group's figure is its mean and range against the mean arrival at the other registers
+of clk, and the SRAMs' figure is the range of their offsets against the registers of their part of
+the tree.
+
+.. table:: Planned clock offsets of base 1.5
+
+   ========================  ========================  ========================
+   Group                     FF                        SS
+   ========================  ========================  ========================
+   Pair registers (480)      +35.6 ps (9.8 to 62.8)    +60.1 ps (24.2 to 89.2)
+   Ring node registers (45)  +20.9 ps (-4.7 to 28.9)   +44.3 ps (11.0 to 53.8)
+   SRAM clock pins (22)      -67.6 to -7.1 ps          -110.5 to -11.8 ps
+   ========================  ========================  ========================
+
+The hand-off views carry these offsets, since the netlist holds the delay cells and the SPEF and
+timing models are written from the routed database. Port budgets are still counted from the mean
+clock arrival at the block's registers (section 5), a mean that takes in every register of the
+clock, the late ones included. No port's register is a late register, and no scan chain starts or
+ends on one.
+
 Each clock has an active-low reset, asserted asynchronously and released inside the block on its
 own clock. The minimum lengths below are those of the Elster-PRACH interface, section 7, which also
 gives the first edge at which each domain works after release.
@@ -162,7 +186,7 @@ with both corners in one session and the budgets counted as above, and not from 
 whose arcs leave the input drivers out. In scan shift the setup margins of the groups on clk grow
 with the longer period, and the hold margins stay the same.
 
-.. table:: Port margins of the base design
+.. table:: Port margins of base 1.4
 
    =========================  ==========  ==========  ===========  ===========
    Ports                      Setup in    Hold in     Setup out    Hold out
@@ -176,7 +200,7 @@ with the longer period, and the hold margins stay the same.
    =========================  ==========  ==========  ===========  ===========
 
 The reset inputs have a bound of one core period (909 ps) and no hold check, because they assert
-asynchronously. Inside the block the same script gives its thinnest hold margins, 8.9 ps at a scan
+asynchronously. Inside base 1.4 the same script gives its thinnest hold margins, 8.9 ps at a scan
 input and 10.3 ps at SRAM write data, so hold is thinnest away from the ports.
 
 6 Power
@@ -225,11 +249,32 @@ straps were taken to a 10 um pitch, and M9 and its feed points did not change.
 7 Test
 ======
 
-The block has 16 scan chains on ``clk`` (``scan_in[15:0]``, ``scan_out[15:0]``) and one on
-``ring_clk`` (``scan_in[16]``, ``scan_out[16]``). In scan shift both clocks run at 100 MHz with
-``scan_en`` and ``scan_mode`` at 1. ``scan_mode`` bypasses the reset synchronizers, so in test the
-reset pins drive the resets directly. In functional use ``scan_en`` and ``scan_mode`` must be held
-at 0.
+The block has the scan chains below.
+
+.. table:: Scan chains
+
+   ======  ==========  ================================  ==========
+   Chain   Clock       Ports                             Flops
+   ======  ==========  ================================  ==========
+   0-15    clk         scan_in[15:0], scan_out[15:0]     614 or 615
+   16      ring_clk    scan_in[16], scan_out[16]         154
+   ======  ==========  ================================  ==========
+
+In scan shift both clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` at 1. ``scan_mode``
+bypasses the reset synchronizers, so in test the reset pins drive the resets directly. In
+functional use ``scan_en`` and ``scan_mode`` must be held at 0, as before.
+
+The chains are stitched by location after a first global placement and ordered again once the
+clock tree is built, so that the flops of one clock leaf follow one another (Elster-PRACH
+specification, section 8.1). The flow writes each chain's order from the final database
+(``build/pnr/14_final_chains.txt``), and the scan flush passes on the routed netlist of base 1.5
+with 17 chains (run 32).
+
+A scan hop between two clock leaves that one hold cell cannot cover holds a lockup latch
+(DLLx1_ASAP7_75t_L, named ``lockup_N``). It is clocked from the launching flop's leaf and is
+transparent while that clock is low, so it opens half a period after the launch edge and drives
+only the next flop's SI. Base 1.5 has 64 of them. They add no shift cycle, and the flush measures
+each chain's length as its count of flops.
 
 8 Hand-off views
 ================
@@ -310,9 +355,9 @@ the timing views of each revision are written from its own database.
 
 The base design carries spare cells so that a later change, the block's own or one made at the SoC
 level, can be made in metal alone (Elster-PRACH specification, section 6.5). They stand in 80
-clusters on a 25 um grid over the L and in two banks beside the scheduler and the combine, and no
-placed cell is more than 19.8 um from a cluster's centre. A cluster holds one cell of each spare
-type, two scan flops and one tie cell. Every spare input is tied low through the tie cell of its
+clusters on a 25 um grid over the L and in two banks beside the scheduler and the combine, and in
+base 1.5 no placed cell is more than 19.9 um from a cluster's centre. A cluster holds one cell of
+each spare type, two scan flops and one tie cell. Every spare input is tied low through the tie cell of its
 group, every gate output is open, and the flops have D tied low, a clock pin on ``clk`` below the
 tree's ungated leaves, and their place in a scan chain.
 

@@ -172,7 +172,7 @@ Power is 0.04 mW below release 1.1's, because the testbench's new draws changed 
 samples (run 18). In run 21 eco1's control draw held the fit's idle term (design review, G4), which
 no port test can catch, in place of a caught mutant, so it gave 16 of 20 against 17 on the base and
 eco2, above the bar of 70%. The items that release 1.2 left open still stand in release 1.4, and
-the README lists them under its status of that release.
+section 7.2 lists them.
 
 6 Release 1.3
 =============
@@ -281,7 +281,7 @@ Open in release 1.3:
   off the other AO22x1 spares, which routed clean here.
 - The drop at the specification's SRAM load comes from sign-off's power and drop checks alone on
   the copy, not from a whole sign-off.
-- The items left open by earlier releases still stand, as the README lists them under release 1.4.
+- The items left open by earlier releases still stand in release 1.4, as section 7.2 lists them.
 
 7 Release 1.4
 =============
@@ -315,5 +315,89 @@ in 101 minutes (run 30), and base, eco1 and eco2 each ended in SIGNOFF PASS with
 - Both late changes were made again on base 1.4's spares in metal only and met timing without
   repair. Eco1 keeps +72.7 ps on 130 spares and eco2 +43.8 ps on 107 (run 28).
 
-The targets of release 1.4 with the figure, run and commit of each, and the items open in release
-1.4, are given in the README under the status of release 1.4.
+7.1 Targets of release 1.4
+--------------------------
+
+The specification's targets at the grade are given below against the figures of release 1.4, each
+with the run that measured it and the commit of that run. Base and eco1 were signed off with
+``--record`` at commit 90a5797 (runs 27 and 28), and run 30 signed off all three revisions at commit
+27a76a7 with ``--release``, on the same layouts. The late changes' layouts of run 28 were built at
+commit 8b5c6fd, and run 29 took its copy of the base at the same commit.
+
+.. table:: Release 1.4 against its targets
+
+   ==========================================================  ==========================  ====================================  ================================  ============================  ================================
+   Target                                                      Limit                       base                                  eco1                              eco2                          Run and commit
+   ==========================================================  ==========================  ====================================  ================================  ============================  ================================
+   Core clock at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV  0.909 ns                    +20.8 ps                              +20.8 ps                          +20.8 ps                      30 at 27a76a7
+   Hold at FF, 10 ps uncertainty                               0 ps                        +8.0 ps                               +8.0 ps                           +7.9 ps                       30 at 27a76a7
+   Scan shift mode, 100 MHz                                    10 ns                       +573.6 / +8.0 ps                      +573.6 / +8.0 ps                  +573.6 / +7.9 ps              30 at 27a76a7
+   Occasion of 32 candidates                                   450,000 cycles              215,946                               215,946                           215,946                       30 at 27a76a7
+   Cells                                                       about 50,000                50,356 synthesized, 64,126 placed     64,126 placed                     64,126 placed                 30 at 27a76a7
+                                                                                           with 1,653 spares
+   Spares                                                      about 2% of cells, within   1,411 gates, 160 flops, 82 ties,      130 taken, within 2.7 um of the   107 taken, within 4.2 um      base from ``make spare-list``
+                                                               about 20 um of every cell   229.5 um2, 1.12 uW at TT, farthest    cone's registers                                                at 785d5b3 on run 27's layout,
+                                                                                           cell 19.8 um                                                                                          eco1 and eco2 from 28 at 8b5c6fd
+   Decap                                                       half of each free gap       45.7% of the free row area,           unchanged                         unchanged                     ``make spare-list`` at 785d5b3
+                                                                                           150.0 pF, 0.65 uW at TT                                                                               on run 27's layout
+   Late change size                                            under 150 gates, a few                                            130 spare gates, 0 flops, 0       107 spare gates, 0 flops, 0   28 at 8b5c6fd
+                                                               flops, 300 instances                                              added or moved                    added or moved
+   Nets routed again                                           the touched nets alone                                            233 of 233                        159 of 159                    30 at 27a76a7
+   Changed path on the flow's extraction                       at least 20 ps                                                    +72.7 ps                          +43.8 ps                      28 at 8b5c6fd
+   SLVT share                                                  at most 35% of cells        11.1% at detailed placement           no cell added                     no cell added                 30 at 27a76a7
+                                                                                           (``make slvt-share``)
+   Outline, starting utilization                               die 60,845 um2, at most     60,844.7 um2, 46.3%                   frozen                            frozen                        30 at 27a76a7
+                                                               46.5%
+   Static IR drop per rail, workload                           3%                          1.56% VDD, 1.59% VSS                  1.59%                             1.59%                         30 at 27a76a7
+   Drop with every SRAM gate open                              3% per rail                 1.70% VDD, 1.65% VSS at 100.62 mW,                                                                    29 at 8b5c6fd
+                                                                                           on a copy
+   Port skew at SS, clock skew, clock-pin slew                 50 ps port skew, 60 ps      21.0, 35.3, 46.3 ps                   21.0, 35.3, 46.3 ps               21.0, 35.1, 46.3 ps           30 at 27a76a7
+                                                               slew
+   Power at TT on the workload                                 goal of at most 72 mW       67.13 mW                              67.13 mW                          67.14 mW                      30 at 27a76a7
+   Wire length                                                                             705,058 um                            706,436 um                        707,457 um                    30 at 27a76a7
+   Signals on M1 to M7, power on M8 and M9                     layers                      met                                   met                               met                           30 at 27a76a7
+   DRC, LVS                                                    no marker                   0, pass                               0, pass                           0, pass                       30 at 27a76a7
+   Lines, branches, mutants, control mutants                   sign-off bars               99.6%, 99.6%, 29/30, 17/20            99.6%, 99.6%, 29/30, 17/20        99.6%, 99.6%, 29/30, 17/20    30 at 27a76a7
+   Whole sign-off                                              SIGNOFF PASS                PASS (run 27 ``--record``, run 30     PASS (run 28 ``--record``,        PASS (run 30)                 27 and 28 at 90a5797, 30
+                                                                                           ``--release``)                        run 30)                                                         at 27a76a7
+   ==========================================================  ==========================  ====================================  ================================  ============================  ================================
+
+7.2 Items open in release 1.4
+-----------------------------
+
+The items below were left open by release 1.4, including those that earlier releases left open.
+
+- The clock tree keeps release 1.3's settings. Its launch leaves were not planned by hand for the
+  longest paths, and the late changes' margins come from placement and repair instead (run 27).
+- The grid was chosen from the strap model in the layout settings, not from a drop map of a
+  held-open copy of release 1.3's grid at the grade, which was not run (run 29).
+- The drop with every SRAM gate held open comes from sign-off's power and drop checks alone on a
+  copy of the base, not from a whole sign-off (runs 29 and 30).
+- The hand-off constraint check now allows 3 ps between the hand-off's and the project's port
+  slacks, because eco2's shift mode picked reference registers 2.37 ps apart (run 28, section 3).
+  The cause was read from the uniform offset and not traced in the timer.
+- The ingest's beat pipeline and the lanes' input-to-product paths keep about 20 ps at 0.909 ns.
+- Mutant survivors 24, 90, 105 and 107 of sign-off's draw are those of release 1.3: 24 (lane 5's
+  ``tbl_rdata[6]`` stuck at 1), 90 and 107 (``dump_load`` inverted in lanes 5 and 4) and 105 (the
+  scheduler's ``split_due`` term). Their reasons in run 20, section 4, are readings, not proofs, and
+  the testbench is locked, so they cannot get a new top-level run (design review, P7).
+- The two barred spares (scheduler spare 184 and combine spare 127) were found from the router's own
+  report on base 1.3. No rule keeps a change off the other AO22x1 spares, which routed clean.
+- The abstract states the L through an OVERLAP layer that a supplementary LEF declares. The flow's
+  router reads it, OpenROAD 26Q2 does not (integration notes, section 8), so an integrator on such a
+  reader needs a placement blockage of its own over the L.
+- With the second mutant draw (``--seed 2``) the bench catches 22 of 30 mutants of all logic, below
+  the bar of 85%. Fourteen survivors of the three draws are neither caught nor proved: 24, 90, 105
+  and 107 of the default draw and the fit's idle term (design review, G4), 2, 4, 8, 10, 21, 27 and
+  98 of the second, and 9 and 21 of the third. Their proofs gave no answer within 19 to 24 minutes,
+  but for two that differ only at an SRAM pin: 98 at a twiddle SRAM's write data while writes are
+  off, and 9 of the third draw at lane 4's table enable while the table is idle. Each has a reason
+  by reading in run 20, section 4, which is not a proof.
+- The direct proof of a changed netlist against its patched RTL ends with no answer, so each change
+  is proved in two steps (Elster-PRACH tool set-up, section 6).
+- The repair's long-wire rule has not improved a path in any trial: on the case, with cell moves
+  turned off, its buffer added more delay than the wire it split (run 19, section 4). Neither real
+  change needed it.
+- Figures that touch the SRAMs (their timing paths, power and the IR drop) rest on typical-only
+  views and are estimates. The decap's leakage comes from a SPICE model, since the kit has no
+  Liberty for decap. DRC ran on the sample of windows that sign-off draws.

@@ -416,12 +416,12 @@ The block has the two clocks below.
 
 .. table:: Clocks
 
-   =========  =======  ===============================================
-   Clock      Period   Domain
-   =========  =======  ===============================================
-   clk        0.909 ns Everything but the ring side of the ring node
-   ring_clk   10.0 ns  Ring hop and the ring side of the crossing
-   =========  =======  ===============================================
+   =========  ========  ===============================================
+   Clock      Period    Domain
+   =========  ========  ===============================================
+   clk        0.909 ns  Everything but the ring side of the ring node
+   ring_clk   10.0 ns   Ring hop and the ring side of the crossing
+   =========  ========  ===============================================
 
 The two clocks are asynchronous. The crossing carries one register access at a time with a
 four-phase request and acknowledge, each through a two-flop ``sync_bit``, plus the core's reset
@@ -429,14 +429,19 @@ state into the ring domain. The address, data and read-data registers of the cro
 reset. The core captures address and data when it first sees the request, and after a core reset
 it waits to see the request low before it takes a new one.
 
+In the layout two groups on clk are set apart from the mean arrival of the registers on purpose.
+The SRAMs are clocked earlier (section 5.2), and the registers that write the SRAMs in the bank
+pairs and the ring node are clocked later (section 5.3).
+
 5.1 Constraints
 ---------------
 
 Both modes use 30 ps of setup and 10 ps of hold uncertainty on both clocks. The maximum delays
-below are one functional core period in both modes, so they follow clk's period. The port budgets are
-those of the Elster-PRACH integration notes, section 5. The scan ports of chains 0 to 15 are timed
-on ``clk`` and those of chain 16 on ``ring_clk``. The exceptions and derates below hold in both
-modes, and no clock groups are set, so the crossing stays timed.
+below are one functional core period in both modes. The grade's core period (909 ps) is set once,
+in a constraints file of its own that both modes read, so these delays follow clk's period. The
+port budgets are those of the Elster-PRACH integration notes, section 5. The scan ports of chains 0
+to 15 are timed on ``clk`` and those of chain 16 on ``ring_clk``. The exceptions and derates below
+hold in both modes, and no clock groups are set, so the crossing stays timed.
 
 .. table:: Exceptions and derates
 
@@ -488,11 +493,64 @@ for banks 0 to 4 these wrap past the end of the round. Banks have no read path f
 ring. With every lane busy a bank is clocked in 834 of a round's 2,224 cycles and a table in all
 of them.
 
-In the layout each gate stands on the parent net of a register leaf near its SRAM, ahead of a leaf
-buffer of the same size that drives the SRAM's clock pin alone. A gate of the smallest size driving
-the pin itself would give about 170 ps of slew against the 60 ps limit. The gate delays the SRAM's
-clock against the registers around it by the gate offset, which the hold repair at SRAM inputs and
-the setup of the bank read registers and table fold registers allow for (run 22).
+In the layout each gate stands two tree levels above a register leaf near its SRAM (one level in
+releases 1.3 and 1.4), ahead of a copy of that leaf's buffer, which drives the SRAM's clock pin
+alone. A gate of the smallest size driving the pin itself would give about 170 ps of slew against
+the 60 ps limit. Two levels up, the gate's delay stands against that of a tree buffer.
+
+The gate offset is the arrival at the SRAM's clock pin less the mean arrival at the registers below
+the gate's tree net, the late leaves of section 5.3 left aside. Its range over the 22 SRAMs of
+base 1.5 is given below (run 32).
+
+.. table:: Gate offset of base 1.5
+
+   ======  ====================
+   Corner  Gate offset
+   ======  ====================
+   FF      -67.6 to -7.1 ps
+   SS      -110.5 to -11.8 ps
+   ======  ====================
+
+The SRAMs are therefore clocked before the registers of their own part of the tree, where in
+release 1.4 they were clocked 1.4 to 23.1 ps after them at FF. The offset is the design's figure
+and is not held to a few picoseconds. The earlier clock adds hold margin at the SRAM inputs and
+setup margin on the table and bank read paths, while the write paths into the SRAMs keep hundreds
+of picoseconds of setup.
+
+5.3 Planned latency of the SRAM feeders
+---------------------------------------
+
+The registers that launch into SRAM inputs in the bank pairs and the ring node take a later clock
+than the other registers of clk, so that skew rather than hold buffers covers the SRAM inputs'
+hold. In each pair (``g_pair``) these are the bank write data, address and enable registers, and in
+the ring node (``u_ring_node``) the table write registers. Once the tree is built, each leaf that
+holds such registers gives them a late leaf of their own. A delay cell (HB2xp67_ASAP7_75t_L,
+``clkdelay_N``) on the original leaf's parent net drives a buffer (``clkdelay_N_buffer``), which
+drives the late registers on the net ``clknet_delay_N``. The buffer is a BUFx4_ASAP7_75t_L for a
+late leaf of up to 16 registers and a copy of the original leaf buffer for a larger one, because
+copies of the large leaf buffers on every late leaf drew 0.58 mW on the workload. Base 1.5
+has 48 late leaves.
+
+The planned latency of a late register is its clock arrival less the mean arrival at the other
+registers of clk. The groups and their latencies in base 1.5 are listed below (run 32).
+
+.. table:: Planned latency of the SRAM feeders
+
+   ===============  =========  ==========================  ==========================
+   Group            Registers  FF, mean (range)            SS, mean (range)
+   ===============  =========  ==========================  ==========================
+   g_pair           480        35.6 ps (9.8 to 62.8)       60.1 ps (24.2 to 89.2)
+   u_ring_node      45         20.9 ps (-4.7 to 28.9)      44.3 ps (11.0 to 53.8)
+   ===============  =========  ==========================  ==========================
+
+The lanes' table address registers keep their arrival. A later clock on them would need about 59
+hold buffers at their inputs against the 77 that their tables' pins save (run 31,
+``make sram-feeder-read``).
+
+The feeder offset is the arrival at an SRAM's clock pin less the mean arrival at the registers that
+feed it. With the gates of section 5.2 and these latencies it is -97.3 to -33.6 ps at FF in base
+1.5 (run 32). A scan chain enters a late leaf through one hop, which takes one hold cell or a
+lockup latch, and no chain starts or ends on a late register (section 8).
 
 6 Floorplan
 ===========
@@ -613,7 +671,7 @@ The clusters stand on a square grid of 25 um pitch whose outer points lie within
 core's edges, 14 columns by 7 rows. A point on a macro moves to the nearest row within 20 um and is
 dropped if there is none, as are the points in the notch. That leaves 80 clusters, and no placed
 cell is farther from a cluster's centre than the grid's half diagonal (17.7 um) plus the spread of a
-cluster, at most 19.8 um in release 1.4's base layout. A cluster holds one cell of each type below, two scan
+cluster, at most 19.9 um in base 1.5. A cluster holds one cell of each type below, two scan
 flops and one tie cell.
 
 .. table:: Spare gate types
@@ -737,34 +795,93 @@ below 72 mW at the typical corner on every revision.
 ======
 
 Scan chains are inserted after synthesis. The flops are swapped to their scan versions (SDFH) after
-the floorplan and stitched by location after a first global placement. The chains are as follows.
+the floorplan and stitched by location after a first global placement. The ``clk`` flops are split
+into 16 bands of equal count by x, one chain a band, and the ``ring_clk`` flops form one chain. The
+chains are as follows.
 
 .. table:: Scan chains
 
-   ======  =========  ================================  ================================
-   Chain   Clock      Ports                             Balance
-   ======  =========  ================================  ================================
-   0-15    clk        scan_in[15:0], scan_out[15:0]     Within one flop of each other
-   16      ring_clk   scan_in[16], scan_out[16]         Not balanced with the others
-   ======  =========  ================================  ================================
+   ======  =========  ================================  ==========  ==============================
+   Chain   Clock      Ports                             Flops       Balance
+   ======  =========  ================================  ==========  ==============================
+   0-15    clk        scan_in[15:0], scan_out[15:0]     614 or 615  Within one flop of each other
+   16      ring_clk   scan_in[16], scan_out[16]         154         Not balanced with the others
+   ======  =========  ================================  ==========  ==============================
 
 The following rules hold for every chain.
 
 - No chain ends on a synchronizer's first stage, to keep the port's wire off that flop.
+- No chain starts or ends on a register of planned latency (section 5.3), so no scan port's
+  register is a late register.
 - The ``reset_sync`` flops have an asynchronous clear and stay out of the chains. ``scan_mode``
   bypasses them, so that in test the resets come straight from their pins.
 - Every clock gate's test enable is ``scan_en``, so every gated flop shifts.
 - In shift mode both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` held at 1, and only
   shift paths and ports are timed. In functional use both are held at 0.
 
+8.1 Order after the clock tree
+------------------------------
+
+The stitch sees the initial placement, while the tree builder forms its leaves from the final one,
+so many hops of a stitched chain join flops on different clock leaves. Once the tree is built, and
+before the tree stage's repair, the chains are therefore ordered again on the placed database. The
+``clk`` flops are split again into 16 bands of equal count by x. Within a band the flops are
+grouped by their clock leaf net, and the leaves are visited up the west half of the band and down
+the east half, by the centre of their flops. Within a leaf each next flop is the one nearest the
+last, starting from the chain's ``scan_in`` pin. Each chain keeps the ports and port buffers that
+the stitch gave it.
+
+In base 1.5 the hops between clock leaves fell from 4,263 as stitched to 537, against 4,163 in base
+1.4's final layout. The scan wire is counted in run 32.
+
+8.2 Hold cells and lockup latches
+---------------------------------
+
+Hold is repaired with no margin after the tree and with 5 ps on the global routes (10 ps at both
+in release 1.4). After the hold repair of the tree stage and again after that of the global route,
+every string of two or more hold cells that alone feeds one pin is replaced by the smallest hold
+cell whose delay covers the string's. The delays below are
+those at FF from the kit's Liberty, with 10 ps of input slew and 0.72 fF of load.
+
+.. table:: Hold cells for a merged string
+
+   ===================  ==========
+   Master               Delay, FF
+   ===================  ==========
+   HB2xp67_ASAP7_75t_L  18.2 ps
+   HB3xp67_ASAP7_75t_L  24.5 ps
+   HB4xp67_ASAP7_75t_L  31.6 ps
+   ===================  ==========
+
+A scan hop between two clock leaves whose string no single cell covers takes a lockup latch
+instead (DLLx1_ASAP7_75t_L, named ``lockup_N``). The latch is transparent while the clock is low and
+is clocked from the launching flop's leaf, so it opens half a period after the launch and the hop
+holds at every corner. It drives only the next flop's SI. Base 1.5 has 64 lockup latches and 1,134
+hold buffers (run 32). Sign-off's structure check allows the latches by name, in the sign-off
+configuration's ``[[allow]]`` table.
+
+8.3 Spare flops
+---------------
+
 Each spare cluster of section 6.5 holds two scan flops (SDFH) with D tied low and the clock
 pin on ``clk`` with no clock gate on the way. They are made before the chains are stitched, so
 the stitcher takes them into the 16 ``clk`` chains, which stay within one flop of each other. The
-clock tree gives them leaves of their own, and they are held from repair only once the tree is
-built, because a held flop stops the tree builder. A change that needs a flop takes one of them
-without touching the tree or the chain order.
+clock tree gives them leaves of their own. They are held from repair only once the tree is built,
+because a held flop stops the tree builder, and only after the chains are ordered again, so the
+spare flops are reordered too. A change that needs a flop takes one of them without touching the
+tree or the chain order.
 
-A scan flush simulation runs every chain.
+8.4 Chain files and scan flush
+------------------------------
+
+The chain check traces every chain from its ``scan_in`` to its ``scan_out`` port. It fails where a
+chain splits, stops or ends on another port, holds a flop of the other clock, or leaves a scan flop
+out, and where the ``clk`` chains differ by more than one flop. It runs at placement, after the
+tree, after the global route and on the final database, and each run writes the chain file of its
+stage (``scan_chains.txt`` at placement, ``14_final_chains.txt`` from the final database).
+
+A scan flush simulation runs every chain on the placed netlist (``make scan-flush``) and on the
+routed netlist (``make scan-flush-final``). Both passed with 17 chains on base 1.5 (run 32).
 
 9 Late changes
 ==============
