@@ -160,7 +160,7 @@ repair on the global routes, which are nearer the final wires, aims for 5 ps. Ba
 10 ps there and kept 8.9 ps after routing and 8.0 ps at sign-off.
 
 5 Hand-off constraint check offset
-=================================
+==================================
 
 Release 1.4 let the hand-off constraint check allow 3 ps, because every port of eco2's shift mode
 differed by 2.37 ps (run 28). The offset was traced in the open timer on release 1.4's eco2 views.
