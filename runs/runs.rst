@@ -45,7 +45,7 @@ standard-cell area without taps, fill and SRAMs.
    21   21_release_1_2 (base)       release, PASS      +64.7      0        +7.4      0 (1)       0 (3)     8,883.2
    21   21_release_1_2 (eco1)       release, PASS      +58.6      0        +7.4      0 (1)       0 (3)     8,883.2
    21   21_release_1_2 (eco2)       release, PASS      +58.1      0        +7.4      0 (1)       0 (3)     8,883.2
-   22   22_base_1_3                 sign-off, FAIL (4) +28.1      0        +8.2      0 (1)       0 (3)     8,982.7
+   22   22_base_1_3                 sign-off FAIL (4)  +28.1      0        +8.2      0 (1)       0 (3)     8,982.7
    23   23_gated_power_and_drop     sign-off, power    not run    not run  not run   not run     not run   8,982.7
    24   24_eco_1_3 (eco1)           sign-off, PASS     +14.1      0        +8.2      0 (1)       0 (3)     8,982.7
    24   24_eco_1_3 (eco2)           sign-off, PASS     +13.9      0        +8.2      0 (1)       0 (3)     8,982.7
@@ -60,6 +60,10 @@ standard-cell area without taps, fill and SRAMs.
    30   30_release_1_4 (base)       release, PASS      +20.8      0        +8.0      0 (1)       0 (3)     9,193.1
    30   30_release_1_4 (eco1)       release, PASS      +20.8      0        +8.0      0 (1)       0 (3)     9,193.1
    30   30_release_1_4 (eco2)       release, PASS      +20.8      0        +7.9      0 (1)       0 (3)     9,193.1
+   31   31_base_1_4_counts          14_final (trials)  +36.9      0        +4.6      0 (1)       not run   not read
+   32   32_base_1_5                 sign-off, PASS     +33.6      0        +5.7      0 (1)       0 (3)     8,945.6
+   33   33_eco_and_drop (eco1)      sign-off, PASS     +32.6      0        +5.7      0 (1)       0 (3)     8,945.6
+   33   33_eco_and_drop (eco2)      sign-off, PASS     +32.1      0        +5.7      0 (1)       0 (3)     8,945.6
    ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
 
 Notes to the table:
@@ -103,4 +107,7 @@ traces release 1.3 for the 1.1 GHz grade and times a placed trial of its RTL at 
 sign-off's slack, clocks and electrical checks alone. Run 27 is base 1.4 at 0.909 ns, run 28 makes
 both late changes again on its spares in metal only, and run 29 gives its drop with every SRAM gate
 held open on a copy. Run 30 is release 1.4: a clean ``make signoff`` of the release commit with
-the release bars.
+the release bars. Run 31 counts base 1.4's layout-added cells and tries release 1.5's changes one at
+a time, routed with the flow's extraction; its row gives trial G, which became base 1.5. Run 32 is
+base 1.5, and run 33 makes both late changes again on its spares in metal only and gives its drop
+with every SRAM gate held open on a copy.

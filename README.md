@@ -11,12 +11,12 @@ out flat in ASAP7 as one level, `elster_prach`, on an L-shaped die.
 
 ![Routed layout](doc/images/final.png)
 
-The picture shows the routed base design of release 1.4, drawn by the layout flow's `flow/draw.tcl`
-in run 30: 16 bank SRAMs in pairs along the north and south edges, six lanes with their tables in
+The picture shows the routed base design of release 1.5, drawn by the layout flow's `flow/draw.tcl`
+in run 32: 16 bank SRAMs in pairs along the north and south edges, six lanes with their tables in
 the middle, the back end in the east arm, and the notch for the coarse detector in the north-east.
 Spare cells stand in 80 clusters over the L and in two banks beside the scheduler and the combine,
 and decap fills half of every free gap. Each SRAM's clock gate stands beside the register leaf that
-it hangs on and is too small to see at this scale. The two later revisions differ from it on M1 to
+it serves and is too small to see at this scale. The two later revisions differ from it on M1 to
 M5 only, and look the same at this scale.
 
 ## Revisions
@@ -29,98 +29,83 @@ sections 9 and 10).
 
 | Revision | Change | Start | Runs |
 |---|---|---|---|
-| base | none | RTL | 27, release run 30 |
-| eco1 | candidates with the priority flag start first, on 130 spares | base's final database | 28, release run 30 |
-| eco2 | the combine rounds to nearest and saturates, on 107 spares | eco1's final database | 28, release run 30 |
-
-## Release 1.4
-
-Release 1.4 is the current release, the 1.1 GHz grade, and is the tag `v1.4` on commit 27a76a7. A
-clean clone of that commit ran `make -j3 signoff SIGNOFF_FLAGS=--release` (run 30). What each
-release changed, its figures and how to build it from its tag are given in the
-[Elster-PRACH release notes](doc/release_notes.rst).
-
-Closed in release 1.4:
-
-- The block meets clk at 0.909 ns at SS, 0.63 V, 100 C, with 30 ps and 10 ps of uncertainty and
-  sign-off's 5% OCV, and holds every other target of release 1.3. Base, eco1 and eco2 each ended in
-  SIGNOFF PASS with the power goal of 72 mW met (run 30).
-- Both late changes, made again on base 1.4's spares in metal only, keep at least 20 ps on the
-  changed path without repair (run 28).
-- The drop with every SRAM gate held open is within 3% per rail at the grade (run 29).
-- The growth of the SLVT share that release 1.3 left untraced comes from the timing-driven global
-  placement's repair passes (run 26).
-
-The table gives the specification's targets at the grade against the figures of release 1.4, each
-with the run that measured it and the commit of that run. Base and eco1 were signed off with
-`--record` at commit 90a5797 (runs 27 and 28), and run 30 signed off all three revisions at commit
-27a76a7 with `--release`, on the same layouts. The late changes' layouts of run 28 were built at
-commit 8b5c6fd, and run 29 took its copy of the base at the same commit.
-
-| Target | Limit | base | eco1 | eco2 | Run and commit |
-|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | 0.909 ns | +20.8 ps | +20.8 ps | +20.8 ps | 30 at 27a76a7 |
-| Hold at FF, 10 ps uncertainty | 0 ps | +8.0 ps | +8.0 ps | +7.9 ps | 30 at 27a76a7 |
-| Scan shift mode, 100 MHz | 10 ns | +573.6 / +8.0 ps | +573.6 / +8.0 ps | +573.6 / +7.9 ps | 30 at 27a76a7 |
-| Occasion of 32 candidates | 450,000 cycles | 215,946 | 215,946 | 215,946 | 30 at 27a76a7 |
-| Cells | about 50,000 | 50,356 synthesized, 64,126 placed with 1,653 spares | 64,126 placed | 64,126 placed | 30 at 27a76a7 |
-| Spares | about 2% of cells, within about 20 um of every cell | 1,411 gates, 160 flops, 82 ties, 229.5 um2, 1.12 uW at TT, farthest cell 19.8 um | 130 taken, within 2.7 um of the cone's registers | 107 taken, within 4.2 um | base from `make spare-list` at 785d5b3 on run 27's layout, eco1 and eco2 from 28 at 8b5c6fd |
-| Decap | half of each free gap | 45.7% of the free row area, 150.0 pF, 0.65 uW at TT | unchanged | unchanged | `make spare-list` at 785d5b3 on run 27's layout |
-| Late change size | under 150 gates, a few flops, 300 instances | | 130 spare gates, 0 flops, 0 added or moved | 107 spare gates, 0 flops, 0 added or moved | 28 at 8b5c6fd |
-| Nets routed again | the touched nets alone | | 233 of 233 | 159 of 159 | 30 at 27a76a7 |
-| Changed path on the flow's extraction | at least 20 ps | | +72.7 ps | +43.8 ps | 28 at 8b5c6fd |
-| SLVT share | at most 35% of cells | 11.1% at detailed placement (`make slvt-share`) | no cell added | no cell added | 30 at 27a76a7 |
-| Outline, starting utilization | die 60,845 um2, at most 46.5% | 60,844.7 um2, 46.3% | frozen | frozen | 30 at 27a76a7 |
-| Static IR drop per rail, workload | 3% | 1.56% VDD, 1.59% VSS | 1.59% | 1.59% | 30 at 27a76a7 |
-| Drop with every SRAM gate open | 3% per rail | 1.70% VDD, 1.65% VSS at 100.62 mW, on a copy | | | 29 at 8b5c6fd |
-| Port skew at SS, clock skew, clock-pin slew | 50 ps port skew, 60 ps slew | 21.0, 35.3, 46.3 ps | 21.0, 35.3, 46.3 ps | 21.0, 35.1, 46.3 ps | 30 at 27a76a7 |
-| Power at TT on the workload | goal of at most 72 mW | 67.13 mW | 67.13 mW | 67.14 mW | 30 at 27a76a7 |
-| Wire length | | 705,058 um | 706,436 um | 707,457 um | 30 at 27a76a7 |
-| Signals on M1 to M7, power on M8 and M9 | layers | met | met | met | 30 at 27a76a7 |
-| DRC, LVS | no marker | 0, pass | 0, pass | 0, pass | 30 at 27a76a7 |
-| Lines, branches, mutants, control mutants | sign-off bars | 99.6%, 99.6%, 29/30, 17/20 | 99.6%, 99.6%, 29/30, 17/20 | 99.6%, 99.6%, 29/30, 17/20 | 30 at 27a76a7 |
-| Whole sign-off | SIGNOFF PASS | PASS (run 27 `--record`, run 30 `--release`) | PASS (run 28 `--record`, run 30) | PASS (run 30) | 27 and 28 at 90a5797, 30 at 27a76a7 |
-
-Open in release 1.4:
-
-- The clock tree keeps release 1.3's settings. Its launch leaves were not planned by hand for the
-  longest paths, and the late changes' margins come from placement and repair instead (run 27).
-- The grid was chosen from the strap model in the layout settings, not from a drop map of a
-  held-open copy of release 1.3's grid at the grade, which was not run (run 29).
-- The drop with every SRAM gate held open comes from sign-off's power and drop checks alone on a
-  copy of the base, not from a whole sign-off (runs 29 and 30).
-- The hand-off constraint check now allows 3 ps between the hand-off's and the project's port
-  slacks, because eco2's shift mode picked reference registers 2.37 ps apart (run 28, section 3).
-  The cause was read from the uniform offset and not traced in the timer.
-- The ingest's beat pipeline and the lanes' input-to-product paths keep about 20 ps at 0.909 ns.
-- Mutant survivors 24, 90, 105 and 107 of sign-off's draw are those of release 1.3: 24 (lane 5's
-  `tbl_rdata[6]` stuck at 1), 90 and 107 (`dump_load` inverted in lanes 5 and 4) and 105 (the
-  scheduler's `split_due` term). Their reasons in run 20, section 4, are readings, not proofs, and
-  the testbench is locked, so they cannot get a new top-level run (design review, P7).
-- The two barred spares (scheduler spare 184 and combine spare 127) were found from the router's
-  own report on base 1.3. No rule keeps a change off the other AO22x1 spares, which routed clean.
-- The abstract states the L through an OVERLAP layer that a supplementary LEF declares. The flow's
-  router reads it, OpenROAD 26Q2 does not (integration notes, section 8), so an integrator on such a
-  reader needs a placement blockage of its own over the L.
-- With the second mutant draw (`--seed 2`) the bench catches 22 of 30 mutants of all logic, below the
-  bar of 85%. Fourteen survivors of the three draws are neither caught nor proved: 24, 90, 105 and
-  107 of the default draw and the fit's idle term (design review, G4), 2, 4, 8, 10, 21, 27 and 98 of
-  the second, and 9 and 21 of the third. Their proofs gave no answer within 19 to 24 minutes, but
-  for two that differ only at an SRAM pin: 98 at a twiddle SRAM's write data while writes are off,
-  and 9 of the third draw at lane 4's table enable while the table is idle. Each has a reason by
-  reading in run 20, section 4, which is not a proof.
-- The direct proof of a changed netlist against its patched RTL ends with no answer, so each change
-  is proved in two steps (Elster-PRACH tool set-up, section 6).
-- The repair's long-wire rule has not improved a path in any trial: on the case, with cell moves
-  turned off, its buffer added more delay than the wire it split (run 19, section 4). Neither real
-  change needed it.
-- Figures that touch the SRAMs (their timing paths, power and the IR drop) rest on typical-only
-  views and are estimates. The decap's leakage comes from a SPICE model, since the kit has no
-  Liberty for decap. DRC ran on the sample of windows that sign-off draws.
+| base | none | RTL | 32, release run 34 |
+| eco1 | candidates with the priority flag start first, on 130 spares | base's final database | 33, release run 34 |
+| eco2 | the combine rounds to nearest and saturates, on 107 spares | eco1's final database | 33, release run 34 |
 
 ## Release 1.5
 
-Release 1.5 is in progress.
+Release 1.5 takes back the hold and repair cells that layout added at the 1.1 GHz grade, with the
+RTL (frozen at ac53c20), function, ports, schedule, die, macros and pins, grid, spares, decap and
+locked limits of release 1.4. What each release changed, its figures and how to build it from its
+tag are given in the [Elster-PRACH release notes](doc/release_notes.rst).
+
+Closed in release 1.5:
+
+- Base 1.4's layout-added cells are counted by class, pass and net class with their area
+  (`make cell-count`, `make hold-buffers`, run 31), and each class's cause is read from its paths.
+- The scan chains are ordered again once the clock tree stands, each leaf's flops together and the
+  leaves in location order, before the spare flops are held. Hops across leaves fall from 4,163 to
+  537, scan wire from 189,892 um to 123,615 um, and scan hold buffers from 3,458 to 259. A hop
+  that one hold cell cannot cover takes a lockup latch on its launching leaf (64 latches), and the
+  scan flush passes on the routed netlist as well as on the placed one (run 32).
+- The SRAM gates hang two tree levels up, and the pairs' and ring node's SRAM feeders take a
+  planned later clock, stated at FF and SS in the specification, section 5.3. SRAM-input hold
+  buffers fall from 958 to 134 (run 32).
+- Strings of hold cells become one hold cell, and hold is repaired with no margin after the tree
+  and 5 ps on the global routes. Hold buffers fall from 5,338 to 1,134, and hold and repair area by
+  29.3% (run 32).
+- Both late changes were made again on base 1.5's spares in metal only, with at least 20 ps on each
+  changed path and no repair (run 33).
+- The shift mode takes the core period from the grade's one setting, and the hand-off constraint
+  check removes each clock's traced common offset and holds every port within 2.0 ps (run 31,
+  section 5).
+
+The table gives release 1.5's targets against its figures and base 1.4's, each with the run and
+commit that measured it. Base, eco1 and eco2 were each signed off
+with `--record` at commit 434161f, with SIGNOFF PASS (runs 32 and 33).
+
+| Target | Limit | base | eco1 | eco2 | Base 1.4 | Run and commit |
+|---|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | 0.909 ns | +33.6 ps | +32.6 ps | +32.1 ps | +20.8 ps | 32 and 33 at 434161f |
+| Hold at FF, 10 ps uncertainty | 0 ps | +5.7 ps | +5.7 ps | +5.7 ps | +8.0 ps | 32 and 33 at 434161f |
+| Scan shift mode, 100 MHz, setup and hold | 10 ns | +565.9 / +5.7 ps | +565.9 / +5.7 ps | +565.9 / +5.7 ps | +573.6 / +8.0 ps | 32 and 33 at 434161f |
+| Power at TT on the workload | at most 72 mW, and not above base 1.4's | 67.34 mW | 67.34 mW | 67.35 mW | 67.13 mW | 32 and 33 at 434161f, missed by 0.21 mW (run 32, section 6) |
+| Wire length | not above base 1.4's | 674,223 um | 675,591 um | 676,578 um | 705,058 um | 32 and 33 at 434161f |
+| Port skew at FF, clock skew, clock-pin slew | 45.5 ps port skew, 60 ps slew | 36.6, 99.0, 47.1 ps | 36.6, 98.9, 47.1 ps | 36.5, 98.6, 47.1 ps | 21.0, 35.3, 46.3 ps | 32 and 33 at 434161f |
+| Static IR drop, workload, worst rail | 3% | 1.68% | 1.68% | 1.68% | 1.59% | 32 and 33 at 434161f |
+| Occasion of 32 candidates | 450,000 cycles | 215,946 | 215,946 | 215,946 | 215,946 | 32 and 33 at 434161f |
+| Lines, branches, mutants, control mutants | sign-off bars | 99.62%, 99.58%, 29/30, 17/20 | 99.63%, 99.59%, 29/30, 17/20 | 99.63%, 99.59%, 29/30, 17/20 | 99.62%, 99.58%, 29/30, 17/20 | 32 and 33 at 434161f |
+| Cells, synthesized and placed | about 50,000 | 50,356 and 59,935 | 49,973 and 59,935 | 50,145 and 59,935 | 50,356 and 64,126 | 32 and 33 at 434161f |
+| DRC markers | none | 0 | 0 | 0 | 0 | 32 and 33 at 434161f |
+| Hold and repair cells, area, with lockup latches and planned-latency cells | at least 25% below base 1.4's | 595.96 um2 (-29.3%) | base's cells | base's cells | 843.32 um2 | 31 and 32 at 434161f (`make cell-count`) |
+| Hold buffers | at most 1,500 | 1,134, with 64 lockup latches and 96 planned-latency cells | base's | base's | 5,338 | 31 and 32 at 434161f |
+| Standard-cell area without spares, decap, taps and fill | below base 1.4's by the recovered area | 8,716.08 um2 (-247.43) | base's | base's | 8,963.51 um2 | 31 and 32 at 434161f |
+| Late change's path on the flow's extraction | at least 20 ps | | +33.4 ps setup, +64.4 ps hold | +27.9 ps setup, +50.2 ps hold | +72.7, +43.8 ps | 33 at 434161f |
+| Spares taken, nets routed again | metal only, touched nets alone | | 130, 233 | 107, 159 | 130, 233 and 107, 159 | 33 at 434161f |
+| SLVT share | at most 35% | 11.1% | no cell added | no cell added | 11.1% | 32 at 434161f |
+| Drop with every SRAM gate open | 3% per rail | 1.84% VDD, 1.62% VSS at 100.83 mW, on a copy | | | 1.70%, 1.65% | 33 at 434161f |
+| Outline, starting utilization | die 60,845 um2, at most 46.5% | 60,844.7 um2, 46.3% | frozen | frozen | 46.3% | 32 at 434161f |
+
+Open in release 1.5:
+
+- Power on the workload is 67.34 mW, 0.21 mW above base 1.4's, against the target of no rise
+  (still within the 72 mW goal). The 48 planned-latency leaves draw 0.48 mW of clock power. Three
+  attempts missed (run 32, section 6); fewer, larger late leaves shared by each pair's registers
+  were not tried.
+- The SRAM gate offset is -67.6 to -7.1 ps at FF, not within a few picoseconds of the registers of
+  its part of the tree, because the gate's tree level is the only setting (run 32, section 5).
+- A read of the paths of trial G's 797 register-data and logic hold buffers found 436 on paths whose
+  FF slack exceeds their delay and the 5 ps margin, to first order. No pass takes them out (run 31,
+  section 6).
+- The read of the hold cost of each feeder group ran in the functional mode alone.
+- The worst setup paths at 0.909 ns are a lane's input-to-product path (+33.6 ps) and the fit's
+  `res_tready` input (+34.1 ps) (`make slack-by-unit`, run 32).
+- Items of earlier releases that still stand are listed in the release notes, section 7.2: the
+  mutant survivors 24, 90, 105 and 107, the OVERLAP layer of the abstract, the inconclusive direct
+  proof of a changed netlist, the long-wire repair rule, the SRAM estimates, sampled DRC and the two
+  barred spares. The clock tree's launch leaves for the longest paths and the grid's drop map are
+  also still as release 1.4 left them.
 
 ## Layout of the repository
 
