@@ -23,6 +23,7 @@ The releases are listed below with the run that made each and the base's power o
    1.2      ``v1.2``  4f4fcb4  1.0 ns      none        21           95.62 mW
    1.3      ``v1.3``  f9a49a4  1.0 ns      66 mW       25           62.02 mW
    1.4      ``v1.4``  27a76a7  0.909 ns    72 mW       30           67.13 mW
+   1.5      ``v1.5``  5b6a559  0.909 ns    72 mW       34           67.34 mW
    =======  ========  =======  ==========  ==========  ===========  ==========
 
 2 Building a release
@@ -401,3 +402,33 @@ The items below were left open by release 1.4, including those that earlier rele
 - Figures that touch the SRAMs (their timing paths, power and the IR drop) rest on typical-only
   views and are estimates. The decap's leakage comes from a SPICE model, since the kit has no
   Liberty for decap. DRC ran on the sample of windows that sign-off draws.
+
+8 Release 1.5
+=============
+
+Release 1.5 takes back the hold and repair cells that layout added at the 1.1 GHz grade, the tag
+``v1.5`` on commit 5b6a559. The RTL (frozen at ac53c20), function, ports, schedule, die, macros and
+pins, grid, spares, decap, SRAM clock gates and locked limits are release 1.4's, and so are the
+testbench, model and the late changes' patches. A clean clone of commit 5b6a559 ran ``make -j3
+signoff SIGNOFF_FLAGS=--release`` in 86 minutes (run 34), and base, eco1 and eco2 each ended in
+SIGNOFF PASS.
+
+- Run 31 counts base 1.4's layout-added cells by class, pass and net class with their area, reads
+  each class's cause from its paths, and tries the changes one at a time. It also traces the 2.37 ps
+  offset of the hand-off constraint check to the two timers' reference registers.
+- The scan chains are ordered again once the clock tree stands, each leaf's flops together and the
+  leaves in location order, before the spare flops are held. A hop between leaves that one hold cell
+  cannot cover takes a lockup latch on its launching leaf. Strings of hold cells become one hold
+  cell, and hold is repaired with no margin after the tree and 5 ps on the global routes.
+- The SRAM gates hang two tree levels up, and the registers of the pairs and the ring node that
+  launch into SRAM inputs take a planned later clock (specification, sections 5.2 and 5.3).
+- Base 1.5 has 1,134 hold buffers against 5,338, and its hold and repair cells take 595.96 um2,
+  29.3% below base 1.4's 843.32 um2. Wire is 674,222 um against 705,058 um (run 32).
+- Both late changes were made again on base 1.5's spares in metal only, with +33.4 ps and +27.9 ps on
+  the changed paths and no repair (run 33).
+- The core period is set once for both modes' constraints, and the hand-off constraint check
+  removes each clock's common offset and holds every port within 2.0 ps.
+
+The README gives release 1.5's targets against its figures and what stays open. Power on the
+workload, 67.34 mW, is within the 72 mW goal but 0.21 mW above base 1.4's, which release 1.5 aimed
+not to exceed (run 32, section 6).

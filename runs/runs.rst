@@ -64,6 +64,9 @@ standard-cell area without taps, fill and SRAMs.
    32   32_base_1_5                 sign-off, PASS     +33.6      0        +5.7      0 (1)       0 (3)     8,945.6
    33   33_eco_and_drop (eco1)      sign-off, PASS     +32.6      0        +5.7      0 (1)       0 (3)     8,945.6
    33   33_eco_and_drop (eco2)      sign-off, PASS     +32.1      0        +5.7      0 (1)       0 (3)     8,945.6
+   34   34_release_1_5 (base)       release, PASS      +33.6      0        +5.7      0 (1)       0 (3)     8,945.6
+   34   34_release_1_5 (eco1)       release, PASS      +32.6      0        +5.7      0 (1)       0 (3)     8,945.6
+   34   34_release_1_5 (eco2)       release, PASS      +32.1      0        +5.7      0 (1)       0 (3)     8,945.6
    ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
 
 Notes to the table:
@@ -110,4 +113,5 @@ held open on a copy. Run 30 is release 1.4: a clean ``make signoff`` of the rele
 the release bars. Run 31 counts base 1.4's layout-added cells and tries release 1.5's changes one at
 a time, routed with the flow's extraction; its row gives trial G, which became base 1.5. Run 32 is
 base 1.5, and run 33 makes both late changes again on its spares in metal only and gives its drop
-with every SRAM gate held open on a copy.
+with every SRAM gate held open on a copy. Run 34 is release 1.5: a clean ``make signoff`` of the
+release commit with the release bars.

@@ -61,9 +61,13 @@ Closed in release 1.5:
   check removes each clock's traced common offset and holds every port within 2.0 ps (run 31,
   section 5).
 
+Release 1.5 is the current release, the tag `v1.5` on commit 5b6a559. A clean clone of that commit
+ran `make -j3 signoff SIGNOFF_FLAGS=--release` in 86 minutes (run 34), and base, eco1 and eco2 each
+ended in SIGNOFF PASS, on layouts byte for byte those that were signed off with `--record` at
+commit 434161f (runs 32 and 33).
+
 The table gives release 1.5's targets against its figures and base 1.4's, each with the run and
-commit that measured it. Base, eco1 and eco2 were each signed off
-with `--record` at commit 434161f, with SIGNOFF PASS (runs 32 and 33).
+commit that measured it. Sign-off's figures of run 34 equal those of runs 32 and 33.
 
 | Target | Limit | base | eco1 | eco2 | Base 1.4 | Run and commit |
 |---|---|---|---|---|---|---|
@@ -86,6 +90,7 @@ with `--record` at commit 434161f, with SIGNOFF PASS (runs 32 and 33).
 | SLVT share | at most 35% | 11.1% | no cell added | no cell added | 11.1% | 32 at 434161f |
 | Drop with every SRAM gate open | 3% per rail | 1.84% VDD, 1.62% VSS at 100.83 mW, on a copy | | | 1.70%, 1.65% | 33 at 434161f |
 | Outline, starting utilization | die 60,845 um2, at most 46.5% | 60,844.7 um2, 46.3% | frozen | frozen | 46.3% | 32 at 434161f |
+| Whole sign-off | SIGNOFF PASS | PASS (run 32 `--record`, run 34 `--release`) | PASS (run 33, run 34) | PASS (run 33, run 34) | PASS (run 30) | 32 and 33 at 434161f, 34 at 5b6a559 |
 
 Open in release 1.5:
 
@@ -151,14 +156,20 @@ views-REVISION`, `make equivalence`, `make early`, `make bench` and `make xcheck
 
 A whole sign-off of one revision takes 30 to 60 minutes at four jobs, and the release run of all
 three took 83 minutes from an empty build folder (run 17), 97 with other work on the host (run 21)
-and 100 for release 1.3 (run 25) and 101 for release 1.4 (run 30). `make signoff` runs at most two at once (`SIGNOFF_SLOTS`), whatever `-j` says: the
+and 100 for release 1.3 (run 25) and 101 for release 1.4 (run 30) and 86 for release 1.5 (run 34). `make signoff` runs at most two at once (`SIGNOFF_SLOTS`), whatever `-j` says: the
 host's used memory peaked at 17.3 GB with one sign-off running and 30.8 GB with two, so a host of
 48 GB is enough at any `-j` and three at once are not. `make path-report` sets one timing path of the base beside the same path of another build (`PATH_DATABASE`, `PATH_SPEF`).
 For a new clock grade, `make slvt-by-stage` gives the threshold-voltage flavours that each layout
 stage adds, `make hold-buffers` the hold buffers by endpoint class with their setup slack at the
 constraints' period (on this or another release's database), and `make slack-by-unit` the worst
 setup path of each unit and class from sign-off's timer. `make drop-assumption` gives the drop with
-every SRAM gate held open on a copy of the base. `make spare-list` writes the spare list of the
+every SRAM gate held open on a copy of the base. `make cell-count` splits the cells that layout
+added by class, stage and net class with their area, with the routed and scan wire and the chain
+hops across clock leaves, and `make hold-leaf-pairs` traces the register-data and logic hold
+buffers to their launch and capture leaves. `make sram-gate-offset` gives the SRAM gates' offsets
+and the planned latencies at FF and SS, and `make sram-feeder-read` the hold cost of a later clock
+on each unit's SRAM feeders. `make scan-flush-final` flushes every chain of the routed netlist,
+which `make signoff` runs before sign-off. `make spare-list` writes the spare list of the
 integration notes and `make decap-cells` the decap table.
 
 Make `build/` a link to a folder under `/var/cache` before the first build.
