@@ -280,3 +280,37 @@ hold-leaf-pairs: scripts/hold_leaf_pairs.tcl
 	  || { grep -E '^(Error|\[ERROR)' $(LEAF_LOG); exit 1; }
 	tail -n 1 $(LEAF_LOG)
 	sed -n '/^hold buffers /,/^same and different/p' $(TRACE_DIR)/hold_leaf_pairs_$(LEAF_NAME).rpt
+
+# ----------------------------------------------------------------------
+# Clock groups and their power
+# ----------------------------------------------------------------------
+
+# Arrivals by group of the clock plan, one corner a session, and the clock
+# cells' power by group from sign-off's power check. Another release's
+# database, parasitics and sign-off folder can be given.
+CLOCK_DIR       := $(BUILD)/clock_groups
+CLOCK_DATABASE  ?= $(BUILD)/pnr/14_final.odb
+CLOCK_SPEF      ?= $(BUILD)/pnr/14_final.spef
+CLOCK_SPEF_fast ?= $(CLOCK_SPEF)
+CLOCK_SPEF_slow ?= $(CLOCK_SPEF)
+CLOCK_CORNERS   ?= fast slow
+CLOCK_SIGNOFF   ?= $(BUILD)/signoff/$(TOP)-base
+CLOCK_NAME      ?= base
+CLOCK_STEM       = $(CLOCK_DIR)/$(CLOCK_NAME)
+
+.PHONY: clock-groups clock-power
+
+clock-groups: $(CLOCK_DATABASE) scripts/clock_groups.tcl
+	mkdir -p $(CLOCK_DIR)
+	$(foreach corner,$(CLOCK_CORNERS),CLOCK_CORNER=$(corner) CLOCK_DATABASE=$(CLOCK_DATABASE) \
+	  CLOCK_SPEF=$(or $(CLOCK_SPEF_$(corner)),$(CLOCK_SPEF)) \
+	  CLOCK_REPORT=$(CLOCK_STEM)_$(corner).rpt CLOCK_CELLS=$(CLOCK_STEM)_cells.tsv \
+	  $(OPENROAD_EXE) -no_init -exit scripts/clock_groups.tcl > $(CLOCK_STEM)_$(corner).log 2>&1 \
+	  || { grep -E '^(clock groups|Error)' $(CLOCK_STEM)_$(corner).log; exit 1; };)
+	tail -n 2 $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_STEM)_$(corner).rpt)
+
+clock-power: scripts/clock_power.py
+	mkdir -p $(CLOCK_DIR)
+	python3 scripts/clock_power.py $(CLOCK_SIGNOFF) --cells $(CLOCK_STEM)_cells.tsv > $(CLOCK_STEM)_power.partial
+	mv $(CLOCK_STEM)_power.partial $(CLOCK_STEM)_power.rpt
+	cat $(CLOCK_STEM)_power.rpt
