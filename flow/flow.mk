@@ -11,7 +11,7 @@ EARLY_INPUT := $(PNR_DIR)/10_place_detail.def
 # floorplan check.
 OPENROAD_DEF ?= openroad
 
-FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl flow/spares.tcl flow/scan_reorder.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl flow/spares.tcl flow/scan_reorder.tcl flow/clock_tree.tcl
 
 export TOP PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS WIRE_RC PNR_DIR
 

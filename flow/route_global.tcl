@@ -80,7 +80,9 @@ proc repair_round {options} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -skip_pin_swap {*}$options
-  repair_timing -hold -hold_margin $::route_hold_margin
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::route_hold_margin}] [all_clocks]
+  repair_timing -hold -hold_margin -0.1
+  set_clock_uncertainty -hold $::hold_uncertainty [all_clocks]
   join_regions
   detailed_placement
   global_route -end_incremental

@@ -226,22 +226,60 @@ set pin_notch_pitch 0.96
 # Clock tree
 # ----------------------------------------------------------------------
 
-# An SRAM's clock gate hangs on the net this many levels above the nearest
-# register leaf (1 is the leaf buffer's input). On the leaf's parent the
-# gate's delay put the SRAMs 1 to 23 ps after their registers at FF.
-set sram_gate_level 2
+# Clock plan (Elster-PRACH specification, section 5.4). Each group is a
+# tap and the name prefixes of its sinks. Spare flops and the reset
+# synchronizers join the group of the nearest named sink.
+set clock_groups {
+  {ingest       ingest  {u_ingest.}}
+  {pair_0       north   {g_pair[0].}}
+  {pair_1       north   {g_pair[1].}}
+  {pair_2       north   {g_pair[2].}}
+  {pair_3       south   {g_pair[3].}}
+  {pair_4       south   {g_pair[4].}}
+  {pair_5       south   {g_pair[5].}}
+  {pair_6       south   {g_pair[6].}}
+  {pair_7       south   {g_pair[7].}}
+  {lane_0       lanes   {g_lane[0].}}
+  {lane_1       lanes   {g_lane[1].}}
+  {lane_2       lanes   {g_lane[2].}}
+  {lane_3       lanes   {g_lane[3].}}
+  {lane_4       lanes   {g_lane[4].}}
+  {lane_5       lanes   {g_lane[5].}}
+  {scheduler    lanes   {u_scheduler.}}
+  {combine_fit  east    {u_combine. u_fit.}}
+  {ring_core    east    {u_ring_node.}}
+}
 
-# Units whose registers that launch into SRAM inputs take a later clock,
-# and the cell that delays it. The lanes' table address registers keep
-# their arrival, since their inputs would need about as many hold buffers
-# as their tables' pins save.
-set sram_feeder_units {g_pair* u_ring_node*}
-set sram_feeder_delay_master HB2xp67_ASAP7_75t_L
+# Groups that exchange short paths, and the largest clock delay below
+# their deepest common node at FF, in ps. The builder parts them three
+# nets below the pin, where base 1.6 has 40.5 ps of insertion.
+set clock_exchanges {
+  {scheduler    lane_*       175}
+  {lane_*       combine_fit  175}
+}
 
-# A late leaf of at most this many registers is driven by the small
-# buffer, a larger one by a copy of its original leaf's buffer.
-set sram_feeder_small_leaf   16
-set sram_feeder_small_buffer BUFx4_ASAP7_75t_L
+# An SRAM's clock gate hangs on the net this many levels above the leaf of
+# its own group nearest its clock pin (1 is the leaf buffer's input), and
+# up to the limit where its floor needs an earlier clock. A buffer drives
+# the SRAM's pin behind the gate.
+set sram_gate_level       2
+set sram_gate_level_limit 6
+array set clock_masters {
+  feed  BUFx4f_ASAP7_75t_L
+  sram  BUFx6f_ASAP7_75t_L
+}
+
+# Trim cells behind an SRAM's gate bring its worst input hold slack, before
+# repair, down to the aim. One is added a round while the slack exceeds
+# the aim by more than the tolerance, half a trim cell's delay at FF.
+set clock_sram_aim       12.0
+set clock_trim_master    BUFx2_ASAP7_75t_L
+set clock_trim_tolerance 4.5
+set clock_trim_rounds    8
+
+# Clock gates of units with port registers, kept no earlier than the mean
+# arrival at FF by more than the trim tolerance
+set clock_port_gates {u_fit.u_clock_gate.u_icg}
 
 # ----------------------------------------------------------------------
 # Routing layers
@@ -314,7 +352,11 @@ set place_density 0.50
 
 # Hold slack that repair on the global routes aims for. Base 1.4 aimed for
 # 10 ps, kept 8.9 ps after the detailed routes and 8.0 ps at sign-off.
-set route_hold_margin 5
+# The repair takes it as extra hold uncertainty on top of the constraints'
+# own, because with a margin of zero or more it also pads paths that
+# already meet: 945 hold buffers against 274 on the same global routes.
+set route_hold_margin  5
+set hold_uncertainty  10
 
 # ----------------------------------------------------------------------
 # Late-change margins

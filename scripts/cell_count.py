@@ -27,7 +27,8 @@ KINDS = [
     ("rebuffer",     re.compile(r"^rebuffer\d+$")),
     ("load_slew",    re.compile(r"^load_slew\d+$")),
     ("port buffer",  re.compile(r"^(input|output)\d+$")),
-    ("clock tree",   re.compile(r"^clkbuf_")),
+    ("clock tree",   re.compile(r"^(clkbuf_|clksram_)")),
+    ("clock trim",   re.compile(r"^clktrim_")),
     ("tie copy",     re.compile(r"^[ug_].*_\d+$")),
     ("synthesized",  re.compile(r"^(_\d+_$|u_|g_)")),
 ]
