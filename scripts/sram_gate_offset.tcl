@@ -67,8 +67,11 @@ foreach inst [lsort -command {apply {{a b} {string compare [plain_name $a] [plai
     continue
   }
   set sram [plain_name $inst]
-  set leaf [[driver_of [[$inst findITerm clk] getNet]] getInst]
-  set gate [[driver_of [[lindex [signal_inputs $leaf] 0] getNet]] getInst]
+  # the SRAM's clock gate, behind its buffer and any trim cells
+  set gate [[driver_of [[$inst findITerm clk] getNet]] getInst]
+  for {set depth 0} {$depth < 16 && [regexp {^(BUF|HB)} [[$gate getMaster] getName]]} {incr depth} {
+    set gate [[driver_of [[lindex [signal_inputs $gate] 0] getNet]] getInst]
+  }
   if {![string match ICG* [[$gate getMaster] getName]]} {
     error "$sram is not clocked through a clock gate"
   }
@@ -87,7 +90,12 @@ foreach inst [lsort -command {apply {{a b} {string compare [plain_name $a] [plai
   # registers below the gate's own tree net, on leaves of planned latency
   # aside: what the gate's and its copy's delay stand against
   set tree_arrivals {}
-  set queue [list [[$gate findITerm CLK] getNet]]
+  set tree_net [[$gate findITerm CLK] getNet]
+  set feed [driver_of $tree_net]
+  if {$feed ne "" && [string match clksram_* [[$feed getInst] getName]]} {
+    set tree_net [[lindex [signal_inputs [$feed getInst]] 0] getNet]
+  }
+  set queue [list $tree_net]
   while {[llength $queue]} {
     set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
@@ -96,7 +104,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [plain_name $a] [plai
       }
       set load [$iterm getInst]
       set master [$load getMaster]
-      if {$load eq $gate || [string match clkdelay_* [$load getName]]} {
+      if {$load eq $gate || [regexp {^(clkdelay_|clksram_)} [$load getName]]} {
         continue
       }
       if {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
@@ -121,8 +129,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [plain_name $a] [plai
   set clock_pin  [get_pins "[$inst getName]/clk"]
   set setup_from [worst_slack max [list -from $clock_pin]]
   set hold_to    [worst_slack min [list -to [get_pins "[$inst getName]/*_in*"]]]
+  set enable     [worst_slack max [list -to [get_pins "[$gate getName]/ENA"]]]
   lappend rows [list $sram [$gate getMaster] $gate_in [expr {$gate_out - $gate_in}] $pin \
-    [expr {$pin - $tree_mean}] $register_mean [expr {$pin - $register_mean}] $setup_from $hold_to]
+    [expr {$pin - $tree_mean}] $register_mean [expr {$pin - $register_mean}] $setup_from $hold_to $enable]
 }
 
 # ----------------------------------------------------------------------
@@ -149,6 +158,9 @@ foreach inst [$block getInsts] {
     lappend others $arrival
   }
 }
+if {[llength $others] == 0} {
+  error "no register of $scan_core_clock off the late leaves"
+}
 set others_mean [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
 set latency_rows {}
 foreach unit [lsort [array names late]] {
@@ -173,17 +185,22 @@ puts $out [format "%-12s %9s %7s %9s %9s %9s" unit registers leaves mean min max
 foreach row $latency_rows {
   puts $out [format "%-12s %9d %7d %9.1f %9.1f %9.1f" {*}$row]
 }
+if {[llength $latency_rows] == 0} {
+  puts $out "no late leaves in this layout"
+}
 puts $out ""
-puts $out [format "%-44s %8s %8s %8s %8s %8s %8s %10s %10s" sram gate_in gate_dly sram_pin gate_off \
-  feed_mean feed_off setup_from hold_to]
+puts $out "setup_from = worst setup slack of the SRAM's read paths; hold_to = worst hold slack at its inputs;"
+puts $out "enable = worst setup slack at its clock gate's enable"
+puts $out [format "%-44s %8s %8s %8s %8s %8s %8s %10s %10s %8s" sram gate_in gate_dly sram_pin gate_off \
+  feed_mean feed_off setup_from hold_to enable]
 set gate_offsets {}
 set offsets {}
 foreach row $rows {
-  lassign $row sram master gate_in gate_delay pin gate_offset register_mean offset setup_from hold_to
+  lassign $row sram master gate_in gate_delay pin gate_offset register_mean offset setup_from hold_to enable
   lappend gate_offsets $gate_offset
   lappend offsets $offset
-  puts $out [format "%-44s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %10.1f %10.1f" $sram $gate_in $gate_delay $pin \
-    $gate_offset $register_mean $offset $setup_from $hold_to]
+  puts $out [format "%-44s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %10.1f %10.1f %8.1f" $sram $gate_in $gate_delay \
+    $pin $gate_offset $register_mean $offset $setup_from $hold_to $enable]
 }
 puts $out [format "gate offset: min %.1f max %.1f ps; feeder offset: min %.1f max %.1f ps; over %d SRAMs" \
   [tcl::mathfunc::min {*}$gate_offsets] [tcl::mathfunc::max {*}$gate_offsets] \
