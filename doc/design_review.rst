@@ -1033,3 +1033,57 @@ Two points are not done. The gate offset is not within a few picoseconds. The SR
 5.2), and no delay cell tunes each SRAM to its registers. A read of the paths of a base 1.5
 candidate's 797 register-data and logic hold buffers found 436 of them on paths whose FF slack exceeds their delay
 plus the 5 ps margin (run 31, section 6), and no pass takes them out.
+
+11 Findings on the clock plan of release 1.6
+============================================
+
+The plan of release 1.6 sets the clock structure from the data flow, with the RTL, ports, die,
+macros, pins, grid, spares, decap and scan order of release 1.5 unchanged. It was checked against
+the clock counts of base 1.5 and the trials of run 35. Five cases came out of it (K1 to K5). Each
+row names the test or run that covers it.
+
+.. table:: K1 to K5 of the clock plan
+
+   ====  ===============================================  ============================================
+   Row   Case and fix                                     Covered by
+   ====  ===============================================  ============================================
+   K1    An SRAM row of its own gives the SRAMs a macro   The clock group report, section 4 (``make
+         tree, which the specification forbids, and       clock-groups``), with each SRAM's gate net
+         parts each SRAM from its feeders at the trunk.   and level, in runs 35 and 36
+         Each SRAM hangs on its own pair's or lane's
+         branch of the tree, at a stated level above
+         that group's leaves (specification, 5.3).
+   K2    An offset from the feeders' mean with a          The SRAM table of the clock group report at
+         two-sided band leaves half the band short        FF and SS, and the SRAM-input hold buffers
+         against the earliest feeder, and a delay cell    by SRAM (``make hold-buffers``), runs 35
+         can only make an SRAM later. The offset is a     and 36
+         one-sided floor against the earliest
+         short-path feeder, taken from the hold slack
+         at the SRAM's inputs with the constraints'
+         uncertainty and derates. The gate takes the
+         lowest level that reaches the floor plus an
+         aim, and trim buffers behind it bring the SRAM
+         down to the aim. Each table has two rows, one
+         for its lane's address registers and one for
+         the ring node's write registers.
+   K3    Separate subtrees add OCV to hold between        ``make hold-leaf-pairs`` on base 1.5 and
+         exchanging groups and to eco2's path. Two        base 1.6, the register-data and logic hold
+         hand-built trunks with a subtree for each        count, the unshared delay of section 3 of
+         group parted the lanes from the combine near     the clock group report and the late-change
+         the root and added 155 pre-repair hold           margins (runs 35 to 37)
+         violations on that exchange alone (run 35,
+         trials A and B). The builder's tree, which
+         times its branches against the data paths,
+         stays, with the unshared delay of each
+         exchanging pair limited at FF.
+   K4    Taps matched at one corner drift at the other,   Port skew at FF and SS in the clock group
+         against 8.9 ps of port-skew headroom. Trial B    report, section 5, and sign-off's clocks
+         matched its groups at FF within 4.5 ps and       check, runs 36 and 38
+         spread them over 36 ps at SS. Port-path groups
+         are held near the mean arrival at FF by trim
+         buffers ahead of their unit gate, and their
+         registers' offsets are reported at both
+         corners.
+   K5    The gated workload's drop does not show the      ``make drop-assumption`` on base 1.6 and
+         requirement's SRAM power.                        the release table of the README (run 37)
+   ====  ===============================================  ============================================

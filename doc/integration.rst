@@ -48,29 +48,26 @@ The block has two clocks and no divided or generated clock.
    ring_clk    100 MHz      100 MHz      Register ring, asynchronous to clk
    ==========  ===========  ===========  ==============================================
 
-Two groups on clk are clocked apart from the other registers by design. The bank pairs' and the
-ring node's registers that write the SRAMs (525 registers on 48 leaves of their own) are clocked
-later by a planned latency, and each SRAM is clocked before the registers of its part of the tree
-(Elster-PRACH specification, sections 5.2 and 5.3). The table gives base 1.5's figures (run 32).
-A register group's figure is its mean and range against the mean arrival at the other registers
-of clk, and the SRAMs' figure is the range of their offsets against the registers of their part of
-the tree.
+Each SRAM is clocked ahead of the registers that feed it, by an offset that its input hold sets,
+and no register of clk is late by plan (Elster-PRACH specification, sections 5.3 and 5.4). Port
+budgets are counted from the mean clock arrival at the block's registers (section 5). The table
+gives that mean and each port group's registers against it, in base 1.6 (run 36, flow's
+extraction). Each arrival is taken midway between its early and late figure, as the port budgets
+take it.
 
-.. table:: Planned clock offsets of base 1.5
+.. table:: Clock latency of the port groups in base 1.6
 
-   ========================  ========================  ========================
-   Group                     FF                        SS
-   ========================  ========================  ========================
-   Pair registers (480)      +35.6 ps (9.8 to 62.8)    +60.1 ps (24.2 to 89.2)
-   Ring node registers (45)  +20.9 ps (-4.7 to 28.9)   +44.3 ps (11.0 to 53.8)
-   SRAM clock pins (22)      -67.6 to -7.1 ps          -110.5 to -11.8 ps
-   ========================  ========================  ========================
+   ==========================  =========  ======================  ======================
+   Group                       Registers  FF                      SS
+   ==========================  =========  ======================  ======================
+   Mean of clk's registers     9,835      166.0 ps                274.1 ps
+   Ingest (samp_*)             42         -10.0 to +9.6 ps        -8.4 to +12.3 ps
+   Scheduler (cand_*)          15         -6.6 to -2.9 ps         -11.7 to -5.3 ps
+   Combine and fit (res_*)     77         -16.0 to +2.8 ps        -17.4 to +13.5 ps
+   ==========================  =========  ======================  ======================
 
-The hand-off views carry these offsets, since the netlist holds the delay cells and the SPEF and
-timing models are written from the routed database. Port budgets are still counted from the mean
-clock arrival at the block's registers (section 5), a mean that takes in every register of the
-clock, the late ones included. No port's register is a late register, and no scan chain starts or
-ends on one.
+The hand-off views carry these latencies, since the SPEF and timing models are written from the
+routed database. No scan chain starts or ends on a synchronizer's first stage.
 
 Each clock has an active-low reset, asserted asynchronously and released inside the block on its
 own clock. The minimum lengths below are those of the Elster-PRACH interface, section 7, which also
@@ -267,8 +264,8 @@ functional use ``scan_en`` and ``scan_mode`` must be held at 0, as before.
 The chains are stitched by location after a first global placement and ordered again once the
 clock tree is built, so that the flops of one clock leaf follow one another (Elster-PRACH
 specification, section 8.1). The flow writes each chain's order from the final database
-(``build/pnr/14_final_chains.txt``), and the scan flush passes on the routed netlist of base 1.5
-with 17 chains (run 32).
+(``build/pnr/14_final_chains.txt``), and the scan flush passes on the routed netlist of base 1.6
+with 17 chains (run 36).
 
 A scan hop between two clock leaves that one hold cell cannot cover holds a lockup latch
 (DLLx1_ASAP7_75t_L, named ``lockup_N``). It is clocked from the launching flop's leaf and is
@@ -356,7 +353,7 @@ the timing views of each revision are written from its own database.
 The base design carries spare cells so that a later change, the block's own or one made at the SoC
 level, can be made in metal alone (Elster-PRACH specification, section 6.5). They stand in 80
 clusters on a 25 um grid over the L and in two banks beside the scheduler and the combine, and in
-base 1.5 no placed cell is more than 19.9 um from a cluster's centre. A cluster holds one cell of
+base 1.6 no placed cell is more than 19.9 um from a cluster's centre. A cluster holds one cell of
 each spare type, two scan flops and one tie cell. Every spare input is tied low through the tie cell of its
 group, every gate output is open, and the flops have D tied low, a clock pin on ``clk`` below the
 tree's ungated leaves, and their place in a scan chain.

@@ -7,30 +7,33 @@ Elster-PRACH release notes
 
 Every release of Elster-PRACH ships three revisions of the block: the base design, eco1, in which
 candidates with the priority flag start first, and eco2, in which the combine rounds to nearest and
-saturates. A release is a tag on the commit from which a fresh clone with an empty build folder
-built all three revisions to GDS and views and signed each off with the release bars. Releases 1.0
-to 1.2 were signed off against the limits of their day, which had no power goal.
+saturates. A release is the commit from which a fresh clone with an empty build folder built all
+three revisions to GDS and views and signed each off with the release bars, and it is named by that
+commit. The tags ``v1.0`` to ``v1.5`` mark the same commits in the repository where the releases
+were made, and a clone need not carry them (``git tag`` may print nothing). Releases 1.0 to 1.2
+were signed off against the limits of their day, which had no power goal.
 
 The releases are listed below with the run that made each and the base's power on the workload.
 
 .. table:: Releases
 
-   =======  ========  =======  ==========  ==========  ===========  ==========
-   Release  Tag       Commit   Core clock  Power goal  Release run  Base power
-   =======  ========  =======  ==========  ==========  ===========  ==========
-   1.0      ``v1.0``  7709fd1  1.0 ns      none        12           95.2 mW
-   1.1      ``v1.1``  8b74b29  1.0 ns      none        17           95.66 mW
-   1.2      ``v1.2``  4f4fcb4  1.0 ns      none        21           95.62 mW
-   1.3      ``v1.3``  f9a49a4  1.0 ns      66 mW       25           62.02 mW
-   1.4      ``v1.4``  27a76a7  0.909 ns    72 mW       30           67.13 mW
-   1.5      ``v1.5``  5b6a559  0.909 ns    72 mW       34           67.34 mW
-   =======  ========  =======  ==========  ==========  ===========  ==========
+   =======  =======  ========  ==========  ==========  ===========  ==========
+   Release  Commit   Tag       Core clock  Power goal  Release run  Base power
+   =======  =======  ========  ==========  ==========  ===========  ==========
+   1.0      7709fd1  ``v1.0``  1.0 ns      none        12           95.2 mW
+   1.1      8b74b29  ``v1.1``  1.0 ns      none        17           95.66 mW
+   1.2      4f4fcb4  ``v1.2``  1.0 ns      none        21           95.62 mW
+   1.3      f9a49a4  ``v1.3``  1.0 ns      66 mW       25           62.02 mW
+   1.4      27a76a7  ``v1.4``  0.909 ns    72 mW       30           67.13 mW
+   1.5      5b6a559  ``v1.5``  0.909 ns    72 mW       34           67.34 mW
+   =======  =======  ========  ==========  ==========  ===========  ==========
 
 2 Building a release
 ====================
 
-To build a release, clone the repository, check out its tag (or commit), make ``build/`` a link to a
-folder of its own and run ``make -j3 signoff``. The release runs also gave
+To build a release, clone the repository, check out its commit from the table (``git checkout
+5b6a559`` for release 1.5), make ``build/`` a link to a folder of its own and run ``make -j3
+signoff``. The release runs also gave
 ``SIGNOFF_FLAGS=--release`` for the release bars. Releases 1.1 to 1.4 run two sign-offs at a time.
 Release 1.0 still runs its three sign-offs side by side, so on a host of 48 GB it must be run as
 ``make -j3 signoff SIGNOFF_REVISIONS=base``, then with ``eco1`` and with ``eco2`` in turn.
@@ -44,7 +47,7 @@ that their own checkout carries.
 3 Release 1.0
 =============
 
-Release 1.0 is the first release, at 1.0 GHz, and is the tag ``v1.0`` on commit 7709fd1. Its base
+Release 1.0 is the first release, at 1.0 GHz, and is commit 7709fd1. Its base
 has no spare cells, and its late changes add cells on every layer (runs 9 to 13). Eco1 adds 133
 gates and eco2 adds 79, and neither moves a cell.
 
@@ -80,7 +83,7 @@ The figures of the release run are given below. Run 14, section 3, sets them bes
 4 Release 1.1
 =============
 
-Release 1.1 is the tag ``v1.1`` on commit 8b74b29, at 1.0 GHz. It keeps the frozen RTL and its
+Release 1.1 is commit 8b74b29, at 1.0 GHz. It keeps the frozen RTL and its
 synthesized netlist of 48,086 cells and changes the base layout (run 14). Spare cells stand in 80
 clusters and two banks, decap fills half of every free gap, and banks that stand back to back are
 spaced apart. From this release on each late change is made in metal alone, on spare cells that the
@@ -113,7 +116,7 @@ The figures of release 1.1 are given below, from run 17 unless another run is na
 5 Release 1.2
 =============
 
-Release 1.2 is the tag ``v1.2`` on commit 4f4fcb4, with the layouts of release 1.1 and the SRAMs
+Release 1.2 is commit 4f4fcb4, with the layouts of release 1.1 and the SRAMs
 clocked at every cycle. A fresh clone of that commit ran ``make -j3 signoff`` with the release bars
 in 97 minutes, with other work on the host (run 21). It built base 1.1, eco1 and eco2 from the RTL
 and the patches to GDS and views, ran the project's own checks of each revision and the whole
@@ -178,7 +181,7 @@ section 7.2 lists them.
 6 Release 1.3
 =============
 
-Release 1.3 is the tag ``v1.3`` on commit f9a49a4, at 1.0 GHz. It recovers power by clocking each
+Release 1.3 is commit f9a49a4, at 1.0 GHz. It recovers power by clocking each
 SRAM only when it is enabled, and keeps the ports and their behaviour, the schedule, the cycle
 counts, floorplan, grid, spares and decap of release 1.2. A clean clone of commit f9a49a4 ran
 ``make -j3 signoff SIGNOFF_FLAGS=--release`` in 100 minutes (run 25). It built base 1.3, eco1 and
@@ -287,7 +290,7 @@ Open in release 1.3:
 7 Release 1.4
 =============
 
-Release 1.4 is the 1.1 GHz grade, the tag ``v1.4`` on commit 27a76a7. It closes the block with clk
+Release 1.4 is the 1.1 GHz grade, commit 27a76a7. It closes the block with clk
 at 0.909 ns at SS, 0.63 V, 100 C, with 30 ps and 10 ps of uncertainty and sign-off's 5% OCV, and
 every other target of release 1.3 held. The ports and their behaviour, the schedule, the cycle
 counts, the die, the macros and pins, M9 and its feed points, the spares and decap and the SRAM
@@ -406,8 +409,8 @@ The items below were left open by release 1.4, including those that earlier rele
 8 Release 1.5
 =============
 
-Release 1.5 takes back the hold and repair cells that layout added at the 1.1 GHz grade, the tag
-``v1.5`` on commit 5b6a559. The RTL (frozen at ac53c20), function, ports, schedule, die, macros and
+Release 1.5 takes back the hold and repair cells that layout added at the 1.1 GHz grade, and is
+commit 5b6a559. The RTL (frozen at ac53c20), function, ports, schedule, die, macros and
 pins, grid, spares, decap, SRAM clock gates and locked limits are release 1.4's, and so are the
 testbench, model and the late changes' patches. A clean clone of commit 5b6a559 ran ``make -j3
 signoff SIGNOFF_FLAGS=--release`` in 86 minutes (run 34), and base, eco1 and eco2 each ended in
@@ -432,3 +435,27 @@ SIGNOFF PASS.
 The README gives release 1.5's targets against its figures and what stays open. Power on the
 workload, 67.34 mW, is within the 72 mW goal but 0.21 mW above base 1.4's, which release 1.5 aimed
 not to exceed (run 32, section 6).
+
+9 Release 1.6
+=============
+
+Release 1.6 sets the clock structure from the data flow. The RTL (frozen at ac53c20), function,
+ports, schedule, die, macros and pins, grid, spares, decap, scan order, testbench, model, the late
+changes' patches and the locked limits are release 1.5's.
+
+- Run 35 counts base 1.5's clock by group and kind and tries three trunks built for the plan. Each
+  lost on hold, setup or both against the tree builder's own tree, which stays.
+- The clock plan groups every clk sink, and ``make clock-groups`` reports each group's insertion
+  delay and skew, the unshared delay of exchanging groups, each SRAM's offset against its floor and
+  the port registers' offsets at FF and SS (specification, section 5.3).
+- Each SRAM's gate hangs on its own group's branch behind a feed buffer, at the lowest level that
+  reaches its hold floor plus 12 ps, and trim buffers bring it down to that aim. The late leaves of
+  release 1.5 are gone (specification, section 5.4).
+- Hold repair on the global routes takes its 5 ps as hold uncertainty with a margin just under
+  zero, since a margin of zero or more pads paths that meet.
+- Base 1.6 has 541 hold buffers against 1,134, 194 register-data and logic hold buffers against
+  737, and 67.04 mW on the workload against 67.34 mW (run 36).
+- Both late changes were made again on base 1.6's spares in metal only (run 37).
+- Each release is named by its commit (section 1).
+
+The README gives release 1.6's targets against its figures and what stays open.

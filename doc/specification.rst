@@ -429,9 +429,8 @@ state into the ring domain. The address, data and read-data registers of the cro
 reset. The core captures address and data when it first sees the request, and after a core reset
 it waits to see the request low before it takes a new one.
 
-In the layout two groups on clk are set apart from the mean arrival of the registers on purpose.
-The SRAMs are clocked earlier (section 5.2), and the registers that write the SRAMs in the bank
-pairs and the ring node are clocked later (section 5.3).
+In the layout the SRAMs are clocked ahead of the registers that feed them, each by an offset that
+its input hold sets (section 5.4). The tree's groups are planned in section 5.3.
 
 5.1 Constraints
 ---------------
@@ -493,64 +492,130 @@ for banks 0 to 4 these wrap past the end of the round. Banks have no read path f
 ring. With every lane busy a bank is clocked in 834 of a round's 2,224 cycles and a table in all
 of them.
 
-In the layout each gate stands two tree levels above a register leaf near its SRAM (one level in
-releases 1.3 and 1.4), ahead of a copy of that leaf's buffer, which drives the SRAM's clock pin
-alone. A gate of the smallest size driving the pin itself would give about 170 ps of slew against
-the 60 ps limit. Two levels up, the gate's delay stands against that of a tree buffer.
+In the layout each gate hangs on its own pair's or lane's branch of the clock tree and is set
+against the hold floor of its SRAM's inputs (section 5.4).
 
-The gate offset is the arrival at the SRAM's clock pin less the mean arrival at the registers below
-the gate's tree net, the late leaves of section 5.3 left aside. Its range over the 22 SRAMs of
-base 1.5 is given below (run 32).
+5.3 Clock plan
+--------------
 
-.. table:: Gate offset of base 1.5
+The router's tree builder makes one tree for each clock from the clock pin, under a skew bound of
+30 ps, and times its branches against the data paths as it goes. The layout script
+(``flow/clock_tree.tcl``) finds every sink by query and places the SRAM clocks on that tree. Every
+``clk`` sink belongs to one group of the table below: a register by its instance name, a spare
+flop or reset synchronizer by the group of the nearest named register, and a lockup latch by the
+group of the register that launches into it. The groups and their measured and planned figures in
+base 1.6 are as follows (run 36, ``make clock-groups`` on the flow's extraction). Insertion delay is
+the mean arrival at the group's registers, and skew is the spread of those arrivals.
 
-   ======  ====================
-   Corner  Gate offset
-   ======  ====================
-   FF      -67.6 to -7.1 ps
-   SS      -110.5 to -11.8 ps
-   ======  ====================
+.. table:: Clock groups of clk in base 1.6
 
-The SRAMs are therefore clocked before the registers of their own part of the tree, where in
-release 1.4 they were clocked 1.4 to 23.1 ps after them at FF. The offset is the design's figure
-and is not held to a few picoseconds. The earlier clock adds hold margin at the SRAM inputs and
-setup margin on the table and bank read paths, while the write paths into the SRAMs keep hundreds
-of picoseconds of setup.
+   ===========  =========  =====  =====  ======  ==============  ==============  ===========
+   Group        Registers  Gates  SRAMs  Region  Insertion, FF   Insertion, SS   Skew, FF/SS
+   ===========  =========  =====  =====  ======  ==============  ==============  ===========
+   ingest       1,107      1      0      west    177.1 ps        294.3 ps        27.0/38.1
+   pair_0 to 2  167-169    0      2      north   177.3-183.0 ps  295.3-299.8 ps  9.7-19.9/
+                                                                                 13.7-21.0
+   pair_3 to 7  167-178    0      2      south   170.4-193.8 ps  283.9-307.4 ps  9.8-42.4/
+                                                                                 7.8-53.7
+   lane_0 to 5  638-640    1      1      lanes   182.0-186.8 ps  297.0-303.5 ps  17.6-42.7/
+                                                                                 16.5-52.9
+   scheduler    1,470      0      0      lanes   173.9 ps        291.9 ps        37.1/37.6
+   combine_fit  1,931      2      0      east    171.2 ps        293.3 ps        23.0/34.8
+   ring_core    152        0      0      east    173.1 ps        290.4 ps        22.9/26.4
+   ===========  =========  =====  =====  ======  ==============  ==============  ===========
 
-5.3 Planned latency of the SRAM feeders
----------------------------------------
+The plan holds each group's insertion delay within 165 to 200 ps at FF and 280 to 315 ps at SS, and
+its skew within 45 ps at FF and 55 ps at SS. ``ring_clk``'s own tree reaches its 156 registers at
+92.2 ps at FF and 150.7 ps at SS, with 3.6 ps of skew.
 
-The registers that launch into SRAM inputs in the bank pairs and the ring node take a later clock
-than the other registers of clk, so that skew rather than hold buffers covers the SRAM inputs'
-hold. In each pair (``g_pair``) these are the bank write data, address and enable registers, and in
-the ring node (``u_ring_node``) the table write registers. Once the tree is built, each leaf that
-holds such registers gives them a late leaf of their own. A delay cell (HB2xp67_ASAP7_75t_L,
-``clkdelay_N``) on the original leaf's parent net drives a buffer (``clkdelay_N_buffer``), which
-drives the late registers on the net ``clknet_delay_N``. The buffer is a BUFx4_ASAP7_75t_L for a
-late leaf of up to 16 registers and a copy of the original leaf buffer for a larger one, because
-copies of the large leaf buffers on every late leaf drew 0.58 mW on the workload. Base 1.5
-has 48 late leaves.
+Groups that exchange short paths part at the third net below the clock pin (40.5 ps at FF), which
+is the deepest node they share in the builder's tree. The unshared clock delay, the latest arrival
+in either group less the arrival at that node, is limited to 175 ps at FF for the scheduler with
+each lane and for each lane with the combine and fit. Base 1.6 has 155.0 to 169.3 ps and 147.9 to
+169.3 ps. A unit's free-running and gated registers part where the builder put the unit's gate,
+three to five nets below the pin, with 94.8 to 141.2 ps of unshared delay at FF.
 
-The planned latency of a late register is its clock arrival less the mean arrival at the other
-registers of clk. The groups and their latencies in base 1.5 are listed below (run 32).
+A register that drives or captures a block port is kept near the mean arrival at the core's
+registers, from which the port budgets count (integration notes, section 5). The fit's clock gate
+takes trim buffers (BUFx2_ASAP7_75t_L, ``clktrim_N``) ahead of it while its registers' mean arrival
+is more than 4.5 ps before that mean at FF. The plan holds every port register within the port
+skew of the integration notes less 10 ps, so 35.5 ps, at FF and at SS. Base 1.6's port registers
+lie within 16.0 ps of the mean at FF and 17.4 ps at SS.
 
-.. table:: Planned latency of the SRAM feeders
+A trunk built by hand, with a tap for each region of section 6.2 matched at FF and a subtree for each
+group below it, was tried twice and dropped (run 35). Both parted the lanes from the combine at the
+root, missed setup on the global routes before repair, and needed more hold buffers than the
+builder's tree.
 
-   ===============  =========  ==========================  ==========================
-   Group            Registers  FF, mean (range)            SS, mean (range)
-   ===============  =========  ==========================  ==========================
-   g_pair           480        35.6 ps (9.8 to 62.8)       60.1 ps (24.2 to 89.2)
-   u_ring_node      45         20.9 ps (-4.7 to 28.9)      44.3 ps (11.0 to 53.8)
-   ===============  =========  ==========================  ==========================
+5.4 SRAM clocks
+---------------
 
-The lanes' table address registers keep their arrival. A later clock on them would need about 59
-hold buffers at their inputs against the 77 that their tables' pins save (run 31,
-``make sram-feeder-read``).
+An SRAM is clocked ahead of the registers that feed it, by an offset that its input hold sets. The
+offset is the clock arrival at the SRAM's earliest short-path feeder less that at the SRAM's clock
+pin. Its floor is the SRAM's input hold time (50 ps in its views) plus the 10 ps of hold
+uncertainty and the derate on the unshared clock paths, less the feeder's clock-to-output and
+shortest path, at FF with the derates of section 5.1. The hold slack at the SRAM's inputs is
+therefore the offset less its floor. The offset may exceed its floor by up to 10 ps at FF and 20 ps
+at SS. A table has two figures, against its lane's address registers and against the ring node's
+write registers.
 
-The feeder offset is the arrival at an SRAM's clock pin less the mean arrival at the registers that
-feed it. With the gates of section 5.2 and these latencies it is -97.3 to -33.6 ps at FF in base
-1.5 (run 32). A scan chain enters a late leaf through one hop, which takes one hold cell or a
-lockup latch, and no chain starts or ends on a late register (section 8).
+Each SRAM's gate hangs on a net of its own group's branch, two to six nets above the leaves that
+clock the group's free-running registers, on the one whose driver is nearest the SRAM. A feed
+buffer by that driver (BUFx4f_ASAP7_75t_L, ``clksram_N``) drives the gate, so that the tree net
+carries one pin and no long wire to the SRAM. A buffer at the SRAM (BUFx6f_ASAP7_75t_L,
+``clkbuf_sram_N``) drives the SRAM's clock pin alone. After the tree is built, the script takes for
+each SRAM the lowest net from which its hold slack before repair, over both corners, reaches the aim
+of 12 ps less the trim tolerance of 4.5 ps, and then adds trim buffers between the gate and the
+SRAM's buffer, one a round, while the slack exceeds the aim by more than the tolerance.
+
+The paths that start at the SRAMs and the enables of their gates were read before the offsets were
+chosen, and again on base 1.6 (``make sram-gate-offset``, run 36). They are summarized below.
+
+.. table:: Paths at the SRAMs in base 1.6
+
+   ===================================  ====================  ====================
+   Path, worst setup slack              FF                    SS
+   ===================================  ====================  ====================
+   Table read into its lane             +312.5 to +363.1 ps   +58.4 to +138.2 ps
+   Bank read into its pair              +607.8 to +630.2 ps   +558.9 to +598.8 ps
+   Enable into an SRAM's clock gate     +515.9 to +744.3 ps   +191.7 to +628.8 ps
+   ===================================  ====================  ====================
+
+The tables' read paths bound the earliness at SS. Base 1.5 had +65.4 to +99.9 ps on them.
+
+The SRAMs of base 1.6 are listed below, with the gate's level, the trim buffers, and the hold slack
+at the inputs (the offset less its floor) on the routed layout at both corners (run 36, flow's
+extraction). Hold buffers that the repair added at an SRAM's inputs count in its slack.
+
+.. table:: SRAM clocks of base 1.6
+
+   ===============  =====  =====  ================  ===============  ===============
+   SRAM             Level  Trims  Feeders           Slack, FF        Slack, SS
+   ===============  =====  =====  ================  ===============  ===============
+   Table 0          3      0      lane, ring node   15.7, 65.6 ps    68.3, 132.2 ps
+   Table 1          3      2      lane, ring node   12.4, 46.4 ps    63.9, 99.1 ps
+   Table 2          4      2      lane, ring node   11.0, 61.0 ps    47.2, 119.3 ps
+   Table 3          3      1      lane, ring node   10.6, 45.7 ps    56.7, 104.4 ps
+   Table 4          2      0      lane, ring node   12.4, 18.8 ps    67.5, 69.4 ps
+   Table 5          3      0      lane, ring node   11.3, 12.0 ps    62.3, 65.3 ps
+   Pair 0 banks     3, 3   0, 0   pair              5.3, 8.3 ps      52.3, 50.1 ps
+   Pair 1 banks     3, 3   0, 0   pair              6.1, 9.6 ps      48.6, 55.4 ps
+   Pair 2 banks     3, 3   1, 1   pair              10.4, 3.1 ps     53.4, 39.6 ps
+   Pair 3 banks     4, 4   1, 2   pair              5.7, 7.5 ps      42.6, 40.7 ps
+   Pair 4 banks     3, 4   0, 3   pair              17.4, 10.3 ps    56.7, 37.4 ps
+   Pair 5 banks     3, 4   0, 2   pair              7.4, 10.9 ps     43.5, 47.0 ps
+   Pair 6 banks     4, 5   0, 3   pair              9.7, 12.8 ps     51.1, 53.8 ps
+   Pair 7 banks     4, 4   0, 0   pair              3.7, 14.5 ps     47.1, 61.6 ps
+   ===============  =====  =====  ================  ===============  ===============
+
+Ten of the 16 banks lie within 10 ps of their floor at FF. The tables lie 0.6 to 5.7 ps above that
+band against their lane and further against the ring node, whose write paths are long. At SS no
+SRAM lies within 20 ps of its floor, because the 50 ps input hold is the same at both corners while
+the feeders' clock-to-output and paths grow about 1.7 times. The global-route repair still adds
+134 hold buffers at SRAM inputs, where its 5 ps of margin meets the 3.3 to 16.1 ps that the trims
+leave before routing (run 36). The
+registers that write the SRAMs keep the arrival of their group, and no register of clk is late by
+plan.
 
 6 Floorplan
 ===========
@@ -671,7 +736,7 @@ The clusters stand on a square grid of 25 um pitch whose outer points lie within
 core's edges, 14 columns by 7 rows. A point on a macro moves to the nearest row within 20 um and is
 dropped if there is none, as are the points in the notch. That leaves 80 clusters, and no placed
 cell is farther from a cluster's centre than the grid's half diagonal (17.7 um) plus the spread of a
-cluster, at most 19.9 um in base 1.5. A cluster holds one cell of each type below, two scan
+cluster, at most 19.9 um in base 1.6. A cluster holds one cell of each type below, two scan
 flops and one tie cell.
 
 .. table:: Spare gate types
@@ -811,8 +876,6 @@ chains are as follows.
 The following rules hold for every chain.
 
 - No chain ends on a synchronizer's first stage, to keep the port's wire off that flop.
-- No chain starts or ends on a register of planned latency (section 5.3), so no scan port's
-  register is a late register.
 - The ``reset_sync`` flops have an asynchronous clear and stay out of the chains. ``scan_mode``
   bypasses them, so that in test the resets come straight from their pins.
 - Every clock gate's test enable is ``scan_en``, so every gated flop shifts.
@@ -832,13 +895,16 @@ last, starting from the chain's ``scan_in`` pin. Each chain keeps the ports and 
 the stitch gave it.
 
 In base 1.5 the hops between clock leaves fell from 4,263 as stitched to 537, against 4,163 in base
-1.4's final layout. The scan wire is counted in run 32.
+1.4's final layout. The scan wire is counted in run 32. In base 1.6 the reorder leaves 471 of 4,163
+stitched hops across leaves (run 36).
 
 8.2 Hold cells and lockup latches
 ---------------------------------
 
 Hold is repaired with no margin after the tree and with 5 ps on the global routes (10 ps at both
-in release 1.4). After the hold repair of the tree stage and again after that of the global route,
+in release 1.4). On the global routes the 5 ps are added to the hold uncertainty, and the repair is
+given a margin just under zero, because with a margin of zero or more it also pads paths that meet
+hold narrowly. On the same global routes that took 945 hold buffers against 274 (run 35). After the hold repair of the tree stage and again after that of the global route,
 every string of two or more hold cells that alone feeds one pin is replaced by the smallest hold
 cell whose delay covers the string's. The delays below are
 those at FF from the kit's Liberty, with 10 ps of input slew and 0.72 fF of load.
@@ -857,8 +923,8 @@ A scan hop between two clock leaves whose string no single cell covers takes a l
 instead (DLLx1_ASAP7_75t_L, named ``lockup_N``). The latch is transparent while the clock is low and
 is clocked from the launching flop's leaf, so it opens half a period after the launch and the hop
 holds at every corner. It drives only the next flop's SI. Base 1.5 has 64 lockup latches and 1,134
-hold buffers (run 32). Sign-off's structure check allows the latches by name, in the sign-off
-configuration's ``[[allow]]`` table.
+hold buffers (run 32), and base 1.6 has 10 and 541 (run 36). Sign-off's structure check allows the
+latches by name, in the sign-off configuration's ``[[allow]]`` table.
 
 8.3 Spare flops
 ---------------
@@ -881,7 +947,8 @@ tree, after the global route and on the final database, and each run writes the 
 stage (``scan_chains.txt`` at placement, ``14_final_chains.txt`` from the final database).
 
 A scan flush simulation runs every chain on the placed netlist (``make scan-flush``) and on the
-routed netlist (``make scan-flush-final``). Both passed with 17 chains on base 1.5 (run 32).
+routed netlist (``make scan-flush-final``). Both passed with 17 chains on base 1.5 (run 32) and
+base 1.6 (run 36).
 
 9 Late changes
 ==============
