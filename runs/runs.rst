@@ -67,6 +67,10 @@ standard-cell area without taps, fill and SRAMs.
    34   34_release_1_5 (base)       release, PASS      +33.6      0        +5.7      0 (1)       0 (3)     8,945.6
    34   34_release_1_5 (eco1)       release, PASS      +32.6      0        +5.7      0 (1)       0 (3)     8,945.6
    34   34_release_1_5 (eco2)       release, PASS      +32.1      0        +5.7      0 (1)       0 (3)     8,945.6
+   35   35_base_1_5_clock_counts    14_final (trials)  +25.3      0        +3.1      0 (1)       not run   not read
+   36   36_base_1_6                 sign-off, PASS     +31.6      0        +2.1      0 (1)       0 (3)     8,898.5
+   37   37_eco_and_drop_1_6 (eco1)  sign-off, PASS     +31.6      0        +2.1      0 (1)       0 (3)     8,898.5
+   37   37_eco_and_drop_1_6 (eco2)  sign-off, PASS     +32.1      0        +2.1      0 (1)       0 (3)     8,898.5
    ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
 
 Notes to the table:
@@ -114,4 +118,7 @@ the release bars. Run 31 counts base 1.4's layout-added cells and tries release 
 a time, routed with the flow's extraction; its row gives trial G, which became base 1.5. Run 32 is
 base 1.5, and run 33 makes both late changes again on its spares in metal only and gives its drop
 with every SRAM gate held open on a copy. Run 34 is release 1.5: a clean ``make signoff`` of the
-release commit with the release bars.
+release commit with the release bars. Run 35 counts base 1.5's clock by group and tries release
+1.6's clock structures, routed with the flow's extraction; its row gives trial C, which became base
+1.6. Run 36 is base 1.6, and run 37 makes both late changes again on its spares in metal only and
+gives its drop with every SRAM gate held open on a copy.

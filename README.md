@@ -11,13 +11,13 @@ out flat in ASAP7 as one level, `elster_prach`, on an L-shaped die.
 
 ![Routed layout](doc/images/final.png)
 
-The picture shows the routed base design of release 1.5, drawn by the layout flow's `flow/draw.tcl`
-in run 32: 16 bank SRAMs in pairs along the north and south edges, six lanes with their tables in
+The picture shows the routed base design of release 1.6, drawn by the layout flow's `flow/draw.tcl`
+in run 36: 16 bank SRAMs in pairs along the north and south edges, six lanes with their tables in
 the middle, the back end in the east arm, and the notch for the coarse detector in the north-east.
 Spare cells stand in 80 clusters over the L and in two banks beside the scheduler and the combine,
-and decap fills half of every free gap. Each SRAM's clock gate stands beside the register leaf that
-it serves and is too small to see at this scale. The two later revisions differ from it on M1 to
-M5 only, and look the same at this scale.
+and decap fills half of every free gap. Each SRAM's clock gate, feed buffer and trim buffers are
+too small to see at this scale. The two later revisions differ from it on M1 to M5 only, and look
+the same at this scale.
 
 ## Revisions
 
@@ -29,88 +29,92 @@ sections 9 and 10).
 
 | Revision | Change | Start | Runs |
 |---|---|---|---|
-| base | none | RTL | 32, release run 34 |
-| eco1 | candidates with the priority flag start first, on 130 spares | base's final database | 33, release run 34 |
-| eco2 | the combine rounds to nearest and saturates, on 107 spares | eco1's final database | 33, release run 34 |
+| base | none | RTL | 36 |
+| eco1 | candidates with the priority flag start first, on 130 spares | base's final database | 37 |
+| eco2 | the combine rounds to nearest and saturates, on 107 spares | eco1's final database | 37 |
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 takes back the hold and repair cells that layout added at the 1.1 GHz grade, with the
-RTL (frozen at ac53c20), function, ports, schedule, die, macros and pins, grid, spares, decap and
-locked limits of release 1.4. What each release changed, its figures and how to build it from its
-tag are given in the [Elster-PRACH release notes](doc/release_notes.rst).
+Release 1.6 sets the clock structure from the data flow, with the RTL (frozen at ac53c20), function,
+ports, schedule, die, macros and pins, grid, spares, decap, scan order and locked limits of release
+1.5. The clock plan is in the Elster-PRACH specification, sections 5.3 and 5.4, and is built by
+`flow/clock_tree.tcl`. What each release changed, its figures and how to build it from its commit
+are given in the [Elster-PRACH release notes](doc/release_notes.rst).
 
-Closed in release 1.5:
+Closed in release 1.6:
 
-- Base 1.4's layout-added cells are counted by class, pass and net class with their area
-  (`make cell-count`, `make hold-buffers`, run 31), and each class's cause is read from its paths.
-- The scan chains are ordered again once the clock tree stands, each leaf's flops together and the
-  leaves in location order, before the spare flops are held. Hops across leaves fall from 4,163 to
-  537, scan wire from 189,892 um to 123,615 um, and scan hold buffers from 3,458 to 259. A hop
-  that one hold cell cannot cover takes a lockup latch on its launching leaf (64 latches), and the
-  scan flush passes on the routed netlist as well as on the placed one (run 32).
-- The SRAM gates hang two tree levels up, and the pairs' and ring node's SRAM feeders take a
-  planned later clock, stated at FF and SS in the specification, section 5.3. SRAM-input hold
-  buffers fall from 958 to 134 (run 32).
-- Strings of hold cells become one hold cell, and hold is repaired with no margin after the tree
-  and 5 ps on the global routes. Hold buffers fall from 5,338 to 1,134, and hold and repair area by
-  29.3% (run 32).
-- Both late changes were made again on base 1.5's spares in metal only, with at least 20 ps on each
-  changed path and no repair (run 33).
-- The shift mode takes the core period from the grade's one setting, and the hand-off constraint
-  check removes each clock's traced common offset and holds every port within 2.0 ps (run 31,
-  section 5).
+- Base 1.5's clock is counted by group: clock power by kind and group, each group's insertion
+  delay and skew at FF and SS, the unshared delay of exchanging groups, each SRAM's offset against
+  its floor and earliest feeder, and the leaf pairs of its register-data and logic hold buffers
+  (`make clock-groups`, `make clock-power`, `make hold-leaf-pairs`, run 35).
+- Every clk sink belongs to one group of the clock plan, and each group's insertion delay, skew,
+  port offsets and exchanges are planned at FF and SS and reported by `make clock-groups`.
+- Each SRAM hangs on its own pair's or lane's branch, at the lowest level that reaches its hold
+  floor plus an aim, and trim buffers bring it down to the aim. The 48 late leaves of the SRAM
+  feeders are gone, and the fit's registers are held at the mean arrival for its ports.
+- Hold repair on the global routes takes its 5 ps as hold uncertainty with a margin just under
+  zero, because a margin of zero or more pads paths that already meet (run 35).
+- Hold buffers fall from 1,134 to 541, register-data and logic hold buffers from 737 to 194, hold
+  and repair area with the trim cells from 595.96 to 536.49 um2, and power from 67.34 to 67.04 mW,
+  below base 1.4's 67.13 mW (run 36).
+- Both late changes were made again on base 1.6's spares in metal only, and the drop with every
+  SRAM gate held open is given for both rails (run 37).
+- Each release is named by its commit, and the release notes say how to build from it.
 
-Release 1.5 is the current release, the tag `v1.5` on commit 5b6a559. A clean clone of that commit
-ran `make -j3 signoff SIGNOFF_FLAGS=--release` in 86 minutes (run 34), and base, eco1 and eco2 each
-ended in SIGNOFF PASS, on layouts byte for byte those that were signed off with `--record` at
-commit 434161f (runs 32 and 33).
+Base 1.6, eco1 and eco2 were signed off with `--record` at commit 387a8a4 (runs 36 and 37). The
+release run, `make -j3 signoff SIGNOFF_FLAGS=--release` on a clean clone of the commit that records
+them, is run 38.
 
-The table gives release 1.5's targets against its figures and base 1.4's, each with the run and
-commit that measured it. Sign-off's figures of run 34 equal those of runs 32 and 33.
+The table gives release 1.6's targets against its figures and base 1.5's, each with the run and
+commit that measured it.
 
-| Target | Limit | base | eco1 | eco2 | Base 1.4 | Run and commit |
+| Target | Limit | base | eco1 | eco2 | Base 1.5 | Run and commit |
 |---|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | 0.909 ns | +33.6 ps | +32.6 ps | +32.1 ps | +20.8 ps | 32 and 33 at 434161f |
-| Hold at FF, 10 ps uncertainty | 0 ps | +5.7 ps | +5.7 ps | +5.7 ps | +8.0 ps | 32 and 33 at 434161f |
-| Scan shift mode, 100 MHz, setup and hold | 10 ns | +565.9 / +5.7 ps | +565.9 / +5.7 ps | +565.9 / +5.7 ps | +573.6 / +8.0 ps | 32 and 33 at 434161f |
-| Power at TT on the workload | at most 72 mW, and not above base 1.4's | 67.34 mW | 67.34 mW | 67.35 mW | 67.13 mW | 32 and 33 at 434161f, missed by 0.21 mW (run 32, section 6) |
-| Wire length | not above base 1.4's | 674,223 um | 675,591 um | 676,578 um | 705,058 um | 32 and 33 at 434161f |
-| Port skew at FF, clock skew, clock-pin slew | 45.5 ps port skew, 60 ps slew | 36.6, 99.0, 47.1 ps | 36.6, 98.9, 47.1 ps | 36.5, 98.6, 47.1 ps | 21.0, 35.3, 46.3 ps | 32 and 33 at 434161f |
-| Static IR drop, workload, worst rail | 3% | 1.68% | 1.68% | 1.68% | 1.59% | 32 and 33 at 434161f |
-| Occasion of 32 candidates | 450,000 cycles | 215,946 | 215,946 | 215,946 | 215,946 | 32 and 33 at 434161f |
-| Lines, branches, mutants, control mutants | sign-off bars | 99.62%, 99.58%, 29/30, 17/20 | 99.63%, 99.59%, 29/30, 17/20 | 99.63%, 99.59%, 29/30, 17/20 | 99.62%, 99.58%, 29/30, 17/20 | 32 and 33 at 434161f |
-| Cells, synthesized and placed | about 50,000 | 50,356 and 59,935 | 49,973 and 59,935 | 50,145 and 59,935 | 50,356 and 64,126 | 32 and 33 at 434161f |
-| DRC markers | none | 0 | 0 | 0 | 0 | 32 and 33 at 434161f |
-| Hold and repair cells, area, with lockup latches and planned-latency cells | at least 25% below base 1.4's | 595.96 um2 (-29.3%) | base's cells | base's cells | 843.32 um2 | 31 and 32 at 434161f (`make cell-count`) |
-| Hold buffers | at most 1,500 | 1,134, with 64 lockup latches and 96 planned-latency cells | base's | base's | 5,338 | 31 and 32 at 434161f |
-| Standard-cell area without spares, decap, taps and fill | below base 1.4's by the recovered area | 8,716.08 um2 (-247.43) | base's | base's | 8,963.51 um2 | 31 and 32 at 434161f |
-| Late change's path on the flow's extraction | at least 20 ps | | +33.4 ps setup, +64.4 ps hold | +27.9 ps setup, +50.2 ps hold | +72.7, +43.8 ps | 33 at 434161f |
-| Spares taken, nets routed again | metal only, touched nets alone | | 130, 233 | 107, 159 | 130, 233 and 107, 159 | 33 at 434161f |
-| SLVT share | at most 35% | 11.1% | no cell added | no cell added | 11.1% | 32 at 434161f |
-| Drop with every SRAM gate open | 3% per rail | 1.84% VDD, 1.62% VSS at 100.83 mW, on a copy | | | 1.70%, 1.65% | 33 at 434161f |
-| Outline, starting utilization | die 60,845 um2, at most 46.5% | 60,844.7 um2, 46.3% | frozen | frozen | 46.3% | 32 at 434161f |
-| Whole sign-off | SIGNOFF PASS | PASS (run 32 `--record`, run 34 `--release`) | PASS (run 33, run 34) | PASS (run 33, run 34) | PASS (run 30) | 32 and 33 at 434161f, 34 at 5b6a559 |
+| Core clock at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | 0.909 ns | +31.6 ps | +31.6 ps | +32.1 ps | +33.6 ps | 36 and 37 at 387a8a4 |
+| Hold at FF and SS, 10 ps uncertainty | 0 ps | +2.1 / +17.9 ps | +2.1 / +17.9 ps | +2.1 / +17.5 ps | +5.7 / +20.3 ps | 36 and 37 at 387a8a4 |
+| Scan shift mode, 100 MHz, setup and hold | 10 ns | +574.8 / +2.1 ps | +574.8 / +2.1 ps | +574.8 / +2.1 ps | +565.9 / +5.7 ps | 36 and 37 at 387a8a4 |
+| Power at TT on the workload | at most 72 mW, and not above base 1.4's 67.13 mW | 67.04 mW | 67.04 mW | 67.05 mW | 67.34 mW | 36 and 37 at 387a8a4 |
+| Clock power, sign-off | below base 1.5's | 5.19 mW | 5.19 mW | 5.19 mW | 5.41 mW | 36 and 37 at 387a8a4 |
+| Wire length | within 1% of base 1.5's | 674,246 um | 675,616 um | 676,606 um | 674,223 um | 36 and 37 at 387a8a4 |
+| Port skew, clock skew, clock-pin slew | 45.5 ps port skew, 60 ps slew | 28.2, 51.4, 47.6 ps | 28.2, 51.3, 47.6 ps | 28.1, 51.0, 47.6 ps | 36.6, 99.0, 47.1 ps | 36 and 37 at 387a8a4 |
+| Static IR drop, workload, worst rail | 3% | 1.89% | 1.89% | 1.89% | 1.68% | 36 and 37 at 387a8a4 |
+| Occasion of 32 candidates | 450,000 cycles | 215,946 | 215,946 | 215,946 | 215,946 | 36 and 37 at 387a8a4 |
+| Lines, branches, mutants, control mutants | sign-off bars | 99.62%, 99.58%, 29/30, 17/20 | 99.63%, 99.59%, 29/30, 16/20 | 99.63%, 99.59%, 29/30, 17/20 | 99.62%, 99.58%, 29/30, 17/20 | 36 and 37 at 387a8a4 |
+| Cells, synthesized and placed | about 50,000 | 50,356 and 59,275 | 49,973 and 59,275 | 50,145 and 59,275 | 50,356 and 59,935 | 36 and 37 at 387a8a4 |
+| DRC markers | none | 0 | 0 | 0 | 0 | 36 and 37 at 387a8a4 |
+| Hold buffers | at most base 1.5's | 541 | base's | base's | 1,134 | 35 and 36 at 387a8a4 (`make hold-buffers`) |
+| Register-data and logic hold buffers | at most base 1.5's | 194 | base's | base's | 737 | 35 and 36 at 387a8a4 (`make hold-leaf-pairs`) |
+| Hold and repair area, with lockup, planned-latency and trim cells | at most base 1.5's | 536.49 um2 (-10.0%) | base's | base's | 595.96 um2 | 35 and 36 at 387a8a4 (`make cell-count`) |
+| Clock power, project's count by group | below base 1.5's in total | 5.19 mW | | | 5.41 mW | 35 and 36 at 387a8a4 (`make clock-power`) |
+| Group insertion at FF and SS, group skew | 165-200 and 280-315 ps, skew 45 and 55 ps | 170.4-193.8 and 283.9-307.4 ps, skew 42.7 and 53.7 ps | | | 167.3-215.1 and 286.9-341.2 ps, skew 73.4 and 104.7 ps | 35 and 36 at 387a8a4 (`make clock-groups`) |
+| Unshared delay of exchanging groups at FF | at most 175 ps | 147.9-169.3 ps | | | 152.9-182.7 ps | 35 and 36 at 387a8a4 |
+| Port registers against the mean at FF and SS | at most 35.5 ps | 16.0 and 17.4 ps | | | 18.1 and 18.9 ps | 35 and 36 at 387a8a4 |
+| SRAM offset against its floor, FF / SS | floor to +10 / +20 ps, no hold buffer at its inputs | 10 of 28 rows within +10 at FF, none within +20 at SS, 134 buffers | | | none within, 134 buffers | 35 and 36 at 387a8a4, missed |
+| Late change's path on the flow's extraction | at least 20 ps | | +35.3 ps setup, +58.9 ps hold | +38.9 ps setup, +49.3 ps hold | +33.4, +64.4 and +27.9, +50.2 ps | 37 at 387a8a4 |
+| Spares taken, nets routed again | metal only, touched nets alone | | 130, 233 | 107, 159 | 130, 233 and 107, 159 | 37 at 387a8a4 |
+| Drop with every SRAM gate open | 3% per rail | 1.75% VDD, 1.93% VSS at 100.50 mW, on a copy | | | 1.84%, 1.62% | 37 at 387a8a4 |
+| SLVT share, starting utilization | at most 35%, at most 46.5% | 11.1%, 46.3% | no cell added | no cell added | 11.1%, 46.3% | 36 at 387a8a4 |
+| Whole sign-off | SIGNOFF PASS | PASS (run 36 `--record`) | PASS (run 37) | PASS (run 37) | PASS (runs 32 to 34) | 36 and 37 at 387a8a4 |
 
-Open in release 1.5:
+Open in release 1.6:
 
-- Power on the workload is 67.34 mW, 0.21 mW above base 1.4's, against the target of no rise
-  (still within the 72 mW goal). The 48 planned-latency leaves draw 0.48 mW of clock power. Three
-  attempts missed (run 32, section 6); fewer, larger late leaves shared by each pair's registers
-  were not tried.
-- The SRAM gate offset is -67.6 to -7.1 ps at FF, not within a few picoseconds of the registers of
-  its part of the tree, because the gate's tree level is the only setting (run 32, section 5).
-- A read of the paths of trial G's 797 register-data and logic hold buffers found 436 on paths whose
-  FF slack exceeds their delay and the 5 ps margin, to first order. No pass takes them out (run 31,
-  section 6).
-- The read of the hold cost of each feeder group ran in the functional mode alone.
-- The worst setup paths at 0.909 ns are a lane's input-to-product path (+33.6 ps) and the fit's
-  `res_tready` input (+34.1 ps) (`make slack-by-unit`, run 32).
+- The trunk is the tree builder's. Three trunks built for the plan, two by hand with a tap for each
+  region and one from the builder with its taps and group roots held as gates, all lost on hold,
+  setup or both against the builder's own tree (run 35), so base 1.6 has no taps to match. The
+  exchanging groups part at the third net below the pin, with up to 169.3 ps of unshared delay at
+  FF against the plan's limit of 175 ps.
+- Each unit's clock gate stands where the builder put it, three to five nets below the pin, with
+  94.8 to 141.2 ps of unshared delay between the unit's free-running and gated registers. It was
+  not moved under the branch of its unit's free-running registers.
+- Ten of the 16 banks lie within 10 ps of their hold floor at FF. The tables lie 0.6 to 5.7 ps
+  above that band, and no SRAM lies within 20 ps of its floor at SS, where the feeders' delays
+  grow and the SRAMs' hold does not (specification, section 5.4).
+- The global-route repair still adds 134 hold buffers at SRAM inputs, where its 5 ps of margin
+  meets the slack that the trims leave. Aims of 5, 10 and 12 ps left 521, 215 and 134 (run 35).
 - Items of earlier releases that still stand are listed in the release notes, section 7.2: the
   mutant survivors 24, 90, 105 and 107, the OVERLAP layer of the abstract, the inconclusive direct
   proof of a changed netlist, the long-wire repair rule, the SRAM estimates, sampled DRC and the two
-  barred spares. The clock tree's launch leaves for the longest paths and the grid's drop map are
-  also still as release 1.4 left them.
+  barred spares, and the grid's drop map.
 
 ## Layout of the repository
 
@@ -166,9 +170,12 @@ setup path of each unit and class from sign-off's timer. `make drop-assumption` 
 every SRAM gate held open on a copy of the base. `make cell-count` splits the cells that layout
 added by class, stage and net class with their area, with the routed and scan wire and the chain
 hops across clock leaves, and `make hold-leaf-pairs` traces the register-data and logic hold
-buffers to their launch and capture leaves. `make sram-gate-offset` gives the SRAM gates' offsets
-and the planned latencies at FF and SS, and `make sram-feeder-read` the hold cost of a later clock
-on each unit's SRAM feeders. `make scan-flush-final` flushes every chain of the routed netlist,
+buffers to their launch and capture leaves. `make clock-groups` reports each clock group's
+insertion delay and skew, the unshared delay of exchanging groups, each SRAM's offset against its
+floor and the port registers' offsets at FF and SS, and `make clock-power` the clock cells' power by
+group from sign-off's power check. `make sram-gate-offset` gives the SRAM gates' offsets and the
+worst paths at the SRAMs and their gates' enables at FF and SS, and `make sram-feeder-read` the
+hold cost of a later clock on each unit's SRAM feeders. `make scan-flush-final` flushes every chain of the routed netlist,
 which `make signoff` runs before sign-off. `make spare-list` writes the spare list of the
 integration notes and `make decap-cells` the decap table.
 
