@@ -9,7 +9,7 @@ Every release of Elster-PRACH ships three revisions of the block: the base desig
 candidates with the priority flag start first, and eco2, in which the combine rounds to nearest and
 saturates. A release is the commit from which a fresh clone with an empty build folder built all
 three revisions to GDS and views and signed each off with the release bars, and it is named by that
-commit. The tags ``v1.0`` to ``v1.5`` mark the same commits in the repository where the releases
+commit. The tags ``v1.0`` to ``v1.6`` mark the same commits in the repository where the releases
 were made, and a clone need not carry them (``git tag`` may print nothing). Releases 1.0 to 1.2
 were signed off against the limits of their day, which had no power goal.
 
@@ -26,13 +26,14 @@ The releases are listed below with the run that made each and the base's power o
    1.3      f9a49a4  ``v1.3``  1.0 ns      66 mW       25           62.02 mW
    1.4      27a76a7  ``v1.4``  0.909 ns    72 mW       30           67.13 mW
    1.5      5b6a559  ``v1.5``  0.909 ns    72 mW       34           67.34 mW
+   1.6      34d02e8  ``v1.6``  0.909 ns    72 mW       38           67.04 mW
    =======  =======  ========  ==========  ==========  ===========  ==========
 
 2 Building a release
 ====================
 
 To build a release, clone the repository, check out its commit from the table (``git checkout
-5b6a559`` for release 1.5), make ``build/`` a link to a folder of its own and run ``make -j3
+34d02e8`` for release 1.6), make ``build/`` a link to a folder of its own and run ``make -j3
 signoff``. The release runs also gave
 ``SIGNOFF_FLAGS=--release`` for the release bars. Releases 1.1 to 1.4 run two sign-offs at a time.
 Release 1.0 still runs its three sign-offs side by side, so on a host of 48 GB it must be run as
@@ -439,7 +440,9 @@ not to exceed (run 32, section 6).
 9 Release 1.6
 =============
 
-Release 1.6 sets the clock structure from the data flow. The RTL (frozen at ac53c20), function,
+Release 1.6 sets the clock structure from the data flow, and is commit 34d02e8. A clean clone of
+that commit ran ``make -j3 signoff SIGNOFF_FLAGS=--release`` in 97 minutes (run 38), and base,
+eco1 and eco2 each ended in SIGNOFF PASS. The RTL (frozen at ac53c20), function,
 ports, schedule, die, macros and pins, grid, spares, decap, scan order, testbench, model, the late
 changes' patches and the locked limits are release 1.5's.
 

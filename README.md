@@ -29,9 +29,9 @@ sections 9 and 10).
 
 | Revision | Change | Start | Runs |
 |---|---|---|---|
-| base | none | RTL | 36 |
-| eco1 | candidates with the priority flag start first, on 130 spares | base's final database | 37 |
-| eco2 | the combine rounds to nearest and saturates, on 107 spares | eco1's final database | 37 |
+| base | none | RTL | 36, release run 38 |
+| eco1 | candidates with the priority flag start first, on 130 spares | base's final database | 37, release run 38 |
+| eco2 | the combine rounds to nearest and saturates, on 107 spares | eco1's final database | 37, release run 38 |
 
 ## Release 1.6
 
@@ -61,9 +61,10 @@ Closed in release 1.6:
   SRAM gate held open is given for both rails (run 37).
 - Each release is named by its commit, and the release notes say how to build from it.
 
-Base 1.6, eco1 and eco2 were signed off with `--record` at commit 387a8a4 (runs 36 and 37). The
-release run, `make -j3 signoff SIGNOFF_FLAGS=--release` on a clean clone of the commit that records
-them, is run 38.
+Release 1.6 is the current release, commit 34d02e8 (`git checkout 34d02e8`). A clean clone of that
+commit ran `make -j3 signoff SIGNOFF_FLAGS=--release` in 97 minutes (run 38), and base, eco1
+and eco2 each ended in SIGNOFF PASS, on layouts byte for byte those that were signed off with
+`--record` at commit 387a8a4 (runs 36 and 37).
 
 The table gives release 1.6's targets against its figures and base 1.5's, each with the run and
 commit that measured it.
@@ -94,7 +95,7 @@ commit that measured it.
 | Spares taken, nets routed again | metal only, touched nets alone | | 130, 233 | 107, 159 | 130, 233 and 107, 159 | 37 at 387a8a4 |
 | Drop with every SRAM gate open | 3% per rail | 1.75% VDD, 1.93% VSS at 100.50 mW, on a copy | | | 1.84%, 1.62% | 37 at 387a8a4 |
 | SLVT share, starting utilization | at most 35%, at most 46.5% | 11.1%, 46.3% | no cell added | no cell added | 11.1%, 46.3% | 36 at 387a8a4 |
-| Whole sign-off | SIGNOFF PASS | PASS (run 36 `--record`) | PASS (run 37) | PASS (run 37) | PASS (runs 32 to 34) | 36 and 37 at 387a8a4 |
+| Whole sign-off | SIGNOFF PASS | PASS (run 36 `--record`, run 38 `--release`) | PASS (run 37, run 38) | PASS (run 37, run 38) | PASS (runs 32 to 34) | 36 and 37 at 387a8a4, 38 at 34d02e8 |
 
 Open in release 1.6:
 
@@ -160,7 +161,8 @@ views-REVISION`, `make equivalence`, `make early`, `make bench` and `make xcheck
 
 A whole sign-off of one revision takes 30 to 60 minutes at four jobs, and the release run of all
 three took 83 minutes from an empty build folder (run 17), 97 with other work on the host (run 21)
-and 100 for release 1.3 (run 25) and 101 for release 1.4 (run 30) and 86 for release 1.5 (run 34). `make signoff` runs at most two at once (`SIGNOFF_SLOTS`), whatever `-j` says: the
+and 100 for release 1.3 (run 25), 101 for release 1.4 (run 30), 86 for release 1.5 (run 34) and
+97 for release 1.6 (run 38). `make signoff` runs at most two at once (`SIGNOFF_SLOTS`), whatever `-j` says: the
 host's used memory peaked at 17.3 GB with one sign-off running and 30.8 GB with two, so a host of
 48 GB is enough at any `-j` and three at once are not. `make path-report` sets one timing path of the base beside the same path of another build (`PATH_DATABASE`, `PATH_SPEF`).
 For a new clock grade, `make slvt-by-stage` gives the threshold-voltage flavours that each layout
