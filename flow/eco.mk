@@ -113,15 +113,19 @@ $(call eco_dir,$(1))/synth/$(TOP).v: $(call eco_dir,$(1))/src/.applied $(call st
 $(call eco_dir,$(1))/synth/$(TOP).v: private RTL_FILES = $$($(1)_RTL)
 $(call eco_dir,$(1))/synth/$(TOP).v: private SYNTH_DIR = $(call eco_dir,$(1))/synth
 
-# the change's cone, mapped alone
-$(call eco_dir,$(1))/cone/cone.v: eco/$(1)/cone.sv eco/$(1)/cone.sdc tools/synth_cone.tcl
-	$$(call run_cone_synthesis,$(1)_cone,eco/$(1)/cone.sv,eco/$(1)/cone.sdc,$$@)
+# The change's cones, each mapped alone from its own file, so that one
+# cone's mapping does not move with another's logic. The first is cone.sv.
+$(1)_CONES := $(call eco_dir,$(1))/cone/cone.v \
+              $$(patsubst eco/$(1)/%.sv,$(call eco_dir,$(1))/cone/%.v,$$(filter-out eco/$(1)/cone.sv,$$(wildcard eco/$(1)/*.sv)))
 
-# database edits that insert the cone
-$(call eco_dir,$(1))/pnr/edits.tcl: $(call eco_dir,$(1))/cone/cone.v $$($(call eco_previous,$(1))_ODB) scripts/eco_patch.py
+$(call eco_dir,$(1))/cone/%.v: eco/$(1)/%.sv eco/$(1)/%.sdc tools/synth_cone.tcl
+	$$(call run_cone_synthesis,$(1)_$$*,$$<,eco/$(1)/$$*.sdc,$$@)
+
+# database edits that insert the cones
+$(call eco_dir,$(1))/pnr/edits.tcl: $$($(1)_CONES) $$($(call eco_previous,$(1))_ODB) scripts/eco_patch.py
 	mkdir -p $(call eco_dir,$(1))/pnr/logs
 	python3 scripts/eco_patch.py --change $(1) --netlist $$($(call eco_previous,$(1))_NETLIST) \
-	  --liberty $$(CELL_LIBS) --cone $$< --edits $$@ --out $(call eco_dir,$(1))/pnr/attach.json \
+	  --liberty $$(CELL_LIBS) --cone $$($(1)_CONES) --edits $$@ --out $(call eco_dir,$(1))/pnr/attach.json \
 	  2>&1 | tee $(call eco_dir,$(1))/pnr/logs/edits.log
 
 # Each cone cell takes a free spare, and only the touched nets are routed,

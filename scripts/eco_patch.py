@@ -227,13 +227,28 @@ def find_register(instances, pattern):
     return found[0]
 
 
+# The layout cursor's registers that the change's second part reads and
+# whose next states it takes over; the lane register has the width of the
+# layout's six lanes.
+ECO1_CURSOR = {"next_used": r"u_scheduler\.plan_next_used\$.*",
+               "cur_valid": r"u_scheduler\.plan_cur_valid\$.*"}
+ECO1_LANE_BITS = 3
+
+
 def eco1_points(instances):
-    """Priority first: a second find-first in front of the next-index register."""
+    """Priority first: a second find-first in front of the next-index register,
+    and the layout cursor's hand-over in the round's last lane."""
     points = {"registers": {}}
     for index in range(32):
         points["registers"]["valid%d" % index] = find_register(instances, r"u_scheduler\.entry_valid\[%d\]\$.*" % index)
         points["registers"]["started%d" % index] = find_register(instances, r"u_scheduler\.entry_started\[%d\]\$.*" % index)
         points["registers"]["priority%d" % index] = find_register(instances, r"u_scheduler\.entry_priority\[%d\]\$.*" % index)
+    for key, pattern in ECO1_CURSOR.items():
+        points["registers"][key] = find_register(instances, pattern)
+    for bit in range(ECO1_LANE_BITS):
+        points["registers"]["lane%d" % bit] = find_register(instances, r"u_scheduler\.plan_lane\[%d\]\$.*" % bit)
+    if any(re.fullmatch(r"u_scheduler\.plan_lane\[%d\]\$.*" % ECO1_LANE_BITS, name) for name in instances):
+        raise SystemExit("u_scheduler.plan_lane is wider than %d bits" % ECO1_LANE_BITS)
     return points
 
 
@@ -343,6 +358,21 @@ def frontier(simulation, library, nets):
     return outside
 
 
+def inverter_input(simulation, library, net):
+    """The input net of the inverter that drives net, if one does."""
+    driver = simulation.drivers.get(net)
+    if driver is None:
+        return None
+    cell, connections = simulation.instances[driver[0]]
+    info = library.get(cell)
+    if info is None or info["sequential"] or len(info["inputs"]) != 1:
+        return None
+    function = info["outputs"].get(driver[1]) or ""
+    if re.fullmatch(r"\(?\s*!\s*%s\s*\)?" % info["inputs"][0], function.strip()):
+        return connections.get(info["inputs"][0])
+    return None
+
+
 def eco1_attach(simulation, library, instances, points, matches):
     inputs = {}
     outputs = {}
@@ -352,6 +382,31 @@ def eco1_attach(simulation, library, instances, points, matches):
             if not inverted:
                 raise SystemExit("%s%d has a true output; the cone takes QN" % (key, index))
             inputs["%s[%d]" % (port, index)] = net
+    # The cursor's next states come in from its registers' data pins, which
+    # then take the cone's outputs; its state comes from their QN outputs.
+    # The valid register's next state is taken inverted: from the input of
+    # the inverter that drives the pin, or else through an added one.
+    for key in ECO1_CURSOR:
+        register = points["registers"][key]
+        data = instances[register][1]["D"]
+        if key == "cur_valid":
+            complement = inverter_input(simulation, library, data)
+            if complement:
+                inputs["%s_base_n" % key] = complement
+            else:
+                INVERTED_INPUTS["%s_base_n" % key] = data
+        else:
+            inputs["%s_base" % key] = data
+        outputs["%s_d" % key] = [(register, "D")]
+        net, inverted = register_output(instances, register)
+        if not inverted:
+            raise SystemExit("%s has a true output; the cone takes QN" % key)
+        inputs["%s_n" % key] = net
+    for bit in range(ECO1_LANE_BITS):
+        net, inverted = register_output(instances, points["registers"]["lane%d" % bit])
+        if not inverted:
+            raise SystemExit("lane%d has a true output; the cone takes QN" % bit)
+        inputs["lane_n[%d]" % bit] = net
     for bit in range(5):
         found = matches["index_base[%d]" % bit]
         # Where both polarities are there, one must hang behind the other, so
@@ -448,6 +503,30 @@ def cone_cells(cone, library, used_outputs):
     return needed, alias
 
 
+def merge_cones(paths):
+    """The mapped cones as one netlist. Ports keep their names, and the
+    cells and inner nets of every cone but the first take the cone's file
+    name as a prefix."""
+    instances, assigns, ports = {}, [], {"input": [], "output": []}
+    for number, path in enumerate(paths):
+        cone_instances, cone_assigns, cone_ports = read_netlist(path)
+        own = set(cone_ports["input"]) | set(cone_ports["output"])
+        clash = own & (set(ports["input"]) | set(ports["output"]))
+        if clash:
+            raise SystemExit("%s: ports %s are in another cone too" % (path, " ".join(sorted(clash))))
+        prefix = "" if number == 0 else re.sub(r"\.v$", "", path.split("/")[-1]) + "_"
+
+        def rename(net):
+            return net if net in own or net in ("1'b0", "1'b1") else prefix + net
+
+        for name, (cell, connections) in cone_instances.items():
+            instances[prefix + name] = (cell, {pin: rename(net) for pin, net in connections.items()})
+        assigns.extend((rename(target), rename(source)) for target, source in cone_assigns)
+        for direction in ports:
+            ports[direction].extend(cone_ports[direction])
+    return instances, assigns, ports
+
+
 # cone ports that meet the base through an inverter, filled by the attach
 INVERTED_INPUTS = {}
 INVERTED_OUTPUTS = {}
@@ -534,7 +613,8 @@ def main():
     parser.add_argument("--change", required=True, choices=sorted(CHANGES))
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--cone", help="mapped cone netlist; with it the edits are written")
+    parser.add_argument("--cone", nargs="+",
+                        help="mapped cone netlists, cone.v first; with them the edits are written")
     parser.add_argument("--edits", help="Tcl file of the database edits")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
@@ -564,7 +644,7 @@ def main():
               "inputs": inputs, "outputs": outputs,
               "inverted_inputs": INVERTED_INPUTS, "inverted_outputs": INVERTED_OUTPUTS}
     if arguments.cone:
-        cone = read_netlist(arguments.cone)
+        cone = merge_cones(arguments.cone)
         with open(arguments.edits, "w") as handle:
             cells, touched, sinks = write_edits(arguments.change, cone, library, inputs, outputs, handle)
         result.update(cells=cells, touched_nets=touched, rewired_pins=sinks)

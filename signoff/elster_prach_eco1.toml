@@ -41,5 +41,5 @@ max    = 0
 # every net that the change touches, and no other
 [[goal]]
 figure = "nets_rerouted"
-min    = 233
-max    = 233
+min    = 249
+max    = 249

@@ -2,7 +2,7 @@ Priority issue in the testbench: the priority run, the scheduler and model unit
 benches, and the regenerated model cross-check printout.
 
 diff --git a/design.json b/design.json
-index bc85b24..c9ea06c 100644
+index 6cbf0ed..04b9018 100644
 --- a/design.json
 +++ b/design.json
 @@ -68,7 +68,8 @@
@@ -16,7 +16,7 @@ index bc85b24..c9ea06c 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/elster_prach_tb.sv b/tb/elster_prach_tb.sv
-index 784dd25..55f5a1d 100644
+index 912dd38..14cdf11 100644
 --- a/tb/elster_prach_tb.sv
 +++ b/tb/elster_prach_tb.sv
 @@ -972,7 +972,7 @@ module elster_prach_tb;
@@ -37,7 +37,7 @@ index 784dd25..55f5a1d 100644
      for (int index = 0; index < 260; index++) begin
        occ.add_candidate(candidate_beat(index % 139, 0, 1'b0, 1'b0, 1'b1));
      end
-@@ -1783,6 +1783,12 @@ module elster_prach_tb;
+@@ -1797,6 +1797,12 @@ module elster_prach_tb;
      load_table();
      configure(first);
  
@@ -50,7 +50,7 @@ index 784dd25..55f5a1d 100644
      // the banks hold while candidates trickle in
      expect_occasion(first);
      expect_occasion(second);
-@@ -1808,6 +1814,95 @@ module elster_prach_tb;
+@@ -1822,6 +1828,134 @@ module elster_prach_tb;
      check_status("slow candidates");
    endtask
  
@@ -83,6 +83,9 @@ index 784dd25..55f5a1d 100644
 +    int      root1;
 +    int      window;
 +    int      target;
++    int      zoom_round;
++    int      fill_rounds;
++    bit      lane0_start;
 +
 +    root0 = random_root();
 +    root1 = random_root();
@@ -141,12 +144,48 @@ index 784dd25..55f5a1d 100644
 +    u_candidates.push(occ.candidate_beat[5], 0);
 +    wait_occasions(target, "flagged in a round");
 +    check_status("flagged in a round");
++
++    // A candidate starts in the round that takes its first zoom job. The
++    // second and third beats come while the first candidate's last zoom
++    // round runs, so the second one's 17 zoom jobs and the first one's
++    // split-band job fill whole rounds from the next round on. Where the
++    // lane count divides 18, the last of those rounds holds no job of the
++    // third candidate, which starts in lane 0 of the round after it, and
++    // the flagged fourth beat, in the middle of that last round, goes ahead
++    // of it. Otherwise the third candidate has started by then.
++    zoom_round = (ZOOM + lanes - 1) / lanes - 1;
++    fill_rounds = (JOBS + lanes - 1) / lanes;
++    lane0_start = JOBS % lanes == 0;
++    occ = make_occasion(root0, root1, 3, 4, window);
++    occ.candidate_started[1] = 1;
++    occ.candidate_started[2] = 1;
++    occ.candidate_started[3] = lane0_start ? 2 : 3;
++    if (lane0_start) begin
++      order = '{0, 1, 3, 2};
++    end else begin
++      order = '{0, 1, 2, 3};
++    end
++    set_flags(occ, '{0, 0, 0, 1}, order, "flagged before a lane 0 start");
++    target = occasions_ended + 1;
++    expect_occasion(occ);
++    queue_samples(occ, 0, 0);
++    u_candidates.push(occ.candidate_beat[0], random_range(0, 10));
++    while (samp_state != SAMP_CLOSED) begin
++      @(posedge clk);
++    end
++    wait_clk(150 + zoom_round * ROUND_CYCLES + ROUND_CYCLES / 2);
++    u_candidates.push(occ.candidate_beat[1], 0);
++    u_candidates.push(occ.candidate_beat[2], 0);
++    wait_clk(fill_rounds * ROUND_CYCLES);
++    u_candidates.push(occ.candidate_beat[3], 0);
++    wait_occasions(target, "flagged before a lane 0 start");
++    check_status("flagged before a lane 0 start");
 +  endtask
 +
    // ------------------------------------------------------------------
    // Window overflow and snapshot
    // ------------------------------------------------------------------
-@@ -2217,6 +2312,7 @@ module elster_prach_tb;
+@@ -2231,6 +2365,7 @@ module elster_prach_tb;
        "backpressure": edge_limit = 220000 + 200000 + 200000;
        "slow":         edge_limit = 250000;
        "window":       edge_limit = 300000 + 900000;
@@ -154,7 +193,7 @@ index 784dd25..55f5a1d 100644
        default:        edge_limit = 300000;
      endcase
  
-@@ -2243,6 +2339,7 @@ module elster_prach_tb;
+@@ -2257,6 +2392,7 @@ module elster_prach_tb;
          test_window();
          test_combine_window();
        end
