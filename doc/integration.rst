@@ -82,10 +82,12 @@ gives the first edge at which each domain works after release.
    ring_rst_n    8 ring_clk cycles (80 ns)           Ring node, every access in flight
    ============  ==================================  ==============================================
 
-Both clocks must run while either reset is low. An assertion of ``rst_n`` reaches the core only
-after the third ``clk`` edge, and the ring side of the crossing sees the core reset through a
-synchronizer on ``ring_clk``, so the core reset's minimum is counted in ``ring_clk`` cycles. One
-``ring_rst_n`` must reset every node on the ring and the ring master together.
+Both clocks must run while either reset is low. In functional use ``clk`` must run continuously,
+and ``ring_clk`` may stop only while no access is in the crossing and no response waits. An
+assertion of ``rst_n`` reaches the core only after the third ``clk`` edge, and the ring side of the
+crossing sees the core reset through a synchronizer on ``ring_clk``, so the core reset's minimum is
+counted in ``ring_clk`` cycles. One ``ring_rst_n`` must reset every node on the ring and the ring
+master together.
 
 ``rst_n`` must be released together with the resets of the front end and the coarse detector. A core
 reset drops the banks' samples and the stored candidates and leaves the block waiting for the first
@@ -118,6 +120,15 @@ the dumps after it (Elster-PRACH interface, section 5.4). A ``ROOT`` write durin
 allowed and takes effect for the next occasion. Clearing ``CONTROL.enable`` closes the sample port
 after the current occasion.
 
+For a preamble of root u of 3GPP TS 38.211, whose frequency-domain sequence y_u,v(n)
+(section 6.3.3.1) is delivered as subcarrier k = n, software writes 139 - u^-1 mod 139 into that
+root's field of ``ROOT``, where u^-1 is the inverse of u modulo 139 (root 25 gives 50, root 34
+gives 94). Only that value makes the products of the Elster-PRACH specification, section 2.1, a
+single phase ramp. A preamble of cyclic shift C_v with no delay then shows at bin
+(u^-1 - 1) / 2 - C_v mod 139, the halving taken modulo 139 (bin 44 for root 25 and C_v = 0), and a
+delay of d/139 of the symbol adds d. The advance counts from bin 0, so the consumer takes 16 times
+that bin off the advance, modulo 2,224.
+
 4 Register ring master
 ======================
 
@@ -131,9 +142,11 @@ one node. The master must keep to the rules below.
   slot overtakes the response of an access still in the crossing. The master therefore keeps at
   most one unanswered request for the node.
 - A busy response changes nothing, and the master sends the request again. A busy in the request's
-  own slot comes from the node and means that the crossing was occupied. A transfer occupies it
-  for about six ring cycles, so a retry after that can succeed. A busy from the core means that the
-  phase forbids the access, and the retry waits for ``STATUS.phase`` to change.
+  own slot comes from the node and means that the crossing was occupied. At the functional clocks
+  of section 2 a request that reaches the node 1 to 5 ring cycles after the one that entered the
+  crossing is answered busy, and one that reaches it 6 or more cycles after enters, for every kind
+  of access. A busy from the core means that the phase forbids the access, and the retry waits for
+  ``STATUS.phase`` to change.
 - An error answers an address outside the map, an unknown request kind, a request that reaches the
   node while the core is in reset, or an access cut short by a core reset. A table write answered
   with error may have been made, so the master repeats it.
@@ -333,10 +346,11 @@ changes as seen at the ports and in the registers.
    base      None                             Candidates are issued in arrival order, and each dump is
                                               truncated to the 12-bit window.
    eco1      Priority first                   Stored candidates whose beat set the priority flag start before
-                                              those without it, in arrival order within each group. Result
-                                              beats leave in issue order, the index field names the candidate,
-                                              and ``res_tlast`` still closes the occasion. No port, register or
-                                              address changes.
+                                              those without it, in arrival order within each group. A
+                                              candidate starts in the round that takes its first zoom job.
+                                              Result beats leave in issue order, the index field names the
+                                              candidate, and ``res_tlast`` still closes the occasion. No port,
+                                              register or address changes.
    eco2      eco1, with rounding and          Each dump is rounded to the nearest window step, ties upward, and
              saturation in the combine        saturated to +2047 and -2048. ``STATUS.overflow`` keeps the base
                                               rule. No port, register or address changes.
@@ -360,8 +374,7 @@ tree's ungated leaves, and their place in a scan chain.
 
 A change takes a spare by cutting its inputs off the tie net and connecting its pins. A spare flop
 keeps its clock and scan connections, so only its D pin and its output's new loads change. The two
-late changes of release 1.3 take 136 and 106 spare gates (130 and 106 in releases 1.1 and 1.2),
-which stand in the list below as in the base layout. Neither takes ``spare_scheduler_g184`` or
+late changes take 136 and 107 spare gates, which stand in the list below as in the base layout. Neither takes ``spare_scheduler_g184`` or
 ``spare_combine_g127``: the router could not reach the B1 and B2 pins of either AO22x1 with two of
 a change's nets without an end-of-line violation on M2 (run 24), so a change at the SoC level
 should leave them too. The run records of those changes count the spares they take by master, and each

@@ -101,12 +101,13 @@ first. The outcome of each kind of beat is given below.
    Case                                                        Outcome
    ==========================================================  ===============================================
    Beat with last, empty clear                                 Stored, closes the occasion
-   Beat with last and empty set, no candidate stored yet       Closes the occasion, one empty result beat
-   Beat with last and empty set after stored candidates        Closes the occasion, no result of its own,
+   Empty beat with last, no candidate stored yet               Closes the occasion, one empty result beat
+   Empty beat with last after fewer than 32 stored candidates  Closes the occasion, no result of its own,
                                                                not counted in ``DROPPED``
    Beat with empty set and last clear                          Dropped and counted in ``DROPPED``
    32nd stored candidate without last                          Closes the occasion, ``cand_ready`` stays high
-   Beats after the 32nd, up to and including the next last     Accepted, dropped and counted in ``DROPPED``
+   Beats after the 32nd, up to and including the next last     Accepted, dropped and counted in ``DROPPED``,
+                                                               an empty beat with last included
    Any beat after an accepted beat with last                   Not accepted, because ``cand_ready`` falls on
                                                                the edge that accepts the beat with last and
                                                                stays low until the occasion ends
@@ -209,9 +210,12 @@ answered ok) or zero (busy, error). Each request addressed to the node gets exac
 
 The crossing is occupied from the slot in which an access enters it until the ring side sees the
 acknowledge low again. The access's response starts waiting as soon as the ring side sees the
-acknowledge high, so a transfer occupies the crossing for about 6 ring slots. A waiting response
-leaves in the next free slot, or in the slot of the next request addressed to the node once the
-crossing is idle, so a master that keeps every slot full still receives it.
+acknowledge high. At the rated clocks (section 1) the core raises the acknowledge within the first
+ring cycle for every kind of access, a ``TABLE`` read included. A request that reaches the node 1
+to 5 ring cycles after the one that entered the crossing is therefore answered busy, and one that
+reaches it 6 or more cycles after enters. A waiting response leaves in the next free slot, or in
+the slot of the next request addressed to the node once the crossing is idle, so a master that
+keeps every slot full still receives it.
 
 Responses need not leave in request order. A busy answered in a request's own slot leaves before the
 response of an earlier access that is still in the crossing or waiting.
@@ -277,9 +281,14 @@ contents. The registers are listed below.
 status event in the same cycle as the write that clears its bit leaves the bit set. A dropped beat
 in the same cycle as a write of ``DROPPED`` leaves the count at 1.
 
-The snapshot holds the full-width dump of the most recent slot in which the lane and stream named
-by ``SNAP_SEL`` dumped. A split-band job's two dumps in that slot both load it, the upper half last.
-A lane of ``LANES`` or more in ``SNAP_SEL`` never loads the snapshot.
+The snapshot loads each full-width dump of the lane and stream named by ``SNAP_SEL`` and holds it
+until the next one, so after a ``SNAP_SEL`` write it changes at the next dump of the newly named lane
+and stream. A split-band job's two dumps in a slot both load it, the upper half last. A lane of
+``LANES`` or more in ``SNAP_SEL`` never loads the snapshot. A lane with no job in a round sends no
+dump, so it changes neither ``STATUS.overflow`` nor the snapshot.
+
+``SNAP_RE_LO`` to ``SNAP_IM_HI`` each read the snapshot as it stands at that read, with no latch, so
+software reads them while the selected lane and stream do not dump, for example between occasions.
 
 6 Occasion
 ==========

@@ -165,7 +165,12 @@ T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, which is
 round(65536 * atan(2^-i) / (2 pi)).
 
 With lower and upper halves centred 69.5 subcarriers apart, a slope of a corresponds to a residual
-delay of -a / 128 sixteenths of a bin, so a consumer can refine the advance.
+delay of -a / 128 sixteenths of a bin from the split-band job's point m*, which does not include the
+parabolic correction f. A consumer can therefore refine the timing to
+
+    (16 * b' + 2 * m* - a / 128) mod 2224,
+
+which replaces the advance, because taking a / 128 off the advance would count f twice.
 
 3 Schedule
 ==========
@@ -185,16 +190,22 @@ round gets zero step, tag, root and split. A round starts when
 
 - the phase is evaluation,
 - no result beat waits in the result register,
+- its layout is finished,
 - at least one job is ready, and
 - the round is full, or no split-band job is due (a candidate whose zoom jobs have all been issued
   and whose peak is not yet known).
 
 A round starts on the edge at which the scheduler's address register takes k = 0 of its first slot
-(edge 0 of section 4.3). A candidate is stored on the edge after the one that accepts its beat, and a
-candidate stored on edge S can join a round that starts on edge S + 2 or later. The next round is
-laid out one lane per cycle while the current one runs, and a new candidate, a peak or a round start
-lays it out again. Rounds otherwise follow each other without a gap. Each accumulator loads its
-first product in the cycle of the previous dump.
+(edge 0 of section 4.3). The next round is laid out one lane per cycle while the current one runs,
+and a round start, a peak or a change of the next candidate to start lays it out again. A layout
+takes LANES + 8 cycles, from the end of the cycle in which its cause is seen to the earliest edge 0
+of its round. A candidate is stored on the edge after the one that accepts its beat, and every round
+that starts on edge S + 2 or later takes a candidate stored on edge S into account. A candidate
+accepted on edge A that becomes the next one to start moves a round that would start on edges A + 3
+to A + LANES + 9 to edge A + LANES + 10 (A + 16 at six lanes), and a peak delays the next round
+likewise. A candidate that does not change the next one to start moves nothing. Rounds otherwise
+follow each other without a gap. Each accumulator loads its first product in the cycle of the
+previous dump.
 
 32 candidates make 576 jobs. The first 575 fill ceil(575 / LANES) rounds, and the last split-band
 job needs one round of its own. The table below gives the resulting occasion length for each
@@ -404,10 +415,12 @@ leaves reset in the same cycle. Only the ``reset_sync`` flops use an asynchronou
 ``scan_mode`` bypasses them. Each clock gate's enable is forced on while its unit's reset copy is
 high. Each ready or valid output is the AND of its register and the inverse of its unit's reset copy.
 
-Both clocks must run while either reset is low. An assertion of ``rst_n`` reaches the root flop
-after the third rising ``clk`` edge and the unit copies after the fourth, so a reset without clock
-edges clears only the synchronizer. The same holds for ``ring_rst_n`` and ``ring_clk``, and the ring
-side of the crossing learns of a core reset only through its synchronizer on ``ring_clk``.
+Both clocks must run while either reset is low. In functional use ``clk`` must run continuously,
+and ``ring_clk`` may stop only while no access is in the crossing and no response waits. An
+assertion of ``rst_n`` reaches the root flop after the third rising ``clk`` edge and the unit copies
+after the fourth, so a reset without clock edges clears only the synchronizer. The same holds for
+``ring_rst_n`` and ``ring_clk``, and the ring side of the crossing learns of a core reset only
+through its synchronizer on ``ring_clk``.
 
 5 Clocks
 ========
@@ -776,6 +789,10 @@ second. The banks are listed below.
               17 OAI21, 18 AO22, 20 OA22, 5 XOR2, 3 XNOR2
    =========  ===============================================================  ======
 
+The first change has a second cone of 6 cells in front of the round layout's cursor (section 9.1),
+mapped alone so that the priority cone keeps its mapping. Its cells come from the scheduler's bank
+and the nearest clusters.
+
 The clusters hold 80 * 13 = 1,040 gates, so the base design carries 1,411 spare gates, 160 spare
 flops and 82 tie cells. The gates are 2.3% of the block's standard cells, and all spares take
 229.5 um2. Every spare input is tied low through its group's tie cell and every output is left open.
@@ -1025,10 +1042,19 @@ choice of spares and took no repair.
 
 The candidate store keeps each candidate's priority flag, which the result beat returns. The next
 candidate to start is found by a find-first over an eligible vector, which in the base design holds
-the stored candidates not yet started. The chosen index is registered. The first change alters only
-the eligible vector, in front of that register. Result beats still leave in issue order, which is
-then no longer arrival order, and the index field names each beat's candidate. The occasion ends
-on the result beat with ``res_tlast`` (interface, section 6), whatever the issue order.
+the stored candidates not yet started. The chosen index is registered. The first change alters the
+eligible vector, in front of that register, and the cursor of the round layout (section 3). Result
+beats still leave in issue order, which is then no longer arrival order, and the index field names
+each beat's candidate. The occasion ends on the result beat with ``res_tlast`` (interface,
+section 6), whatever the issue order.
+
+Where the current candidate takes its last zoom job (m = 8) in the round's last lane, the changed
+cursor takes no next candidate in that round. The round ends with no current candidate
+(``plan_cur_valid`` clears and ``plan_next_used`` stays clear), so the next candidate is chosen, and
+marked started, by the round that takes its first zoom job. This part of the change lies in front of
+the data pins of those two registers and reads them, ``plan_lane`` and their existing next states.
+The base design marks that candidate started one round early, which does not show at its ports,
+because it issues in arrival order.
 
 9.2 Rounding and saturation
 ---------------------------

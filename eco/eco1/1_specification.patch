@@ -2,7 +2,7 @@ Priority issue in the specification and interface: the issue rule, result order,
 index field and end of occasion.
 
 diff --git a/doc/interface.rst b/doc/interface.rst
-index afa01ea..4a13988 100644
+index 2103bde..9c3d90e 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -81,7 +81,7 @@ in the fields below.
@@ -14,7 +14,7 @@ index afa01ea..4a13988 100644
     10      last        Last beat of the occasion
     11      empty       The beat carries no candidate (valid only with last)
     ======  ==========  =========================================================
-@@ -121,9 +121,18 @@ with last and then rises again.
+@@ -122,9 +122,18 @@ with last and then rises again.
  
  The block returns one result beat for each stored candidate, and one empty beat for an occasion
  that closed with no stored candidate. No beat leaves before the occasion's last bank write. Beats
@@ -36,7 +36,7 @@ index afa01ea..4a13988 100644
  
  The beat that would complete the occasion is held back until the occasion is closed, so that it can
  carry ``res_tlast``. If another candidate is stored while it waits, it leaves without ``res_tlast``.
-@@ -138,7 +147,8 @@ The fields of a result beat are listed below.
+@@ -139,7 +148,8 @@ The fields of a result beat are listed below.
     11:0     advance       Timing advance in sixteenths of a coarse bin, 0 to 2,223
     23:12    slope         Split-band phase slope, signed, in 1/4,096 of a turn
     28:24    index         Arrival index of the candidate among the occasion's stored
@@ -46,7 +46,7 @@ index afa01ea..4a13988 100644
     29       root          Root of the candidate
     30       priority      Priority flag of the candidate
     31       empty         The occasion had no candidate (every other field is zero)
-@@ -298,10 +308,11 @@ The core moves through the three phases below, shown in ``STATUS.phase``.
+@@ -307,10 +317,11 @@ The core moves through the three phases below, shown in ``STATUS.phase``.
  
  The occasion ends when the result beat with ``res_tlast`` is accepted. That beat is sent only after
  the occasion is closed (section 3) and every stored candidate has its result, so an occasion whose
@@ -63,10 +63,10 @@ index afa01ea..4a13988 100644
  7 Resets
  ========
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 04785d9..1e12e9a 100644
+index 91b08ad..0f41db3 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -176,12 +176,14 @@ All lanes start their jobs together, and in slot t lane j reads stream (t + j) m
+@@ -181,12 +181,14 @@ All lanes start their jobs together, and in slot t lane j reads stream (t + j) m
  read by two lanes in one cycle. The bank address k is one broadcast value, and each lane's bank
  select is constant for a slot.
  
@@ -87,9 +87,9 @@ index 04785d9..1e12e9a 100644
  
  - the phase is evaluation,
  - no result beat waits in the result register,
-@@ -196,6 +198,11 @@ laid out one lane per cycle while the current one runs, and a new candidate, a p
- lays it out again. Rounds otherwise follow each other without a gap. Each accumulator loads its
- first product in the cycle of the previous dump.
+@@ -207,6 +209,11 @@ likewise. A candidate that does not change the next one to start moves nothing.
+ follow each other without a gap. Each accumulator loads its first product in the cycle of the
+ previous dump.
  
 +A flagged candidate stored while a round runs is eligible from edge S + 2 like any other. The next
 +round laid out after it puts its zoom jobs behind the remaining jobs of the candidates already
@@ -99,20 +99,29 @@ index 04785d9..1e12e9a 100644
  32 candidates make 576 jobs. The first 575 fill ceil(575 / LANES) rounds, and the last split-band
  job needs one round of its own. The table below gives the resulting occasion length for each
  accepted lane count.
-@@ -632,12 +639,22 @@ equivalent to its changed RTL. They are applied in the order below, as the varia
+@@ -1040,21 +1047,31 @@ choice of spares and took no repair.
  9.1 Priority issue
  ------------------
  
 -The candidate store keeps each candidate's priority flag, which the result beat returns. The next
 -candidate to start is found by a find-first over an eligible vector, which in the base design holds
--the stored candidates not yet started. The chosen index is registered. The first change alters only
--the eligible vector, in front of that register. Result beats still leave in issue order, which is
--then no longer arrival order, and the index field names each beat's candidate. The occasion ends
--on the result beat with ``res_tlast`` (interface, section 6), whatever the issue order.
+-the stored candidates not yet started. The chosen index is registered. The first change alters the
+-eligible vector, in front of that register, and the cursor of the round layout (section 3). Result
+-beats still leave in issue order, which is then no longer arrival order, and the index field names
+-each beat's candidate. The occasion ends on the result beat with ``res_tlast`` (interface,
+-section 6), whatever the issue order.
+-
+-Where the current candidate takes its last zoom job (m = 8) in the round's last lane, the changed
+-cursor takes no next candidate in that round. The round ends with no current candidate
+-(``plan_cur_valid`` clears and ``plan_next_used`` stays clear), so the next candidate is chosen, and
+-marked started, by the round that takes its first zoom job. This part of the change lies in front of
+-the data pins of those two registers and reads them, ``plan_lane`` and their existing next states.
+-The base design marks that candidate started one round early, which does not show at its ports,
+-because it issues in arrival order.
 +The candidate store keeps each candidate's priority flag (candidate beat bit 9), which the result
 +beat returns. The next candidate to start is found by a find-first over an eligible vector, and the
 +chosen index is registered. In the base design the vector holds the stored candidates not yet
-+started. The first change alters only the eligible vector, in front of that register, and adds no
++started. The first change alters the eligible vector, in front of that register, and adds no
 +flop::
 +
 +    eligible_base     = entry_valid & ~entry_started
@@ -120,11 +129,20 @@ index 04785d9..1e12e9a 100644
 +    eligible          = |eligible_priority ? eligible_priority : eligible_base
 +
 +The find-first then takes the first flagged candidate in arrival order, or the first candidate
-+where none is flagged, and a candidate is still valid to start whenever any is. Result beats still
-+leave in issue order, which is then no longer arrival order, and the index field names each beat's
-+candidate. The occasion ends on the result beat with ``res_tlast`` (interface, section 6), whatever
-+the issue order, because the fit counts result beats against the stored candidates and does not read
-+their index.
++where none is flagged, and a candidate is still valid to start whenever any is.
++
++The change also alters the cursor of the round layout (section 3). Where the current candidate
++takes its last zoom job (m = 8) in the round's last lane, the cursor takes no next candidate in that
++round. The round ends with no current candidate (``plan_cur_valid`` clears and ``plan_next_used``
++stays clear), so the next candidate is chosen, and marked started, by the round that takes its
++first zoom job. This part of the change lies in front of the data pins of those two registers and
++reads them, ``plan_lane`` and their existing next states. The base design marks that candidate
++started one round early, which does not show at its ports, because it issues in arrival order.
++
++Result beats still leave in issue order, which is then no longer arrival order, and the index field
++names each beat's candidate. The occasion ends on the result beat with ``res_tlast`` (interface,
++section 6), whatever the issue order, because the fit counts result beats against the stored
++candidates and does not read their index.
  
  9.2 Rounding and saturation
  ---------------------------

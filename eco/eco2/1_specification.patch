@@ -2,10 +2,10 @@ Rounding and saturation in the specification and interface: the window rule,
 STATUS.overflow and WINDOW.
 
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 4a13988..7d85846 100644
+index 9c3d90e..b786106 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -269,7 +269,8 @@ contents. The registers are listed below.
+@@ -273,7 +273,8 @@ contents. The registers are listed below.
     0x000        ID           RO      31:24 0x45, 23:16 0x50, 15:8 version 1, 7:0 lane count (6)
     0x001        CONTROL      RW      0 enable: the sample port may open for the next occasion
     0x002        ROOT         RW      7:0 root u0 of root 0, 15:8 root u1 of root 1
@@ -15,7 +15,7 @@ index 4a13988..7d85846 100644
     0x004        SNAP_SEL     RW      3:0 stream, 6:4 lane of the snapshot
     0x005        TABLE_SEL    RW      2:0 lane whose table a TABLE read returns
     0x008        STATUS       RO/W1C  1:0 phase (0 idle, 1 ingest, 2 evaluation), 4 short, 5 long,
-@@ -283,8 +284,15 @@ contents. The registers are listed below.
+@@ -287,8 +288,15 @@ contents. The registers are listed below.
                                       goes to every lane's table, a read comes from lane TABLE_SEL
     ===========  ===========  ======  ===================================================================
  
@@ -32,9 +32,9 @@ index 4a13988..7d85846 100644
 +A status event in the same cycle as the write that clears its bit leaves the bit set. A dropped beat
  in the same cycle as a write of ``DROPPED`` leaves the count at 1.
  
- The snapshot holds the full-width dump of the most recent slot in which the lane and stream named
+ The snapshot loads each full-width dump of the lane and stream named by ``SNAP_SEL`` and holds it
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 1e12e9a..a6faa95 100644
+index 0f41db3..258054c 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -122,13 +122,22 @@ halves. No sum can overflow, because abs(p) * abs(w) < 2^11.5 * 2^15 and 139 of
@@ -65,7 +65,7 @@ index 1e12e9a..a6faa95 100644
  
  For a zoom job the power summed over the 16 streams is P = sum(t_re^2 + t_im^2), unsigned, at most
  2^27. For a split-band job, with L the lower and U the upper half of one stream, the cross product
-@@ -663,6 +672,17 @@ Lanes send their dumps to the combine at their full 36 bits. The combine passes
+@@ -1080,6 +1089,17 @@ Lanes send their dumps to the combine at their full 36 bits. The combine passes
  one truncation point and then one multiplier, with a register between them. At the truncation point
  ``STATUS.overflow`` records any dump that does not fit the window, and the snapshot register keeps
  the full-width dump of the lane and stream named by ``SNAP_SEL``. Every dump bit therefore stays in
