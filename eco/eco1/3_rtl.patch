@@ -3,7 +3,7 @@ go ahead of the others, in arrival order within each group, and a
 candidate starts only in a round that takes its first zoom job.
 
 diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
-index f946547..aac1868 100644
+index f946547..51d42fd 100644
 --- a/rtl/scheduler.sv
 +++ b/rtl/scheduler.sv
 @@ -241,6 +241,8 @@ module scheduler #(
@@ -35,7 +35,7 @@ index f946547..aac1868 100644
  
    always_ff @(posedge clk) begin
      if (rst_q) begin
-@@ -413,10 +418,18 @@ module scheduler #(
+@@ -413,10 +418,15 @@ module scheduler #(
        if (take_cur && plan_cur_m == M_LAST) begin
          plan_finished      <= 1'b1;
          plan_finished_cand <= plan_cur_cand;
@@ -44,16 +44,11 @@ index f946547..aac1868 100644
 +        // round's last lane the cursor is left empty and a later round
 +        // chooses again.
          if (next_valid && !plan_next_used) begin
--          plan_cur_cand  <= next_index;
--          plan_cur_m     <= M_FIRST;
+           plan_cur_cand  <= next_index;
+           plan_cur_m     <= M_FIRST;
 -          plan_next_used <= 1'b1;
-+          plan_cur_cand <= next_index;
-+          plan_cur_m    <= M_FIRST;
-+          if (plan_lane != LANE_INDEX'(LANES - 1)) begin
-+            plan_next_used <= 1'b1;
-+          end else begin
-+            plan_cur_valid <= 1'b0;
-+          end
++          plan_next_used <= plan_lane != LANE_INDEX'(LANES - 1);
++          plan_cur_valid <= plan_lane != LANE_INDEX'(LANES - 1);
          end else begin
            plan_cur_valid <= 1'b0;
          end
