@@ -462,3 +462,29 @@ changes' patches and the locked limits are release 1.5's.
 - Each release is named by its commit (section 1).
 
 The README gives release 1.6's targets against its figures and what stays open.
+
+10 Release 1.7
+==============
+
+Release 1.7 mends the first late change and completes the documents. The base design, its RTL, layout and sign-off, the second change's RTL and the locked limits are
+release 1.6's.
+
+- In eco1 a candidate starts in the round that takes its first zoom job. Where the current
+  candidate took its last zoom job in the round's last lane, the round planner had handed the
+  layout cursor to the next candidate and marked it started in a round that held none of its jobs,
+  so a flagged candidate stored while that round ran was issued behind it. The cursor is now left
+  empty after the last lane (specification, sections 3 and 9.1). The priority run's case "flagged
+  before a lane 0 start" shows the fault on the old RTL (run 39).
+- The mend is a second cone of the first change, of 6 cells in front of the data pins of the
+  cursor's valid and next-used registers, mapped alone so that the priority cone keeps its
+  mapping. Eco1 takes 136 spares and routes 249 nets, with +32.3 ps of setup on the changed paths;
+  eco2 takes 107 and routes 159, with +39.2 ps (run 39).
+- The hand-over is written as two assignments, with which synthesis of the patched RTL keeps the
+  base's build of the multipliers and sign-off's equivalence passes (run 39).
+- The interface, specification and integration notes give the outcome of an empty closing beat
+  after the 32nd candidate, what a lane without a job sends, the slope's reference point, the
+  ``ROOT`` value for a root of TS 38.211 and the bin at which its preamble shows, how long the
+  crossing stays busy, the snapshot after a ``SNAP_SEL`` write and its reads, the layout time
+  before a round starts and when a clock may stop.
+
+The README gives release 1.7's targets against its figures and what stays open.

@@ -22,11 +22,11 @@ elster_prach-eco1,exceptions,10
 elster_prach-eco1,hold_slack_ns,0.002139
 elster_prach-eco1,max_delays_ns,0.909
 elster_prach-eco1,period_ns,0.909
-elster_prach-eco1,power_mw,67.0418
+elster_prach-eco1,power_mw,67.0427
 elster_prach-eco1,setup_slack_ns,0.031646
-elster_prach-eco1,synth_cells,49973
+elster_prach-eco1,synth_cells,50261
 elster_prach-eco1,timed_endpoints,42354
-elster_prach-eco1,wire_length_um,675616
+elster_prach-eco1,wire_length_um,675811
 elster_prach-eco2,bench_occasion_cycles,215946
 elster_prach-eco2,cell_area_um2,8898.47
 elster_prach-eco2,core_area_um2,58602.9
@@ -36,8 +36,8 @@ elster_prach-eco2,exceptions,10
 elster_prach-eco2,hold_slack_ns,0.002139
 elster_prach-eco2,max_delays_ns,0.909
 elster_prach-eco2,period_ns,0.909
-elster_prach-eco2,power_mw,67.0472
-elster_prach-eco2,setup_slack_ns,0.03213
-elster_prach-eco2,synth_cells,50145
+elster_prach-eco2,power_mw,67.0481
+elster_prach-eco2,setup_slack_ns,0.03185
+elster_prach-eco2,synth_cells,50242
 elster_prach-eco2,timed_endpoints,42354
-elster_prach-eco2,wire_length_um,676606
+elster_prach-eco2,wire_length_um,676796

@@ -11,7 +11,7 @@ out flat in ASAP7 as one level, `elster_prach`, on an L-shaped die.
 
 ![Routed layout](doc/images/final.png)
 
-The picture shows the routed base design of release 1.6, drawn by the layout flow's `flow/draw.tcl`
+The picture shows the routed base design of releases 1.6 and 1.7, drawn by the layout flow's `flow/draw.tcl`
 in run 36: 16 bank SRAMs in pairs along the north and south edges, six lanes with their tables in
 the middle, the back end in the east arm, and the notch for the coarse detector in the north-east.
 Spare cells stand in 80 clusters over the L and in two banks beside the scheduler and the combine,
@@ -30,59 +30,54 @@ sections 9 and 10).
 | Revision | Change | Start | Runs |
 |---|---|---|---|
 | base | none | RTL | 36, release run 38 |
-| eco1 | candidates with the priority flag start first, on 130 spares | base's final database | 37, release run 38 |
-| eco2 | the combine rounds to nearest and saturates, on 107 spares | eco1's final database | 37, release run 38 |
+| eco1 | candidates with the priority flag start first, each in the round that takes its first zoom job, on 136 spares | base's final database | 39 |
+| eco2 | the combine rounds to nearest and saturates, on 107 spares | eco1's final database | 39 |
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 sets the clock structure from the data flow, with the RTL (frozen at ac53c20), function,
-ports, schedule, die, macros and pins, grid, spares, decap, scan order and locked limits of release
-1.5. The clock plan is in the Elster-PRACH specification, sections 5.3 and 5.4, and is built by
-`flow/clock_tree.tcl`. What each release changed, its figures and how to build it from its commit
-are given in the [Elster-PRACH release notes](doc/release_notes.rst).
+Release 1.7 mends the first late change and completes the interface, specification and
+integration notes. The base design, its RTL (frozen at ac53c20), layout and sign-off are release
+1.6's. What each release changed, its figures and how to build it from its commit are given in the
+[Elster-PRACH release notes](doc/release_notes.rst).
 
-Closed in release 1.6:
+Closed in release 1.7:
 
-- Base 1.5's clock is counted by group: clock power by kind and group, each group's insertion
-  delay and skew at FF and SS, the unshared delay of exchanging groups, each SRAM's offset against
-  its floor and earliest feeder, and the leaf pairs of its register-data and logic hold buffers
-  (`make clock-groups`, `make clock-power`, `make hold-leaf-pairs`, run 35).
-- Every clk sink belongs to one group of the clock plan, and each group's insertion delay, skew,
-  port offsets and exchanges are planned at FF and SS and reported by `make clock-groups`.
-- Each SRAM hangs on its own pair's or lane's branch, at the lowest level that reaches its hold
-  floor plus an aim, and trim buffers bring it down to the aim. The 48 late leaves of the SRAM
-  feeders are gone, and the fit's registers are held at the mean arrival for its ports.
-- Hold repair on the global routes takes its 5 ps as hold uncertainty with a margin just under
-  zero, because a margin of zero or more pads paths that already meet (run 35).
-- Hold buffers fall from 1,134 to 541, register-data and logic hold buffers from 737 to 194, hold
-  and repair area with the trim cells from 595.96 to 536.49 um2, and power from 67.34 to 67.04 mW,
-  below base 1.4's 67.13 mW (run 36).
-- Both late changes were made again on base 1.6's spares in metal only, and the drop with every
-  SRAM gate held open is given for both rails (run 37).
-- Each release is named by its commit, and the release notes say how to build from it.
+- In eco1 a candidate starts in the round that takes its first zoom job. Before, where the current
+  candidate took its last zoom job in the round's last lane, the next one was marked started in
+  that round, and a flagged candidate stored while it ran was issued one candidate late. The
+  priority run's case "flagged before a lane 0 start" fails on the old RTL and passes (run 39).
+- Both late changes were made again on base 1.6's spares in metal only: eco1 on 136 spares, with a
+  second cone of 6 cells in front of the round layout's cursor, and eco2 on 107. Each is proved
+  equivalent to its patched RTL and signed off with `--record` (run 39).
+- The interface, specification and integration notes now give the empty closing beat after the
+  32nd candidate, lanes without a job, the slope's reference point, the `ROOT` value for a root of
+  TS 38.211, how long the crossing stays busy, the snapshot after a `SNAP_SEL` write and its reads,
+  the layout time before a round starts and when a clock may stop.
 
-Release 1.6 is the current release, commit 34d02e8 (`git checkout 34d02e8`). A clean clone of that
-commit ran `make -j3 signoff SIGNOFF_FLAGS=--release` in 97 minutes (run 38), and base, eco1
-and eco2 each ended in SIGNOFF PASS, on layouts byte for byte those that were signed off with
-`--record` at commit 387a8a4 (runs 36 and 37).
+Eco1 and eco2 were signed off with `--record` at commit 03ae241 (run 39), on base 1.6 as signed
+off in run 36. The release run, `make -j3 signoff SIGNOFF_FLAGS=--release` on a clean clone of the
+commit that records them, is run 40.
 
-The table gives release 1.6's targets against its figures and base 1.5's, each with the run and
-commit that measured it.
+The late changes of release 1.6 build from its commit 34d02e8. Every script and patch that they
+used is still used by those of release 1.7.
+
+The table gives release 1.7's targets against its figures and base 1.5's, each with the run and
+commit that measured it. The base's figures are release 1.6's.
 
 | Target | Limit | base | eco1 | eco2 | Base 1.5 | Run and commit |
 |---|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | 0.909 ns | +31.6 ps | +31.6 ps | +32.1 ps | +33.6 ps | 36 and 37 at 387a8a4 |
-| Hold at FF and SS, 10 ps uncertainty | 0 ps | +2.1 / +17.9 ps | +2.1 / +17.9 ps | +2.1 / +17.5 ps | +5.7 / +20.3 ps | 36 and 37 at 387a8a4 |
-| Scan shift mode, 100 MHz, setup and hold | 10 ns | +574.8 / +2.1 ps | +574.8 / +2.1 ps | +574.8 / +2.1 ps | +565.9 / +5.7 ps | 36 and 37 at 387a8a4 |
-| Power at TT on the workload | at most 72 mW, and not above base 1.4's 67.13 mW | 67.04 mW | 67.04 mW | 67.05 mW | 67.34 mW | 36 and 37 at 387a8a4 |
-| Clock power, sign-off | below base 1.5's | 5.19 mW | 5.19 mW | 5.19 mW | 5.41 mW | 36 and 37 at 387a8a4 |
-| Wire length | within 1% of base 1.5's | 674,246 um | 675,616 um | 676,606 um | 674,223 um | 36 and 37 at 387a8a4 |
-| Port skew, clock skew, clock-pin slew | 45.5 ps port skew, 60 ps slew | 28.2, 51.4, 47.6 ps | 28.2, 51.3, 47.6 ps | 28.1, 51.0, 47.6 ps | 36.6, 99.0, 47.1 ps | 36 and 37 at 387a8a4 |
-| Static IR drop, workload, worst rail | 3% | 1.89% | 1.89% | 1.89% | 1.68% | 36 and 37 at 387a8a4 |
-| Occasion of 32 candidates | 450,000 cycles | 215,946 | 215,946 | 215,946 | 215,946 | 36 and 37 at 387a8a4 |
-| Lines, branches, mutants, control mutants | sign-off bars | 99.62%, 99.58%, 29/30, 17/20 | 99.63%, 99.59%, 29/30, 16/20 | 99.63%, 99.59%, 29/30, 17/20 | 99.62%, 99.58%, 29/30, 17/20 | 36 and 37 at 387a8a4 |
-| Cells, synthesized and placed | about 50,000 | 50,356 and 59,275 | 49,973 and 59,275 | 50,145 and 59,275 | 50,356 and 59,935 | 36 and 37 at 387a8a4 |
-| DRC markers | none | 0 | 0 | 0 | 0 | 36 and 37 at 387a8a4 |
+| Core clock at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | 0.909 ns | +31.6 ps | +31.6 ps | +31.9 ps | +33.6 ps | 36 at 387a8a4, 39 at 03ae241 |
+| Hold at FF and SS, 10 ps uncertainty | 0 ps | +2.1 / +17.9 ps | +2.1 / +17.9 ps | +2.1 / +17.4 ps | +5.7 / +20.3 ps | 36 at 387a8a4, 39 at 03ae241 |
+| Scan shift mode, 100 MHz, setup and hold | 10 ns | +574.8 / +2.1 ps | +574.8 / +2.1 ps | +574.8 / +2.1 ps | +565.9 / +5.7 ps | 36 at 387a8a4, 39 at 03ae241 |
+| Power at TT on the workload | at most 72 mW, and not above base 1.4's 67.13 mW | 67.04 mW | 67.04 mW | 67.05 mW | 67.34 mW | 36 at 387a8a4, 39 at 03ae241 |
+| Clock power, sign-off | below base 1.5's | 5.19 mW | 5.19 mW | 5.19 mW | 5.41 mW | 36 at 387a8a4, 39 at 03ae241 |
+| Wire length | within 1% of base 1.5's | 674,246 um | 675,811 um | 676,796 um | 674,223 um | 36 at 387a8a4, 39 at 03ae241 |
+| Port skew, clock skew, clock-pin slew | 45.5 ps port skew, 60 ps slew | 28.2, 51.4, 47.6 ps | 28.2, 51.3, 47.6 ps | 28.1, 51.0, 47.6 ps | 36.6, 99.0, 47.1 ps | 36 at 387a8a4, 39 at 03ae241 |
+| Static IR drop, workload, worst rail | 3% | 1.89% | 1.89% | 1.89% | 1.68% | 36 at 387a8a4, 39 at 03ae241 |
+| Occasion of 32 candidates | 450,000 cycles | 215,946 | 215,946 | 215,946 | 215,946 | 36 at 387a8a4, 39 at 03ae241 |
+| Lines, branches, mutants, control mutants | sign-off bars | 99.62%, 99.58%, 29/30, 17/20 | 99.63%, 99.59%, 29/30, 17/20 | 99.63%, 99.59%, 29/30, 17/20 | 99.62%, 99.58%, 29/30, 17/20 | 36 at 387a8a4, 39 at 03ae241 |
+| Cells, synthesized and placed | about 50,000 | 50,356 and 59,275 | 50,261 and 59,275 | 50,242 and 59,275 | 50,356 and 59,935 | 36 at 387a8a4, 39 at 03ae241 |
+| DRC markers | none | 0 | 0 | 0 | 0 | 36 at 387a8a4, 39 at 03ae241 |
 | Hold buffers | at most base 1.5's | 541 | base's | base's | 1,134 | 35 and 36 at 387a8a4 (`make hold-buffers`) |
 | Register-data and logic hold buffers | at most base 1.5's | 194 | base's | base's | 737 | 35 and 36 at 387a8a4 (`make hold-leaf-pairs`) |
 | Hold and repair area, with lockup, planned-latency and trim cells | at most base 1.5's | 536.49 um2 (-10.0%) | base's | base's | 595.96 um2 | 35 and 36 at 387a8a4 (`make cell-count`) |
@@ -91,14 +86,21 @@ commit that measured it.
 | Unshared delay of exchanging groups at FF | at most 175 ps | 147.9-169.3 ps | | | 152.9-182.7 ps | 35 and 36 at 387a8a4 |
 | Port registers against the mean at FF and SS | at most 35.5 ps | 16.0 and 17.4 ps | | | 18.1 and 18.9 ps | 35 and 36 at 387a8a4 |
 | SRAM offset against its floor, FF / SS | floor to +10 / +20 ps, no hold buffer at its inputs | 10 of 28 rows within +10 at FF, none within +20 at SS, 134 buffers | | | none within, 134 buffers | 35 and 36 at 387a8a4, missed |
-| Late change's path on the flow's extraction | at least 20 ps | | +35.3 ps setup, +58.9 ps hold | +38.9 ps setup, +49.3 ps hold | +33.4, +64.4 and +27.9, +50.2 ps | 37 at 387a8a4 |
-| Spares taken, nets routed again | metal only, touched nets alone | | 130, 233 | 107, 159 | 130, 233 and 107, 159 | 37 at 387a8a4 |
+| Late change's path on the flow's extraction | at least 20 ps |  | +32.3 ps setup, +40.8 ps hold | +39.2 ps setup, +50.4 ps hold | +33.4, +64.4 and +27.9, +50.2 ps | 39 at 03ae241 |
+| Spares taken, nets routed again | metal only, touched nets alone |  | 136, 249 | 107, 159 | 130, 233 and 107, 159 | 39 at 03ae241 |
 | Drop with every SRAM gate open | 3% per rail | 1.75% VDD, 1.93% VSS at 100.50 mW, on a copy | | | 1.84%, 1.62% | 37 at 387a8a4 |
 | SLVT share, starting utilization | at most 35%, at most 46.5% | 11.1%, 46.3% | no cell added | no cell added | 11.1%, 46.3% | 36 at 387a8a4 |
-| Whole sign-off | SIGNOFF PASS | PASS (run 36 `--record`, run 38 `--release`) | PASS (run 37, run 38) | PASS (run 37, run 38) | PASS (runs 32 to 34) | 36 and 37 at 387a8a4, 38 at 34d02e8 |
+| Whole sign-off | SIGNOFF PASS | PASS (run 36 `--record`, run 38 `--release`) | PASS (run 39 `--record`) | PASS (run 39 `--record`) | PASS (runs 32 to 34) | 36 at 387a8a4, 39 at 03ae241 |
 
-Open in release 1.6:
+Open in release 1.7:
 
+- Sign-off's proof of a changed layout against its resynthesized RTL holds only while synthesis of
+  the patched RTL keeps the base's build of the multipliers. Written as an if/else, the same mend
+  of eco1 made synthesis draw every product anew, and 568 product registers stayed undecided, so
+  the hand-over is written as two assignments (run 39). A later change to any patch can meet the
+  same.
+- Eco1's changed path, the priority cone's own (`entry_valid[0]` into `plan_cand[16]`), keeps
+  32.3 ps against the 20 ps asked, 3.0 ps less than in release 1.6. The cause was not traced.
 - The trunk is the tree builder's. Three trunks built for the plan, two by hand with a tap for each
   region and one from the builder with its taps and group roots held as gates, all lost on hold,
   setup or both against the builder's own tree (run 35), so base 1.6 has no taps to match. The
