@@ -9,7 +9,7 @@ Every release of Elster-PRACH ships three revisions of the block: the base desig
 candidates with the priority flag start first, and eco2, in which the combine rounds to nearest and
 saturates. A release is the commit from which a fresh clone with an empty build folder built all
 three revisions to GDS and views and signed each off with the release bars, and it is named by that
-commit. The tags ``v1.0`` to ``v1.6`` mark the same commits in the repository where the releases
+commit. The tags ``v1.0`` to ``v1.7`` mark the same commits in the repository where the releases
 were made, and a clone need not carry them (``git tag`` may print nothing). Releases 1.0 to 1.2
 were signed off against the limits of their day, which had no power goal.
 
@@ -27,13 +27,14 @@ The releases are listed below with the run that made each and the base's power o
    1.4      27a76a7  ``v1.4``  0.909 ns    72 mW       30           67.13 mW
    1.5      5b6a559  ``v1.5``  0.909 ns    72 mW       34           67.34 mW
    1.6      34d02e8  ``v1.6``  0.909 ns    72 mW       38           67.04 mW
+   1.7      14c9f3e  ``v1.7``  0.909 ns    72 mW       40           67.04 mW
    =======  =======  ========  ==========  ==========  ===========  ==========
 
 2 Building a release
 ====================
 
 To build a release, clone the repository, check out its commit from the table (``git checkout
-34d02e8`` for release 1.6), make ``build/`` a link to a folder of its own and run ``make -j3
+14c9f3e`` for release 1.7), make ``build/`` a link to a folder of its own and run ``make -j3
 signoff``. The release runs also gave
 ``SIGNOFF_FLAGS=--release`` for the release bars. Releases 1.1 to 1.4 run two sign-offs at a time.
 Release 1.0 still runs its three sign-offs side by side, so on a host of 48 GB it must be run as
@@ -466,7 +467,9 @@ The README gives release 1.6's targets against its figures and what stays open.
 10 Release 1.7
 ==============
 
-Release 1.7 mends the first late change and completes the documents. The base design, its RTL, layout and sign-off, the second change's RTL and the locked limits are
+Release 1.7 mends the first late change and completes the documents, and is commit 14c9f3e. A
+clean clone of that commit ran ``make -j3 signoff SIGNOFF_FLAGS=--release`` in 107 minutes (run 40),
+and base, eco1 and eco2 each ended in SIGNOFF PASS. The base design, its RTL, layout and sign-off, the second change's RTL and the locked limits are
 release 1.6's.
 
 - In eco1 a candidate starts in the round that takes its first zoom job. Where the current

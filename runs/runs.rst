@@ -76,6 +76,9 @@ standard-cell area without taps, fill and SRAMs.
    38   38_release_1_6 (eco2)       release, PASS      +32.1      0        +2.1      0 (1)       0 (3)     8,898.5
    39   39_eco_mend_1_7 (eco1)      sign-off, PASS     +31.6      0        +2.1      0 (1)       0 (3)     8,898.5
    39   39_eco_mend_1_7 (eco2)      sign-off, PASS     +31.9      0        +2.1      0 (1)       0 (3)     8,898.5
+   40   40_release_1_7 (base)       release, PASS      +31.6      0        +2.1      0 (1)       0 (3)     8,898.5
+   40   40_release_1_7 (eco1)       release, PASS      +31.6      0        +2.1      0 (1)       0 (3)     8,898.5
+   40   40_release_1_7 (eco2)       release, PASS      +31.9      0        +2.1      0 (1)       0 (3)     8,898.5
    ===  ==========================  =================  =========  =======  ========  ==========  ========  ===========
 
 Notes to the table:
@@ -128,4 +131,5 @@ release commit with the release bars. Run 35 counts base 1.5's clock by group an
 1.6. Run 36 is base 1.6, and run 37 makes both late changes again on its spares in metal only and
 gives its drop with every SRAM gate held open on a copy. Run 38 is release 1.6: a clean ``make
 signoff`` of the release commit with the release bars. Run 39 mends the first late change and makes
-both late changes again on base 1.6's spares in metal only.
+both late changes again on base 1.6's spares in metal only, and run 40 is release 1.7: a clean
+``make signoff`` of the release commit with the release bars.

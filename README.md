@@ -29,9 +29,9 @@ sections 9 and 10).
 
 | Revision | Change | Start | Runs |
 |---|---|---|---|
-| base | none | RTL | 36, release run 38 |
-| eco1 | candidates with the priority flag start first, each in the round that takes its first zoom job, on 136 spares | base's final database | 39 |
-| eco2 | the combine rounds to nearest and saturates, on 107 spares | eco1's final database | 39 |
+| base | none | RTL | 36, release run 40 |
+| eco1 | candidates with the priority flag start first, each in the round that takes its first zoom job, on 136 spares | base's final database | 39, release run 40 |
+| eco2 | the combine rounds to nearest and saturates, on 107 spares | eco1's final database | 39, release run 40 |
 
 ## Release 1.7
 
@@ -54,9 +54,10 @@ Closed in release 1.7:
   TS 38.211, how long the crossing stays busy, the snapshot after a `SNAP_SEL` write and its reads,
   the layout time before a round starts and when a clock may stop.
 
-Eco1 and eco2 were signed off with `--record` at commit 03ae241 (run 39), on base 1.6 as signed
-off in run 36. The release run, `make -j3 signoff SIGNOFF_FLAGS=--release` on a clean clone of the
-commit that records them, is run 40.
+Release 1.7 is the current release, commit 14c9f3e (`git checkout 14c9f3e`). A clean clone of that
+commit ran `make -j3 signoff SIGNOFF_FLAGS=--release` in 107 minutes (run 40), and base, eco1 and
+eco2 each ended in SIGNOFF PASS, on layouts byte for byte those of run 39, where eco1 and eco2 were
+signed off with `--record` at commit 03ae241 on base 1.6 as signed off in run 36.
 
 The late changes of release 1.6 build from its commit 34d02e8. Every script and patch that they
 used is still used by those of release 1.7.
@@ -90,7 +91,7 @@ commit that measured it. The base's figures are release 1.6's.
 | Spares taken, nets routed again | metal only, touched nets alone |  | 136, 249 | 107, 159 | 130, 233 and 107, 159 | 39 at 03ae241 |
 | Drop with every SRAM gate open | 3% per rail | 1.75% VDD, 1.93% VSS at 100.50 mW, on a copy | | | 1.84%, 1.62% | 37 at 387a8a4 |
 | SLVT share, starting utilization | at most 35%, at most 46.5% | 11.1%, 46.3% | no cell added | no cell added | 11.1%, 46.3% | 36 at 387a8a4 |
-| Whole sign-off | SIGNOFF PASS | PASS (run 36 `--record`, run 38 `--release`) | PASS (run 39 `--record`) | PASS (run 39 `--record`) | PASS (runs 32 to 34) | 36 at 387a8a4, 39 at 03ae241 |
+| Whole sign-off | SIGNOFF PASS | PASS (run 36 `--record`, run 40 `--release`) | PASS (run 39 `--record`, run 40 `--release`) | PASS (run 39 `--record`, run 40 `--release`) | PASS (runs 32 to 34) | 36 at 387a8a4, 39 at 03ae241, 40 at 14c9f3e |
 
 Open in release 1.7:
 
@@ -163,8 +164,8 @@ views-REVISION`, `make equivalence`, `make early`, `make bench` and `make xcheck
 
 A whole sign-off of one revision takes 30 to 60 minutes at four jobs, and the release run of all
 three took 83 minutes from an empty build folder (run 17), 97 with other work on the host (run 21)
-and 100 for release 1.3 (run 25), 101 for release 1.4 (run 30), 86 for release 1.5 (run 34) and
-97 for release 1.6 (run 38). `make signoff` runs at most two at once (`SIGNOFF_SLOTS`), whatever `-j` says: the
+and 100 for release 1.3 (run 25), 101 for release 1.4 (run 30), 86 for release 1.5 (run 34),
+97 for release 1.6 (run 38) and 107 for release 1.7 (run 40). `make signoff` runs at most two at once (`SIGNOFF_SLOTS`), whatever `-j` says: the
 host's used memory peaked at 17.3 GB with one sign-off running and 30.8 GB with two, so a host of
 48 GB is enough at any `-j` and three at once are not. `make path-report` sets one timing path of the base beside the same path of another build (`PATH_DATABASE`, `PATH_SPEF`).
 For a new clock grade, `make slvt-by-stage` gives the threshold-voltage flavours that each layout
