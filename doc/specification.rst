@@ -197,15 +197,15 @@ round gets zero step, tag, root and split. A round starts when
 
 A round starts on the edge at which the scheduler's address register takes k = 0 of its first slot
 (edge 0 of section 4.3). The next round is laid out one lane per cycle while the current one runs,
-and a round start, a peak or a change of the next candidate to start lays it out again. A layout
-takes LANES + 8 cycles, from the end of the cycle in which its cause is seen to the earliest edge 0
-of its round. A candidate is stored on the edge after the one that accepts its beat, and every round
-that starts on edge S + 2 or later takes a candidate stored on edge S into account. A candidate
-accepted on edge A that becomes the next one to start moves a round that would start on edges A + 3
-to A + LANES + 9 to edge A + LANES + 10 (A + 16 at six lanes), and a peak delays the next round
-likewise. A candidate that does not change the next one to start moves nothing. Rounds otherwise
-follow each other without a gap. Each accumulator loads its first product in the cycle of the
-previous dump.
+and a round start, a peak or a change of the next candidate to start lays it out again. A layout of
+a round of J jobs takes J + 8 cycles (LANES + 8 for a full round), from the end of the cycle in
+which its cause is seen to the earliest edge 0 of its round. A candidate is stored on the edge after
+the one that accepts its beat, and every round that starts on edge S + 2 or later takes a candidate
+stored on edge S into account. A candidate accepted on edge A that becomes the next one to start
+moves a round that would start on edges A + 3 to A + LANES + 9 to edge A + LANES + 10 (A + 16 at six
+lanes), and a peak delays the next round likewise. A candidate that does not change the next one to
+start moves nothing. Rounds otherwise follow each other without a gap. Each accumulator loads its
+first product in the cycle of the previous dump.
 
 32 candidates make 576 jobs. The first 575 fill ceil(575 / LANES) rounds, and the last split-band
 job needs one round of its own. The table below gives the resulting occasion length for each

@@ -63,7 +63,7 @@ index 2103bde..9c3d90e 100644
  7 Resets
  ========
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 91b08ad..0f41db3 100644
+index 6769d6e..8ba4e86 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -181,12 +181,14 @@ All lanes start their jobs together, and in slot t lane j reads stream (t + j) m
@@ -87,9 +87,9 @@ index 91b08ad..0f41db3 100644
  
  - the phase is evaluation,
  - no result beat waits in the result register,
-@@ -207,6 +209,11 @@ likewise. A candidate that does not change the next one to start moves nothing.
- follow each other without a gap. Each accumulator loads its first product in the cycle of the
- previous dump.
+@@ -207,6 +209,11 @@ lanes), and a peak delays the next round likewise. A candidate that does not cha
+ start moves nothing. Rounds otherwise follow each other without a gap. Each accumulator loads its
+ first product in the cycle of the previous dump.
  
 +A flagged candidate stored while a round runs is eligible from edge S + 2 like any other. The next
 +round laid out after it puts its zoom jobs behind the remaining jobs of the candidates already

@@ -34,7 +34,7 @@ index 9c3d90e..b786106 100644
  
  The snapshot loads each full-width dump of the lane and stream named by ``SNAP_SEL`` and holds it
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 0f41db3..258054c 100644
+index 8ba4e86..4a809de 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -122,13 +122,22 @@ halves. No sum can overflow, because abs(p) * abs(w) < 2^11.5 * 2^15 and 139 of
