@@ -59,6 +59,11 @@ commit ran `make -j3 signoff SIGNOFF_FLAGS=--release` in 107 minutes (run 40), a
 eco2 each ended in SIGNOFF PASS, on layouts byte for byte those of run 39, where eco1 and eco2 were
 signed off with `--record` at commit 03ae241 on base 1.6 as signed off in run 36.
 
+After the release commit the specification, section 3, gives the layout time of a round of J
+jobs as J + 8 cycles, where release 1.7 gave LANES + 8 for every round; the change is in the
+documents and the late changes' document patches alone, so the RTL, layouts and sign-off figures
+are those of release 1.7.
+
 The late changes of release 1.6 build from its commit 34d02e8. Every script and patch that they
 used is still used by those of release 1.7.
 
